@@ -1,0 +1,41 @@
+// ------------------------------------------------------------------
+// fakeram7_256x32.sv    overwriting simulation model of the kit macro
+// ------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0] addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [256];
+  logic         faulty;
+  string        fault_at;
+
+  // ---- fault injection -------------------------------------------
+  // +sram_fault=NAME holds bit 0 of word 3 at 1 in the instance whose
+  // hierarchical name is NAME, so memory test can be seen to fail.
+  initial begin
+    faulty = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_at)) begin
+      faulty = (fault_at == $sformatf("%m"));
+    end
+  end
+
+  // ---- read and write --------------------------------------------
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+      if (faulty && addr_in == 3) begin
+        rd_out[0] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

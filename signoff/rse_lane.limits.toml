@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------
+# rse_lane.limits.toml    lane partition limits from the specification
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+
+# Ceiling at twice the 25,000-cell estimate, because synthesis
+# settings alone move the count by half.
+cells = 50000
+
+[limits]
+size_ratio  = 1.0
+# 3% at 1.25 times peak is 2.4% at the peak workload; the lane's share.
+ir_drop_pct = 0.6
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ---- clocks ------------------------------------------------------
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# ---- SRAM power estimates, macro active every cycle ----------------
+[power]
+macro_mw.fakeram7_128x64 = 1.2
+macro_mw.fakeram7_64x256 = 3.0
