@@ -1,0 +1,30 @@
+{
+  "top": "rse_lane",
+  "files": [
+    "rtl/common/rse_pkg.sv",
+    "rtl/common/rse_clock_gate.sv",
+    "rtl/common/rse_sram.sv",
+    "rtl/common/rse_sync2.sv",
+    "rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rse_tb",
+    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rse_model.py",
+  "macros": ["fakeram7_128x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rse_lane/config.mk", "sdc": ["flow/rse_lane/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
