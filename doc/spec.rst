@@ -227,8 +227,8 @@ next cycle without a park write.
 
 The reduction array has ``REDUCE_SLOTS`` slots (8), each performing one FP32
 add or two BF16 adds in stages AL, AD and NR. A pass flit goes through the same
-stages with the adder bypassed. A park verdict leaves an empty slot in the
-stages after RD.
+stages, and its data leaves unchanged whatever its format bit. A park verdict
+leaves an empty slot in the stages after RD.
 
 The egress keeps the count of credits that the next hop has granted. It is 0
 while the egress link is down, rises by one for each cycle with
@@ -291,23 +291,29 @@ chunk number, the phase, the count and the chunk's length from its descriptor.
 
 Every verdict is looked up among its lane's 8 entries and the entry updated in
 the same cycle. A lookup that misses allocates a free entry in that cycle,
-which counts from zero.
+which counts from zero. A park verdict allocates nothing.
 
 - The descriptor of the chunk is read from the descriptor SRAM after
-  allocation. Until it arrives the entry cannot complete.
-- If the chunk's arrival-state word is valid (the entry was written back
-  earlier), the word is read and its count added when it arrives, and the
-  word's valid bit is cleared. Until then the entry cannot complete.
-- A park verdict allocates nothing. The tracker keeps the number of parked
-  flits of each lane for status.
+  allocation. The read is chosen one cycle before it reaches the SRAM.
+- If the chunk's arrival-state word is valid (an entry of the chunk was
+  written back earlier), the word is read and its count for the entry's phase
+  added, from a register, two cycles after the read is chosen.
+- An entry cannot complete while either read is pending.
+
+The arrival-state word holds both phases, the RS count in bits 7:0 and the AG
+count in bits 15:8. A reload clears the word's valid bit only when the other
+phase's count in it is 0. Writing a descriptor clears the chunk's
+arrival-state valid bit and its RS and AG done bits.
 
 An entry completes when its count equals the chunk's length and nothing is
-pending. Completing the RS phase marks the chunk's RS done, and completing
-the AG phase its AG done. A chunk is done when every phase that its
-descriptor expects is done. The scheduler then clears the descriptor's valid
-bit, pushes the chunk number and tag into the done queue and frees the entry.
+pending. Completing the RS phase marks the chunk's RS done, and completing the
+AG phase its AG done. The chunk's tag and expected phases are then read from
+its descriptor, and the chunk is done when every phase that the descriptor
+expects is done. The scheduler then clears the descriptor's valid bit and
+pushes the chunk number and tag into the done queue, and the entry is freed.
+A done queue that is full loses the event and sets ``ERR.DONE_OVERFLOW``.
 
-A request for a chunk whose descriptor is not valid sets ``ERR.NODESC`` and is
+A verdict for a chunk whose descriptor is not valid sets ``ERR.NODESC`` and is
 dropped. A descriptor whose lane differs from the requesting lane sets
 ``ERR.LANE``, and the entry is freed without counting.
 
@@ -315,16 +321,19 @@ dropped. A descriptor whose lane differs from the requesting lane sets
 --------------------------------
 
 ``trk_ready`` is registered in the tracker and again in the lane. The tracker
-sets it for lane L in the cycle after one in which lane L has at least 3 free
-entries. A lane's DEC decides on a copy that is two cycles old, and in that time
-at most 3 further requests of the lane reach the tracker, so every request
-admitted with ``trk_ready`` at 1 finds a free entry or a hit.
+sets it for lane L in the cycle after one that leaves lane L at least 3 free
+entries once that cycle's allocations are made. A lane's DEC decides on a copy
+that is two cycles old, and in that time at most 3 further requests of the
+lane reach the tracker, so every request admitted with ``trk_ready`` at 1 finds
+a free entry or a hit.
 
 When a lane has fewer than 3 free entries, the tracker writes one entry back
-in each cycle in which the arrival-state SRAM is free: the lowest entry of that
-lane with nothing pending and no update in that cycle. The count is written to
-the chunk's arrival-state word, whose valid bit is set. Reads for allocation
-take the SRAM before write-backs.
+whenever the arrival-state SRAM is free: the lowest entry of that lane with
+nothing pending, chosen one cycle ahead. A write-back reads the chunk's word and
+writes it again with the entry's phase field replaced, so it takes two SRAM
+cycles, and it sets the word's valid bit. Reads for allocation take the SRAM
+before write-backs. No verdict can reach an entry chosen for write-back while
+the lane obeys ``trk_ready``, and an assertion checks it.
 
 With at most two RS chunks and two AG chunks open on a link at once (section
 4.5), a lane uses at most 4 entries and nothing is written back.
