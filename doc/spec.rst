@@ -313,8 +313,8 @@ expects is done. The scheduler then clears the descriptor's valid bit and
 pushes the chunk number and tag into the done queue, and the entry is freed.
 A done queue that is full loses the event and sets ``ERR.DONE_OVERFLOW``.
 
-A verdict for a chunk whose descriptor is not valid sets ``ERR.NODESC`` and is
-dropped. A descriptor whose lane differs from the requesting lane sets
+A verdict that misses for a chunk whose descriptor is not valid sets
+``ERR.NODESC`` and is dropped. A descriptor whose lane differs from the requesting lane sets
 ``ERR.LANE``, and the entry is freed without counting.
 
 4.3 Tracker ready and write-back
@@ -331,8 +331,8 @@ When a lane has fewer than 3 free entries, the tracker writes one entry back
 whenever the arrival-state SRAM is free: the lowest entry of that lane with
 nothing pending, chosen one cycle ahead. A write-back reads the chunk's word and
 writes it again with the entry's phase field replaced, so it takes two SRAM
-cycles, and it sets the word's valid bit. Reads for allocation take the SRAM
-before write-backs. No verdict can reach an entry chosen for write-back while
+cycles, and it sets the word's valid bit. A pending reload read keeps a new
+write-back from starting, and a write-back that has started finishes first. No verdict can reach an entry chosen for write-back while
 the lane obeys ``trk_ready``, and an assertion checks it.
 
 With at most two RS chunks and two AG chunks open on a link at once (section
@@ -371,8 +371,9 @@ releases continue and the head's chunk is staged in turn.
 The scheduler owns the descriptor SRAM (256x64) and the arrival-state SRAM
 (256x32). Each word has a valid bit in flops that the core reset clears, so no
 SRAM needs a clearing sweep after reset. A descriptor is written from AXI4-Lite
-and becomes valid when its second word is written. Descriptor reads for
-allocation take the SRAM before AXI accesses.
+and becomes valid when its second word is written. The completion read of a
+descriptor takes the SRAM first, then reads for allocation, then AXI
+accesses.
 
 5. Clocks, resets and modes
 ===========================
@@ -405,8 +406,8 @@ asynchronous one. Each reset port is sampled by a two-flop synchronizer
 without reset in its own clock domain, so assertion and release are both
 synchronous. In test mode the synchronizer is bypassed.
 
-``rst_n`` resets the core domain: the lanes, the tracker, the scheduler, the
-register file and the pass-through stages' control. The synchronized core reset
+``rst_n`` resets the core domain: the lanes, the tracker, the scheduler and
+the register file. The pass-through stages have no reset. The synchronized core reset
 reaches the top's logic and all four lanes through the same two pipeline
 registers, so every lane leaves reset in the same cycle. ``axi_rst_n`` resets
 the AXI4-Lite slave only.
@@ -456,8 +457,10 @@ Every SRAM wrapper has a test port. The top's memory test runs a March C-
 algorithm on the descriptor and arrival-state SRAMs and starts the lanes'
 memory test, which runs the same algorithm on the lane's nine SRAMs at once.
 It is started by ``CTRL.BIST_START`` and reported in ``STATUS`` and
-``BIST_RESULT``. A test overwrites every SRAM and clears every valid bit, so it
-is run only while the lanes are disabled and the tracker is idle.
+``BIST_RESULT``. A test overwrites every SRAM and clears the descriptor and
+arrival-state valid bits and the lanes' staged and parked state. It leaves the
+tracker entries and the done queue alone, so it is run only while the lanes are
+disabled and the tracker is idle.
 
 7. Scan
 =======
