@@ -192,8 +192,10 @@ The DMA fills one chunk at a time over ``fill_valid``, ``fill_ready``,
 ``fill_data``, ``fill_chunk`` and ``fill_last``. Beat 2i carries bits 127:0 of
 flit i and beat 2i+1 bits 255:128, so a chunk of n flits takes 2n beats and the
 last one carries ``fill_last``. ``fill_chunk`` is the same on every beat of a
-chunk. The fill alternates between the banks, starting with bank A after
-reset, and a bank accepts beats only when it is free. The lane's
+chunk. Each chunk is filled into a free bank, bank A when both are free, and
+a bank accepts beats only when it is free. Strict alternation between the banks
+would deadlock a lane within the traffic rules of section 4.5 (Afognak-RSE
+protocol models, section 5). The lane's
 ``fill_ready`` is registered and is 1 only when the bank being filled can
 accept the next beat.
 
@@ -240,7 +242,8 @@ that parks gives its credit back in RD.
 
 Each ring link has a ready signal in each direction. The sender drives
 ``ring_out_tx_ready`` and the receiver ``ring_in_rx_ready``. Each is 1 when the
-lane is out of reset and enabled. A link is up at an end when its own ready and
+lane is out of reset and has been enabled for 8 cycles, so a ready that falls
+stays 0 for at least 8 cycles and both ends see the link go down. A link is up at an end when its own ready and
 the registered ready of the other end are both 1.
 
 - While its egress link is down, a sender holds zero credits, ignores
@@ -492,3 +495,24 @@ straps that land on the lanes' M6 straps. A lane has M1 and M2 followpins, M5
 vertical and M6 horizontal straps, and its supply pins on M6. The IR limit of
 3% at 1.25 times peak power is 2.4% at the peak workload, shared as 1.8% for
 the top and 0.6% for a lane.
+
+10. Protocol models
+===================
+
+Two Murphi models check the ring link and the tracker pipeline at the smallest
+sizes at which requests collide. They are described, with their sizes, what
+they leave out and each counterexample, in the protocol model document
+(Afognak-RSE protocol models). Their findings are part of this specification.
+
+- Strict alternation of the fill between the banks deadlocks a lane within the
+  traffic rules, so a chunk is filled into any free bank (section 3.5).
+- A link ready that drops for fewer than 6 cycles lets a new session count
+  credits granted in the old one, so a ready stays 0 for at least 8 cycles
+  (section 3.8).
+- The ready threshold of 3 free entries holds only when free entries are
+  counted after the cycle's allocations, and the write-back threshold must
+  equal it (section 4.3).
+- One arrival-state count shared by both phases completes the AG phase early,
+  so the word keeps one count per phase (section 4.2).
+- Breaking either traffic rule of section 4.5 deadlocks a lane with a full
+  parking buffer. The rules are therefore conditions of use.

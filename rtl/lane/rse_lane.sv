@@ -77,6 +77,26 @@ module rse_lane
     end
   end
 
+  // ---- link enable -----------------------------------------------
+  // Once a link ready falls it stays low for at least 8 cycles, so that
+  // both ends see the link go down and drop credits of the old session.
+  // A shorter drop lets the next session count credits granted in the
+  // last one. Reset already holds the readies low for longer.
+  logic [3:0] link_hold_q;
+  logic       link_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      link_hold_q <= '0;
+    end else if (!enable_q) begin
+      link_hold_q <= 4'd8;
+    end else if (link_hold_q != '0) begin
+      link_hold_q <= link_hold_q - 1'b1;
+    end
+  end
+
+  assign link_enable = enable_q & (link_hold_q == '0);
+
   // ---- lane nets -------------------------------------------------
   logic                  flush;
   logic                  link_up;
@@ -145,7 +165,7 @@ module rse_lane
     .clk              (clk),
     .rst_n            (rst_q),
     .scan_enable      (scan_enable),
-    .enable           (enable_q),
+    .enable           (link_enable),
     .ring_in_valid    (ring_in_valid),
     .ring_in_hdr      (ring_in_hdr),
     .ring_in_data     (ring_in_data),
@@ -293,7 +313,7 @@ module rse_lane
   rse_egress u_egress (
     .clk               (clk),
     .rst_n             (rst_q),
-    .enable            (enable_q),
+    .enable            (link_enable),
     .rd_valid          (rd_valid),
     .rd_hdr            (rd_hdr),
     .reduce_data       (reduce_data),

@@ -93,11 +93,12 @@ module rse_staging
   logic       beat_valid;
   logic       beat_write;
   logic       bank_q;
+  logic       fill_bank;
   logic [1:0] staged_q;
 
   assign beat       = (queue_count_q != '0) ? queue_q[0] : arrive_beat;
   assign beat_valid = (queue_count_q != '0) | arrive;
-  assign beat_write = beat_valid & ~staged_q[bank_q] & ~bist_en;
+  assign beat_write = beat_valid & ~staged_q[fill_bank] & ~bist_en;
 
   always_comb begin
     queue_count_next = queue_count_q;
@@ -140,6 +141,11 @@ module rse_staging
   logic               beat_last;
   logic               complete;
 
+  // A new chunk takes whichever bank is free, bank A when both are. Strict
+  // alternation can wait for a bank whose last flit is queued behind a head
+  // that needs the other chunk staged, which deadlocks the lane.
+  assign fill_bank = filling_q ? bank_q : staged_q[0];
+
   assign beat_last = beat.last | (beat_q == '1);
   assign complete  = beat_write & beat_last;
 
@@ -149,7 +155,7 @@ module rse_staging
       beat_q    <= '0;
       filling_q <= 1'b0;
     end else if (beat_write) begin
-      bank_q    <= bank_q ^ beat_last;
+      bank_q    <= fill_bank;
       beat_q    <= beat_last ? '0 : beat_q + 1'b1;
       filling_q <= ~beat_last;
     end
@@ -191,7 +197,7 @@ module rse_staging
     logic rel_here;
     logic add_here;
 
-    assign become_staged[b] = complete & (bank_q == 1'(b));
+    assign become_staged[b] = complete & (fill_bank == 1'(b));
     assign read_here        = read_issue & (read_bank == 1'(b));
     assign rel_here         = rel_enter & (rel_bank == 1'(b));
     assign add_here         = released_add & staged_q[b] & (released_chunk == chunk_q[b]);
@@ -250,7 +256,7 @@ module rse_staging
   // ---- fill ready ------------------------------------------------
   logic bank_next;
 
-  assign bank_next = bank_q ^ complete;
+  assign bank_next = (beat_write ? ~beat_last : filling_q) ? fill_bank : bank_staged_next[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,9 +278,9 @@ module rse_staging
       logic               read_here;
       logic [INDEX_W-1:0] addr;
 
-      assign write_here = beat_write & (bank_q == 1'(b)) & (beat_q[0] == 1'(j / 2));
+      assign write_here = beat_write & (fill_bank == 1'(b)) & (beat_q[0] == 1'(j / 2));
       assign read_here  = read_issue & (read_bank == 1'(b));
-      assign addr       = (beat_write & (bank_q == 1'(b))) ? beat_q[BEAT_W-1:1] : read_index;
+      assign addr       = (beat_write & (fill_bank == 1'(b))) ? beat_q[BEAT_W-1:1] : read_index;
 
       rse_sram #(
         .DEPTH (BANK_FLITS),
