@@ -8,23 +8,62 @@
     "rtl/lane/*.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rse_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=loop",
+      "+test=park",
+      "+test=fillrace",
+      "+test=release",
+      "+test=tracker",
+      "+test=vectors",
+      "+test=reset_core +seed=3",
+      "+test=reset_axi +seed=5",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=rse_tb.dut.u_lane2.u_staging.g_bank[1].g_sram[2].u_sram.g_128x64.u_ram"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rse_model.py",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rse_lane/config.mk", "sdc": ["flow/rse_lane/func.sdc"]},
+  "flow": {
+    "config": "flow/rse_lane/config.mk",
+    "sdc": [
+      "flow/rse_lane/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

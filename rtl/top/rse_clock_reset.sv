@@ -60,9 +60,11 @@ module rse_clock_reset
   // ---- clock controller contract ---------------------------------
   // The parent raises clk_axi_en on alternate core cycles. Any other
   // pattern moves the shared AXI edge and breaks the request handshake
-  // between the AXI slave and the register file.
+  // between the AXI slave and the register file. The reset port also
+  // disables the check, because after a random start the synchronized
+  // reset and the sampled enable hold no real history yet.
   axi_enable_alternates : assert property (
-    @(posedge clk) disable iff (!top_rst_n || test_mode)
+    @(posedge clk) disable iff (!rst_n || !top_rst_n || test_mode)
       clk_axi_en != $past(clk_axi_en)
   ) else $error("clk_axi_en did not alternate on a core cycle");
 
