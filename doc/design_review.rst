@@ -88,8 +88,8 @@ run or script that covers it. Bench runs are named by their ``+test`` plusarg.
      - The plan's flops filled 96% of 12 chains of 700 and most of the lane
        area.
      - medium
-     - 16 chains per lane and 10 at the top, and the lane outline is derived
-       with scan flops at their real size.
+     - 17 chains per lane (16 would hold 710 flops each) and 10 at the top,
+       and the lane outline is derived with scan flops at their real size.
      - own scan-chain check
    * - R10
      - An even IR split left the top less than it needs.

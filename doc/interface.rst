@@ -436,15 +436,15 @@ and the scan chains enter and leave at the south edge.
        no control.
    * - ``scan_in``
      - in
-     - 74
+     - 78
      - ``clk``
      - south
      - 455 ps, 2,000 ps in shift
-     - Chain inputs. Bits 9 to 0 feed the top's chains and bit 10+16L+k
+     - Chain inputs. Bits 9 to 0 feed the top's chains and bit 10+17L+k
        feeds chain k of lane L.
    * - ``scan_out``
      - out
-     - 74
+     - 78
      - ``clk``
      - south
      - 455 ps, 2,000 ps in shift
@@ -787,7 +787,7 @@ They run between lane registers and the top's register file and memory test.
      - 300 ps
      - A lane SRAM failed. It is valid while ``mbist_done`` is 1.
 
-The lane has 16 scan chains. They enter at its west edge and leave at its east
+The lane has 17 scan chains. They enter at its west edge and leave at its east
 edge, and bit k of each port is chain k.
 
 .. list-table:: rse_lane scan ports

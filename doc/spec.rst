@@ -469,10 +469,14 @@ disabled and the tracker is idle.
 =======
 
 Every flop is a scan flop (SDFH) stitched into chains by location, and every
-clock gate is an ICGx1 whose SE pin is ``scan_enable``. A lane has 16 chains
+clock gate is an ICGx1 whose SE pin is ``scan_enable``. A lane has 17 chains
 and the top 10, each of at most 700 flops. The top's ``scan_in`` and
-``scan_out`` bits 9 to 0 are the top's chains, and bits 10+16L+k are chain k of
-lane L.
+``scan_out`` bits 9 to 0 are the top's chains, and bits 10+17L+k are chain k of
+lane L, 78 bits in all.
+
+The chain count of the lane was set from its first synthesis. The lane holds
+11,349 flops after the scan swap, which would make 16 chains of 710 flops, so
+it has 17 chains of at most 668. The top's 10 chains hold its own flops.
 
 8. Floorplan
 ============

@@ -606,8 +606,10 @@ module rse_tb
   endtask
 
   // ---- operands --------------------------------------------------
-  function automatic logic [31:0] random_fp32();
-    /* verilator no_inline_task */
+  // Static class methods are compiled once, where plain functions would
+  // be copied into every scenario of the main process.
+  class operands;
+  static function automatic logic [31:0] random_fp32();
     int   pick;
     logic sign;
     pick = $urandom_range(99);
@@ -636,16 +638,14 @@ module rse_tb
     return {sign, 8'($urandom_range(254, 1)), 23'($urandom())};
   endfunction
 
-  function automatic logic [31:0] random_slot(bit format);
-    /* verilator no_inline_task */
+  static function automatic logic [31:0] random_slot(bit format);
     if (format == FORMAT_BF16) begin
       return {random_fp32() >> 16, random_fp32() >> 16};
     end
     return random_fp32();
   endfunction
 
-  function automatic logic [FLIT_W-1:0] random_flit(bit format);
-    /* verilator no_inline_task */
+  static function automatic logic [FLIT_W-1:0] random_flit(bit format);
     logic [FLIT_W-1:0] flit;
     for (int k = 0; k < FLIT_W / 32; k++) begin
       flit[32*k +: 32] = random_slot(format);
@@ -653,8 +653,7 @@ module rse_tb
     return flit;
   endfunction
 
-  function automatic logic [FLIT_W-1:0] random_bits();
-    /* verilator no_inline_task */
+  static function automatic logic [FLIT_W-1:0] random_bits();
     logic [FLIT_W-1:0] flit;
     for (int k = 0; k < FLIT_W / 32; k++) begin
       flit[32*k +: 32] = $urandom();
@@ -663,8 +662,7 @@ module rse_tb
   endfunction
 
   // cancelling operands
-  function automatic logic [FLIT_W-1:0] operand(bit format, logic [FLIT_W-1:0] staged);
-    /* verilator no_inline_task */
+  static function automatic logic [FLIT_W-1:0] operand(bit format, logic [FLIT_W-1:0] staged);
     logic [FLIT_W-1:0] flit;
     flit = random_flit(format);
     for (int k = 0; k < FLIT_W / 16; k++) begin
@@ -680,6 +678,27 @@ module rse_tb
       end
     end
     return flit;
+  endfunction
+  endclass
+
+  function automatic logic [31:0] random_fp32();
+    return operands::random_fp32();
+  endfunction
+
+  function automatic logic [31:0] random_slot(bit format);
+    return operands::random_slot(format);
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] random_flit(bit format);
+    return operands::random_flit(format);
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] random_bits();
+    return operands::random_bits();
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] operand(bit format, logic [FLIT_W-1:0] staged);
+    return operands::operand(format, staged);
   endfunction
 
   // ---- chunks ----------------------------------------------------

@@ -23,6 +23,14 @@ module rse_tb_clock (
     low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
   end
 
+  // ---- clock enable ----------------------------------------------
+  // An intra-assignment delay suspends the whole process in this simulator, so the
+  // enable flips in a process of its own to keep the clock period exact.
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    clk_axi_en = ~clk_axi_en;
+  end
+
   // ---- clock and enable ------------------------------------------
   // axi_edge is set before the rising edge and holds through the cycle,
   // so every process woken by the edge knows whether clk_axi rose with
@@ -34,7 +42,6 @@ module rse_tb_clock (
       edge_count = edge_count + 1;
       axi_edge   = clk_axi_en;
       clk        = 1'b1;
-      clk_axi_en <= #(DRIVE_DELAY) ~clk_axi_en;
       #(high_ps * 1ps);
       clk = 1'b0;
     end

@@ -13,8 +13,10 @@ module rse_tb_reference
   localparam int GUARD = 38;
 
   // ---- one sum, rounded once -------------------------------------
-  function automatic logic [31:0] add_round(logic [31:0] a, logic [31:0] b, bit to_bf16);
-    /* verilator no_inline_task */
+  // The sum is a static class method so that the simulator compiles it
+  // once instead of copying it into every caller.
+  class arith;
+  static function automatic logic [31:0] add_round(logic [31:0] a, logic [31:0] b, bit to_bf16);
     logic [31:0] larger;
     logic [31:0] smaller;
     logic [63:0] sig_larger;
@@ -125,17 +127,17 @@ module rse_tb_reference
   endfunction
 
   // ---- formats ---------------------------------------------------
-  function automatic logic [31:0] add_fp32(logic [31:0] a, logic [31:0] b);
+  static function automatic logic [31:0] add_fp32(logic [31:0] a, logic [31:0] b);
     return add_round(a, b, 1'b0);
   endfunction
 
-  function automatic logic [15:0] add_bf16(logic [15:0] a, logic [15:0] b);
+  static function automatic logic [15:0] add_bf16(logic [15:0] a, logic [15:0] b);
     logic [31:0] sum;
     sum = add_round({a, 16'd0}, {b, 16'd0}, 1'b1);
     return sum[31:16];
   endfunction
 
-  function automatic logic [31:0] add_slot(logic format, logic [31:0] a, logic [31:0] b);
+  static function automatic logic [31:0] add_slot(logic format, logic [31:0] a, logic [31:0] b);
     if (format == FORMAT_BF16) begin
       return {add_bf16(a[31:16], b[31:16]), add_bf16(a[15:0], b[15:0])};
     end
@@ -143,14 +145,28 @@ module rse_tb_reference
   endfunction
 
   // ---- flits -----------------------------------------------------
-  function automatic logic [FLIT_W-1:0] reduce_data(logic format, logic [FLIT_W-1:0] flit,
-                                                    logic [FLIT_W-1:0] staged);
-    /* verilator no_inline_task */
+  static function automatic logic [FLIT_W-1:0] reduce_data(logic format, logic [FLIT_W-1:0] flit,
+                                                           logic [FLIT_W-1:0] staged);
     logic [FLIT_W-1:0] sum;
     for (int k = 0; k < FLIT_W / 32; k++) begin
       sum[32*k +: 32] = add_slot(format, flit[32*k +: 32], staged[32*k +: 32]);
     end
     return sum;
+  endfunction
+  endclass
+
+  // ---- callers ---------------------------------------------------
+  function automatic logic [31:0] add_fp32(logic [31:0] a, logic [31:0] b);
+    return arith::add_fp32(a, b);
+  endfunction
+
+  function automatic logic [15:0] add_bf16(logic [15:0] a, logic [15:0] b);
+    return arith::add_bf16(a, b);
+  endfunction
+
+  function automatic logic [FLIT_W-1:0] reduce_data(logic format, logic [FLIT_W-1:0] flit,
+                                                    logic [FLIT_W-1:0] staged);
+    return arith::reduce_data(format, flit, staged);
   endfunction
 
   function automatic logic [HDR_W-1:0] reduce_hdr(logic [HDR_W-1:0] hdr);

@@ -20,7 +20,7 @@ package rse_pkg;
   localparam int LANE_ENTRIES  = 8;
   localparam int CHUNKS        = 256;
   localparam int PASS_W        = 530;
-  localparam int LANE_CHAINS   = 16;
+  localparam int LANE_CHAINS   = 17;
   localparam int TOP_CHAINS    = 10;
   localparam int SCAN_PORTS    = TOP_CHAINS + LANES * LANE_CHAINS;
   localparam int AXI_ADDR_W    = 16;

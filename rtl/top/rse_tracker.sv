@@ -532,21 +532,32 @@ module rse_tracker
   logic [ENTRIES-1:0] check_due;
   logic [COUNT_W-1:0] check_count [ENTRIES];
 
+  // The checks start once a reset has been seen, because a random start
+  // can hold entry states that no reset design reaches. The flag drives
+  // nothing but the checks, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (rst_n && lookup[l] && !nodesc[l]) begin
+      if (reset_seen && rst_n && lookup[l] && !nodesc[l]) begin
         assert (hit_any[l] || alloc_lane[l])
           else $error("lane %0d chunk %0d: verdict neither hit nor allocated", l, lane_chunk[l]);
         assert ($onehot0(hit[l*LANE_ENTRIES +: LANE_ENTRIES]))
           else $error("lane %0d chunk %0d: verdict hit more than one entry", l, lane_chunk[l]);
       end
     end
-    if (rst_n && wb_busy) begin
+    if (reset_seen && rst_n && wb_busy) begin
       assert (!hit[wb_entry])
         else $error("entry %0d: verdict in its write-back cycle", wb_entry);
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      if (rst_n && check_due[e]) begin
+      if (reset_seen && rst_n && check_due[e]) begin
         assert (entry_count[e] == check_count[e])
           else $error("entry %0d: count %0d, expected %0d after its verdict", e, entry_count[e], check_count[e]);
       end

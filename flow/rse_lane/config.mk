@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------
+# config.mk    lane partition flow settings
+# ------------------------------------------------------------------
+
+LANE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_FLOW   := $(LANE_ROOT)/flow/rse_lane
+COMMON_FLOW := $(LANE_ROOT)/flow/common
+
+# ==================================================================
+# design
+# ==================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rse_lane
+export DESIGN_NICKNAME = rse_lane
+
+export VERILOG_FILES = $(LANE_ROOT)/rtl/common/rse_pkg.sv \
+                       $(filter-out %/rse_pkg.sv,$(sort $(wildcard $(LANE_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(LANE_ROOT)/rtl/lane/*.sv))
+export SDC_FILE      = $(LANE_FLOW)/flow.sdc
+
+# The staging and parking SRAMs are black boxes with the kit's views.
+LANE_MACROS            = fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# ==================================================================
+# corners
+# ==================================================================
+
+# Synthesis maps at the slow corner. Placement repairs at slow and
+# fast, and each corner has the SRAMs' single view.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT comes first and so gives the flops, ties, taps and clock
+# buffers. SLVT is left to placement's repair, within the 28% that
+# vt_count.tcl holds the netlist to.
+export ASAP7_USE_VT = LVT RVT SLVT
+export VT_SLVT_MAX  = 28
+
+# ==================================================================
+# synthesis
+# ==================================================================
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+
+# The kit's adder map (FAx1, HAxp5) and ABC inside Yosys's synth
+# command both cost speed here, so adders go through ABC's own
+# mapping with the rest of the logic.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# ==================================================================
+# floorplan
+# ==================================================================
+
+# Core size and margin come from the lane's synthesis, as derived at
+# the head of floorplan.tcl.
+export CORE_AREA           = 1.08 2.16 333.828 69.12
+export DIE_AREA            = 0 0 334.908 71.28
+
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 4.32
+export MACRO_ROWS_HALO_Y   = 2.16
+export TAPCELL_TCL         = $(LANE_FLOW)/tapcell.tcl
+export PDN_TCL             = $(LANE_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(LANE_FLOW)/pdn_slots.tcl
+
+# Scan swap and stitch, shared with the top
+export SCAN_ENABLE_PORT = scan_enable
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_CHAINS      = 17
+export SCAN_FIRST_BIT   = 0
+export SCAN_MAX_FLOPS   = 700
+export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_L
+
+# ==================================================================
+# placement
+# ==================================================================
+
+export PLACE_DENSITY         = 0.62
+export PRE_IO_PLACEMENT_TCL  = $(LANE_FLOW)/pins.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
+
+# ==================================================================
+# routing
+# ==================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ==================================================================
+# repair
+# ==================================================================
+
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+export TNS_END_PERCENT     = 100
