@@ -23,6 +23,8 @@
   "bench": {
     "top": "rse_tb",
     "files": [
+      "rtl/models/fakeram_256x64.sv",
+      "rtl/models/fakeram7_256x32.sv",
       "rtl/top/*.sv",
       "tb/*.sv"
     ],
