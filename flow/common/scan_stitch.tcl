@@ -1,0 +1,212 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl    stitch scan flops into chains by location
+# ------------------------------------------------------------------
+
+namespace eval scan {
+  proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend found $iterm }
+    }
+    return $found
+  }
+
+  proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  # Removes ties and buffers left driving nothing, back along the net.
+  proc sweep {net} {
+    while {$net ne "NULL" && [llength [loads $net]] == 0 && [$net getBTermCount] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        odb::dbNet_destroy $net
+        return
+      }
+      set inst [$driver getInst]
+      set next "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+}
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+set limit  $::env(SCAN_MAX_FLOPS)
+set offset $::env(SCAN_FIRST_BIT)
+set buffer [$db findMaster $::env(SCAN_BUFFER_CELL)]
+set no_end [expr {[info exists ::env(SCAN_NO_END)] ? $::env(SCAN_NO_END) : {}}]
+set core   [$block getCoreArea]
+
+# ---- flops -------------------------------------------------------
+# Falling-edge flops lead their chain, so that no bit races through
+# a falling-edge flop behind a rising-edge one in the same cycle.
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x} $master -> edge]} continue
+  if {![$inst isPlaced]} {
+    utl::error FLW 911 "scan flop [$inst getName] is not placed"
+  }
+  lassign [scan::center [$inst getBBox]] x y
+  lappend flops [list $inst $x $y [expr {$edge eq "L" ? 0 : 1}]]
+}
+set total [llength $flops]
+set longest [expr {($total + $chains - 1) / $chains}]
+# A chain above the limit is still stitched, so that the flow runs on
+# and the layout check reports the shortfall against the target.
+if {$longest > $limit} {
+  utl::warn FLW 912 "$total scan flops make chains of $longest, above $limit"
+}
+
+# ---- ports -------------------------------------------------------
+# Chains take bands of flops from south to north in the order of
+# their scan inputs along the edge.
+set ports {}
+for {set k 0} {$k < $chains} {incr k} {
+  set bit [expr {$offset + $k}]
+  set in  [$block findBTerm "$::env(SCAN_IN_PORT)\[$bit\]"]
+  set out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$bit\]"]
+  if {$in eq "NULL" || $out eq "NULL"} {
+    utl::error FLW 913 "scan port bit $bit not found"
+  }
+  lassign [scan::center [$in getBBox]] in_x in_y
+  lassign [scan::center [$out getBBox]] out_x out_y
+  lappend ports [list $in $out $in_x $in_y $out_x]
+}
+set ports [lsort -integer -index 3 $ports]
+
+# ---- bands -------------------------------------------------------
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 2 $flops]
+set width [$core dx]
+set start 0
+set report {}
+for {set k 0} {$k < $chains} {incr k} {
+  set size [expr {$total / $chains + ($k < $total % $chains ? 1 : 0)}]
+  set band [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+  lassign [lindex $ports $k] in out in_x in_y out_x
+
+  # Ports on opposite edges take the band in one sweep toward the
+  # output. Ports on one edge take the band's south half outward and
+  # its north half back.
+  if {abs($out_x - $in_x) > $width / 2} {
+    set order [expr {$out_x > $in_x ? "-increasing" : "-decreasing"}]
+    set band [lsort -integer $order -index 1 $band]
+  } else {
+    set half [expr {[llength $band] / 2}]
+    set away [expr {$in_x < [$core xMin] + $width / 2 ? "-increasing" : "-decreasing"}]
+    set back [expr {$away eq "-increasing" ? "-decreasing" : "-increasing"}]
+    set band [concat [lsort -integer $away -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+                     [lsort -integer $back -index 1 [lrange $band $half end]]]
+  }
+  set band [lsort -integer -index 3 $band]
+
+  # A synchronizer's first stage may not end a chain, so the last such
+  # flop trades places with the nearest one before it that may.
+  set last [expr {[llength $band] - 1}]
+  foreach pattern $no_end {
+    if {[string match $pattern [[lindex $band $last 0] getName]]} {
+      for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        if {![string match $pattern [[lindex $band $i 0] getName]]} {
+          set swap [lindex $band $i]
+          lset band $i [lindex $band $last]
+          lset band $last $swap
+          break
+        }
+      }
+    }
+  }
+
+  # ---- stitch ----------------------------------------------------
+  # An input buffer that buffer_ports put on the unloaded scan input
+  # carries the chain's first link. Every later link runs from QN to
+  # SI, so each stage inverts.
+  set link [$in getNet]
+  set port_loads [scan::loads $link]
+  if {[llength $port_loads] == 1} {
+    set port_buffer [[lindex $port_loads 0] getInst]
+    set output [$port_buffer getFirstOutput]
+    if {[string match BUF* [[$port_buffer getMaster] getName]] && $output ne "NULL"} {
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_in_net_$k"]
+      }
+      if {[llength [scan::loads [$output getNet]]] == 0} {
+        set link [$output getNet]
+      }
+    }
+  }
+
+  set index 0
+  foreach entry $band {
+    set inst [lindex $entry 0]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      utl::error FLW 914 "[$inst getName]/SI is already connected"
+    }
+    $si connect $link
+    set qn [$inst findITerm QN]
+    set link [$qn getNet]
+    if {$link eq "NULL"} {
+      set link [odb::dbNet_create $block "scan_link_${k}_$index"]
+      $qn connect $link
+    }
+    lappend report [list $k $index [$inst getName] [expr {([llength $band] - 1 - $index) % 2}]]
+    incr index
+  }
+
+  # The scan output was tied low in the RTL. Its port buffer, if any,
+  # now takes the chain's last link, and the tie goes.
+  set port_net [$out getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] getFirstInput]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $link
+    scan::sweep $old
+  } else {
+    if {$driver ne "NULL"} {
+      set tie [$driver getInst]
+      set others [scan::loads $port_net]
+      $driver disconnect
+      if {[llength $others] == 0} {
+        odb::dbInst_destroy $tie
+      } else {
+        set moved [odb::dbNet_create $block "scan_tie_net_$k"]
+        $driver connect $moved
+        foreach iterm $others {
+          $iterm disconnect
+          $iterm connect $moved
+        }
+      }
+    }
+    set port_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$k"]
+    [$port_buffer getFirstInput] connect $link
+    [$port_buffer getFirstOutput] connect $port_net
+    lassign [scan::center [[lindex $band end 0] getBBox]] x y
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 915 "scan chain $k: [llength $band] flops from [$in getName] to [$out getName]"
+}
+
+global_connect
+
+# ---- record ------------------------------------------------------
+# Each line gives chain, position from scan_in, flop, and whether the
+# flop's captured value reaches scan_out inverted.
+set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $file "# generated by flow/common/scan_stitch.tcl"
+puts $file "# chain position flop inverted_at_scan_out"
+foreach row $report {
+  puts $file [join $row " "]
+}
+close $file

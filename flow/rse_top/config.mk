@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------
+# config.mk    block top flow settings
+# ------------------------------------------------------------------
+
+export TOP_ROOT        := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW_DIR    := $(TOP_ROOT)/flow/rse_top
+export COMMON_FLOW_DIR := $(TOP_ROOT)/flow/common
+
+# ==================================================================
+# design
+# ==================================================================
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = rse_top
+export DESIGN_NICKNAME  = rse_top
+
+# The lane's RTL is read for its ports only, since its Liberty view
+# makes it a black box.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES    = $(TOP_ROOT)/rtl/common/rse_pkg.sv \
+                          $(filter-out %/rse_pkg.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))) \
+                          $(sort $(wildcard $(TOP_ROOT)/rtl/lane/*.sv)) \
+                          $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) \
+                          $(sort $(wildcard $(TOP_ROOT)/rtl/models/*.sv))
+
+export SDC_FILE         = $(TOP_FLOW_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# ---- lane views --------------------------------------------------
+# lane_views.tcl writes the abstract of the lane's placed layout and
+# its Liberty, one corner a session, under build/rse_top/lane.
+export LANE_VIEWS      ?= $(TOP_ROOT)/build/rse_top/lane
+export LANE_LEF        ?= $(LANE_VIEWS)/rse_lane.lef
+export LANE_LIB_SLOW   ?= $(LANE_VIEWS)/rse_lane_slow.lib
+export LANE_LIB_FAST   ?= $(LANE_VIEWS)/rse_lane_fast.lib
+
+# ---- top SRAMs ---------------------------------------------------
+TOP_RAMS                = fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS  = $(foreach m,$(TOP_RAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(LANE_LEF)
+export ADDITIONAL_LIBS  = $(foreach m,$(TOP_RAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(LANE_LIB_SLOW)
+
+# ==================================================================
+# corners
+# ==================================================================
+
+# Synthesis maps at the slow corner. Placement repairs at slow and
+# fast, the SRAMs with their single view in both.
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(filter-out $(LANE_LIB_SLOW),$(ADDITIONAL_LIBS)) $(LANE_LIB_FAST)
+
+# The lane's threshold plan: LVT gives flops, ties, taps and clock
+# buffers, and SLVT stays within 28% of the cells.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export VT_SLVT_MAX      = 28
+
+# ==================================================================
+# synthesis
+# ==================================================================
+
+# The lane's mapping: no kit adder map and no ABC inside Yosys's synth.
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export ABC_AREA         = 0
+
+# ==================================================================
+# floorplan
+# ==================================================================
+
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/die.tcl
+export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/fences.tcl
+export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 0.54
+
+# M7 supply straps over the lanes: pdn.tcl draws them and pins.tcl
+# keeps the pass-through tracks clear of them.
+export TOP_M7_WIDTH       = 0.544
+export TOP_M7_PITCH       = 10.24
+export TOP_M7_OFFSET      = 2.56
+
+# Scan swap and stitch, shared with the lane
+export SCAN_ENABLE_PORT   = scan_enable
+export SCAN_IN_PORT       = scan_in
+export SCAN_OUT_PORT      = scan_out
+export SCAN_CHAINS        = 10
+export SCAN_FIRST_BIT     = 0
+export SCAN_MAX_FLOPS     = 700
+export SCAN_BUFFER_CELL   = BUFx2_ASAP7_75t_L
+export SCAN_NO_END        = u_clock_reset.u_core_sync.stage1* u_clock_reset.u_axi_sync.stage1*
+
+# ==================================================================
+# placement
+# ==================================================================
+
+# Over the lanes only M7 is free, so the placer's congestion estimate
+# flags most tiles whatever the placement and its inflation scatters
+# the west column. Congestion is judged at global routing instead.
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/stitch.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/resize.tcl
+
+# ==================================================================
+# routing
+# ==================================================================
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export FASTROUTE_TCL      = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# ==================================================================
+# repair
+# ==================================================================
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100

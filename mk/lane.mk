@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------
+# lane.mk    lane partition flow targets
+# ------------------------------------------------------------------
+
+.PHONY: lane-synth lane-floorplan lane-place lane-ci lane-check lane-images
+
+FLOW_HOME      ?= /opt/orfs/flow
+LANE_CONFIG    := flow/rse_lane/config.mk
+LANE_BUILD     := $(CURDIR)/build/rse_lane
+LANE_STAGE     := flow/common/stage.sh
+LANE_SETTINGS   = $(foreach s,$(1),--section $(LANE_CONFIG):$(s))
+LANE_FILES      = $(foreach f,$(1),--in $(f))
+
+# The platform sets DONT_USE_CELLS itself, so the lane's list goes on
+# make's command line. DFFHQx4 and DFFLQx4 have no scan twin.
+LANE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# ABC sees SLVT cells as no larger than the others and gave them 30%
+# of the netlist. Synthesis therefore maps to LVT and RVT, and SLVT
+# comes in only where placement's repair needs it.
+LANE_SYNTH_DONT_USE := $(LANE_DONT_USE) *_ASAP7_75t_SL
+
+# ORFS in one work folder; $(1) names the folder under build/rse_lane
+# and $(2) gives the cells barred
+LANE_ORFS       = $(MAKE) --no-print-directory -C $(LANE_BUILD) -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(LANE_BUILD)/$(1) \
+                  FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 DONT_USE_CELLS='$(2)'
+LANE_RESULTS    = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/base
+LANE_REPORTS    = $(LANE_BUILD)/$(1)/reports/asap7/rse_lane/base
+LANE_LOGS       = $(LANE_BUILD)/$(1)/logs/asap7/rse_lane/base
+
+LANE_SLVT_MAX  := $(shell sed -n 's/^export VT_SLVT_MAX *= *//p' $(LANE_CONFIG))
+LANE_RTL       := rtl/common/rse_pkg.sv \
+                  $(filter-out %/rse_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                  $(sort $(wildcard rtl/lane/*.sv))
+
+# ==================================================================
+# stages
+# ==================================================================
+
+# $(1) work folder
+define lane_synth
+	@mkdir -p $(LANE_BUILD)/$(1)
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/synth.stamp \
+	  $(call LANE_FILES,$(LANE_RTL) flow/rse_lane/flow.sdc) \
+	  $(call LANE_SETTINGS,design corners synthesis) \
+	  --out $(call LANE_RESULTS,$(1))/1_synth.odb \
+	  -- $(call LANE_ORFS,$(1),$(LANE_SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth
+	VT_DB=$(call LANE_RESULTS,$(1))/1_synth.odb VT_SLVT_MAX=$(LANE_SLVT_MAX) \
+	  VT_REPORT=$(call LANE_REPORTS,$(1))/synth_vt.rpt \
+	  openroad -exit -no_init -threads 4 flow/common/vt_count.tcl
+endef
+
+define lane_floorplan
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/floorplan.stamp \
+	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/1_2_yosys.v $(call LANE_RESULTS,$(1))/1_synth.sdc) \
+	  $(call LANE_FILES,flow/rse_lane/floorplan.tcl flow/rse_lane/tapcell.tcl) \
+	  $(call LANE_FILES,flow/rse_lane/pdn.tcl flow/rse_lane/pdn_slots.tcl flow/common/scan_swap.tcl) \
+	  $(call LANE_SETTINGS,design corners floorplan routing repair) \
+	  --out $(call LANE_RESULTS,$(1))/2_floorplan.odb \
+	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE)) do-floorplan
+endef
+
+# $(2) the ORFS steps of placement to run
+define lane_place
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/place.stamp \
+	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/2_floorplan.odb $(call LANE_RESULTS,$(1))/2_floorplan.sdc) \
+	  $(call LANE_FILES,flow/rse_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl) \
+	  $(call LANE_SETTINGS,design corners placement routing repair) \
+	  --out $(call LANE_RESULTS,$(1))/$(3) \
+	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE)) $(2)
+endef
+
+# $(2) the saved stage, $(3) the checks, $(4) the mode whose SDC is read
+define lane_ci_checks
+	$(call LANE_ORFS,$(1),$(LANE_DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	  CI_DB=$(call LANE_RESULTS,$(1))/$(2).odb CI_CHECKS='$(3)' \
+	  CI_SDC=$(CURDIR)/flow/rse_lane/$(4).sdc CI_MACRO_ORIENTS='R0 MY' CI_GATED_MODES=shift \
+	  RUN_LOG_NAME_STEM=ci_$(2)_$(4)
+
+endef
+
+LANE_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+                    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+LANE_GP_STEPS    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# ==================================================================
+# targets
+# ==================================================================
+
+lane-synth:
+	$(call lane_synth,main)
+
+lane-floorplan: lane-synth
+	$(call lane_floorplan,main)
+
+lane-place: lane-floorplan
+	$(call lane_place,main,$(LANE_PLACE_STEPS),3_place.odb)
+	VT_DB=$(call LANE_RESULTS,main)/3_place.odb VT_SLVT_MAX=$(LANE_SLVT_MAX) \
+	  VT_REPORT=$(call LANE_REPORTS,main)/place_vt.rpt \
+	  openroad -exit -no_init -threads 4 flow/common/vt_count.tcl
+	$(call LANE_ORFS,main,$(LANE_DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+	  REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_timing
+
+lane-check:
+	python3 scripts/check_layout.py --level lane \
+	  --odb $(call LANE_RESULTS,main)/3_place.odb \
+	  --synth $(call LANE_REPORTS,main)/synth_stat.txt \
+	  --config $(LANE_CONFIG)
+
+# CI runs the lane in a folder of its own up to global placement, so
+# that a run of the main flow is never overwritten.
+lane-ci:
+	@mkdir -p $(LANE_BUILD)/ci && date +%s >$(LANE_BUILD)/ci/start
+	$(call lane_synth,ci)
+	$(call lane_floorplan,ci)
+	$(call lane_ci_checks,ci,2_floorplan,macros supplies grid,flow)
+	$(call lane_place,ci,$(LANE_GP_STEPS),3_3_place_gp.odb)
+	$(foreach mode,func shift flow,$(call lane_ci_checks,ci,3_3_place_gp,constraints macros supplies,$(mode)))
+	python3 scripts/check_layout.py --level lane --global-placement \
+	  --odb $(call LANE_RESULTS,ci)/3_3_place_gp.odb \
+	  --synth $(call LANE_REPORTS,ci)/synth_stat.txt \
+	  --config $(LANE_CONFIG)
+	@echo "lane-ci: $$(( $$(date +%s) - $$(cat $(LANE_BUILD)/ci/start) )) s"
+
+# Pictures of the placed lane and its grid. The GUI needs an X
+# server, which xvfb-run provides.
+lane-images:
+	@mkdir -p $(LANE_BUILD)/images
+	IMAGE_DB=$(call LANE_RESULTS,main)/3_place.odb IMAGE_PREFIX=$(LANE_BUILD)/images/3_place \
+	  xvfb-run -a openroad -exit -no_init -threads 4 flow/common/layout_images.tcl
