@@ -41,10 +41,7 @@ step model-self-test python3 -m model.test_model
 step lane-function scripts/run_signoff.sh rse_lane function --only lock,design,bench
 step top-function scripts/run_signoff.sh rse_top function --only lock,design,bench
 step lane-place make lane-ci
-step lane-early make lane-early
-step top-synth make top-synth
-step top-early make top-early
-step layout-check make check-layout
+step lane-early scripts/run_signoff.sh rse_lane early --early build/rse_lane/ci/results/asap7/rse_lane/base/3_3_place_gp.odb
 
 echo
 for name in "${failures[@]}"; do

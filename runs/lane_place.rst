@@ -1,0 +1,56 @@
+.. ------------------------------------------------------------------
+.. lane_place.rst    first full-size placement of the lane
+.. ------------------------------------------------------------------
+
+==========================
+Lane placement, first pass
+==========================
+
+1. Run
+======
+
+The lane ``rse_lane`` was synthesized at the slow corner (LVT and RVT, SLVT
+barred in synthesis), floorplanned at 53% starting utilization and placed at
+full size with its scan chains stitched (``make lane-place``, NUM_CORES 4).
+Timing is at SS with ideal clocks and placement parasitics. The SRAM views are
+typical only, so every figure that passes through an SRAM is an estimate.
+
+2. Results
+==========
+
+The figures of the run are listed below.
+
+======================== ====================================
+Figure                   Value
+======================== ====================================
+Core                     332.7 x 67.0 um, aspect 4.97:1
+Cells after placement    51,427 (SLVT 1.8%)
+Scan flops               11,353 in 17 chains of 667 to 668
+Setup WNS, TNS           -27.9 ps, -75.8 ps (5 endpoints)
+Hold WNS (ideal clocks)  -8.4 ps
+Placed utilization       57.3%
+======================== ====================================
+
+The failing endpoints all lie in the parking unit's free-entry search, which
+synthesis built as a ripple of OR gates fed by the egress credit count through
+DEC::
+
+    -27.9      1  u_parking/park_free$_SDFF_PP0_/D
+    -23.1      3  u_parking/free_onehot_q[*]$_SDFF_PP0_/D
+     -2.9      1  u_parking/released_count[*]$_DFF_P_/D
+
+3. Diagnosis and next step
+==========================
+
+The 64-entry free search is a priority chain of about 25 OR levels after the
+DEC decision. A prefix tree over the valid vector, or a search registered one
+cycle ahead from the next-state vector, removes the chain. The run is within
+the 45 ps allowed after placement, so the fix goes into the next RTL change.
+
+The first synthesis gave 11,349 flops, which made 16 chains of 710, above
+the limit of 700. The lane therefore has 17 chains.
+
+4. Not run
+==========
+
+Clock tree, routing, extraction and sign-off timing were not run.
