@@ -31,7 +31,7 @@ run or script that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - The loop is derived as 11 cycles DEC to DEC (specification 3.9) and the
        ingress buffer holds 16 flits.
-     - ``ring_loop``
+     - ``loop``
    * - R2
      - Two early flits of an unstaged chunk reach DEC with one parking entry
        left. The second is dropped or overwrites an entry. A parked flit also
@@ -39,7 +39,7 @@ run or script that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - A flit that may park enters DEC only with a parking entry reserved, and
        a parked flit returns its credit (specification 3.4).
-     - ``parking``
+     - ``park``
    * - R3
      - The last fill beat of chunk X is written while flit F of X is in DEC.
        The lane reads nothing for F, while the tracker could answer reduce or
@@ -48,7 +48,7 @@ run or script that covers it. Bench runs are named by their ``+test`` plusarg.
      - The lane decides every verdict from the bank state that drives the read
        and sends verdicts and completions as one ordered stream. The park write
        precedes any release (specification 3.3, 4.1, 4.4).
-     - tracker pipeline model, ``fill_offset``
+     - tracker pipeline model, ``fillrace``
    * - R4
      - A divider inside the block, restarted by reset, set the AXI phase, so a
        master one core cycle off saw 9 ps of its budget.
@@ -56,34 +56,34 @@ run or script that covers it. Bench runs are named by their ``+test`` plusarg.
      - ``clk_axi_en`` from the parent's clock controller gates the root in an
        ICG (specification 5.1).
      - generated clock in the SDC, RTL assertion on ``clk_axi_en``,
-       ``axi_reset``
+       ``reset_axi``
    * - R5
      - Twenty released flits of one chunk delay a staged flit that arrives
        behind them by 20 cycles.
      - high
      - A released flit enters DEC only when the head cannot, apart from the
        bounded case of specification 3.4.
-     - ``release_burst``
+     - ``release``
    * - R6
      - Refilling a bank only after the tracker counted every flit loses 3
        cycles a chunk, since fill and demand balance exactly.
      - high
      - The lane frees a bank on the read of its last flit from its own read
        counter (specification 3.5).
-     - ``workload``, ``short_chunks``
+     - ``workload`` (128-flit and 32-flit chunks)
    * - R7
      - A tracker lookup that misses had no path within the flit's pipeline.
      - medium
      - The tracker is off the flit path, and a miss allocates an entry in the
        same cycle (specification 4.2).
-     - tracker pipeline model, ``tracker_full``
+     - tracker pipeline model, ``tracker``
    * - R8
      - A core reset left stale arrival counts, and the platform's SRAM models
        OR each write into the old word.
      - high
      - Valid bits in flops cover the descriptor and arrival-state words, and
        own overwriting models simulate every SRAM (specification 4.6).
-     - ``core_reset``, four-state reset simulation, memory test
+     - ``reset_core``, four-state reset simulation, memory test
    * - R9
      - The plan's flops filled 96% of 12 chains of 700 and most of the lane
        area.
@@ -121,7 +121,7 @@ specification before the units concerned were written.
      - The DMA fills each lane's chunks in ring arrival order with at most two
        RS chunks open on a link (specification 4.5), and the head is matched
        against the banks before DEC (specification 3.2).
-     - link protocol model, ``parking``
+     - link protocol model, ``park``
    * - S2
      - 257 requests in 256 cycles on one lookup port overflow a queue, and
        4-flit chunks need more arrival-state accesses than one SRAM port
@@ -130,7 +130,7 @@ specification before the units concerned were written.
      - Completions have their own port per lane, park verdicts allocate
        nothing, the common path needs no arrival-state access, and a lane
        admits requests only with ``trk_ready`` (specification 4.1 to 4.3).
-     - tracker pipeline model, ``tracker_full``
+     - tracker pipeline model, ``tracker``
    * - S3
      - A reset of one end of a ring link leaves the other end with a wrong
        credit count.
@@ -138,25 +138,25 @@ specification before the units concerned were written.
      - Link ready signals in both directions. A sender holds zero credits
        while the link is down, and the receiver grants its free places once
        the link is up (specification 3.8).
-     - link protocol model, ``ring_loop``
+     - link protocol model, ``loop``
    * - S4
      - An asynchronous reset assertion reaches synchronous-reset flops at
        different edges, so a write can be performed with a cleared address.
      - high
      - Both reset edges pass a two-flop synchronizer without reset, and the
        cycles are counted in the minimum lengths (specification 5.2).
-     - ``axi_reset``, ``reset_random``
+     - ``reset_axi``, ``reset_both``
    * - S5
      - A released flit that waits for an idle ingress cycle holds its bank,
        and the fill loses about 255 cycles.
      - medium
      - A release may enter ahead of the head when only parked flits hold its
        bank, within the 3 spare cycles (specification 3.4).
-     - ``workload``, ``release_burst``
+     - ``workload``, ``release``
    * - S6
      - Forcing the AXI clock gate open in test mode clocks the AXI domain at
        the core rate during at-speed capture.
      - medium
      - The gate's test enable is ``scan_enable``, so capture clocks the AXI
        domain by ``clk_axi_en`` as in function (specification 5.3).
-     - ``axi_reset`` capture case
+     - ``bist`` capture case
