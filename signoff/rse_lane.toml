@@ -22,3 +22,81 @@ sdc  = ["flow/rse_lane/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/rse_lane/shift.sdc"]
+
+# ---- port budgets ------------------------------------------------
+# The lane's own budgets, derived in the flow's SDC from the block
+# budgets and the top-level wire to each lane pin.
+[[timing.port]]
+name      = "ring_in*"
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "fill*"
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ring_out*"
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "trk_*"
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.650]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "csr_*"
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "mbist_*"
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
