@@ -42,9 +42,19 @@ SRAM views are estimates.
 ## Status
 
 The block is not signed off. Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the full sign-off run are open, and so are
-coverage, gate-level simulation, equivalence and the IR analysis. Open items
-stand in `signoff/pending` and `tb/pending` with their figures.
+size, and sign-off's lock, design and bench checks pass on both levels. The
+following are open:
+
+- clock trees, routing, GDS, the full sign-off run and the IR analysis of both
+  levels;
+- mutants: with no mutant on, the `tracker` run fails on the RTL as Yosys
+  reads it, so no mutant is drawn yet (`runs/bench.rst`);
+- coverage and gate-level simulation, not run yet;
+- `signoff --early` on the top, which needs a top netlist that CI can build
+  without the placed lane;
+- the lane's synthesized size (50,935 cells with buffers) against the
+  specification's ceiling of 50,000 cells, not yet judged by sign-off's size
+  check.
 
 ## Tools
 
@@ -57,7 +67,7 @@ Verilog and Python 3. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks of both levels, the lane's flow through global placement with its checks, `signoff --early` on both levels, and the layout check |
+| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks of both levels, the lane's flow through global placement with its checks and the layout check, and `signoff --early` on the placed lane |
 | `tb/run.sh` | builds the top-level testbench once and runs all twelve runs |
 | `make model` | the reference model's self-test and both protocol models (about 9 minutes) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
