@@ -39,13 +39,22 @@ DEC::
     -23.1      3  u_parking/free_onehot_q[*]$_SDFF_PP0_/D
      -2.9      1  u_parking/released_count[*]$_DFF_P_/D
 
+A second run on the RTL with 17 chains and the free-bank fill reached
+WNS -48.3 ps and TNS -201.8 ps on 8 endpoints, 3.3 ps short of the target. Its
+worst path starts at the egress credit count (``u_egress/count_q[4]``, 158 ps
+to the end of the egress logic), passes the DEC entry logic (to 276 ps) and a
+16-level OR ripple in the parking unit (593 ps) and arrives at
+``u_parking/free_onehot_q[63]/D`` at 901 ps against 853 ps required. A trial
+global route of that run had no overflow (M2 at 43.5%).
+
 3. Diagnosis and next step
 ==========================
 
 The 64-entry free search is a priority chain of about 25 OR levels after the
 DEC decision. A prefix tree over the valid vector, or a search registered one
-cycle ahead from the next-state vector, removes the chain. The run is within
-the 45 ps allowed after placement, so the fix goes into the next RTL change.
+cycle ahead from the next-state vector, removes the chain, and a registered
+credit-available flag beside DEC takes the egress counter off the path. Both
+are RTL changes for the next pass.
 
 The first synthesis gave 11,349 flops, which made 16 chains of 710, above
 the limit of 700. The lane therefore has 17 chains.

@@ -1,5 +1,6 @@
 # runs of both levels; figures at SS (0.63 V, 100 C, 5% derate) after the stage reached
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,record
-lane_place_1,rse_lane,detailed placement,-27.9,-75.8,-8.4 (ideal clocks),n/a,not routed,core 332.7 x 67.0 (7360 cell + 4445 macro at start),1c165b3,lane_place.rst
+lane_place_1,rse_lane,detailed placement,-27.9,-75.8,-8.4 (ideal clocks),n/a,not routed,core 332.7 x 67.0 (7360 cell + 4445 macro at start),02020c4 RTL with 16 chains,lane_place.rst
+lane_place_2,rse_lane,detailed placement,-48.3,-201.8,not repaired,0 (trial global route),not routed,core 332.7 x 67.0,1c165b3,lane_place.rst
 top_place_1,rse_top,detailed placement,0.0,0.0,4.3 (ideal clocks),n/a,not routed,see top_place.rst,1c165b3,top_place.rst
 bench_1,rse_top,RTL bench,n/a,n/a,n/a,n/a,n/a,n/a,1c165b3,bench.rst

@@ -31,7 +31,7 @@ SRAM views are estimates.
 |---|---|---|---|
 | Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | bench `workload`, commit 1c165b3 |
 | Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | bench `workload`, commit 1c165b3 |
-| Lane setup at SS after placement | WNS no worse than -45 ps | -27.9 ps, TNS -75.8 ps (estimate) | `runs/lane_place.rst` |
+| Lane setup at SS after placement | WNS no worse than -45 ps | -48.3 ps, TNS -201.8 ps, missed by 3.3 ps (estimate) | `runs/lane_place.rst` |
 | Top setup at SS after placement | WNS no worse than -45 ps | 0.0 ps, lane from its placed abstract (estimate) | `runs/top_place.rst` |
 | SLVT share | at most 28% of cells | lane 1.8% of 51,427 cells | placed lane, `flow/common/vt_count.tcl` |
 | Scan chains | at most 700 flops | 17 lane chains of 667 to 668 | placed lane, `scripts/check_layout.py` |
@@ -52,6 +52,8 @@ following are open:
 - coverage and gate-level simulation, not run yet;
 - `signoff --early` on the top, which needs a top netlist that CI can build
   without the placed lane;
+- the lane's placed setup, 3.3 ps short of the placement target, with the
+  parking free-entry search as the critical path;
 - the lane's synthesized size (50,935 cells with buffers) against the
   specification's ceiling of 50,000 cells, not yet judged by sign-off's size
   check.
