@@ -2,5 +2,6 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,record
 lane_place_1,rse_lane,detailed placement,-27.9,-75.8,-8.4 (ideal clocks),n/a,not routed,core 332.7 x 67.0 (7360 cell + 4445 macro at start),02020c4 RTL with 16 chains,lane_place.rst
 lane_place_2,rse_lane,detailed placement,-48.3,-201.8,not repaired,0 (trial global route),not routed,core 332.7 x 67.0,1c165b3,lane_place.rst
-top_place_1,rse_top,detailed placement,0.0,0.0,4.3 (ideal clocks),n/a,not routed,see top_place.rst,1c165b3,top_place.rst
+top_place_1,rse_top,detailed placement,0.0,0.0,4.3 (ideal clocks),n/a,not routed,block 391.5 x 313.2,1c165b3,top_place.rst
+top_place_2,rse_top,detailed placement,35.5,0.0,3.3 (ideal clocks),1 (trial global route),not routed,block 391.5 x 313.2,1c165b3,top_place.rst
 bench_1,rse_top,RTL bench,n/a,n/a,n/a,n/a,n/a,n/a,1c165b3,bench.rst
