@@ -43,6 +43,7 @@ define lane_synth
 	@mkdir -p $(LANE_BUILD)/$(1)
 	$(LANE_STAGE) $(LANE_BUILD)/$(1)/synth.stamp \
 	  $(call LANE_FILES,$(LANE_RTL) flow/rse_lane/flow.sdc) \
+	  $(call LANE_FILES,flow/common/synth.tcl flow/common/abc_map.script) \
 	  $(call LANE_SETTINGS,design corners synthesis) \
 	  --out $(call LANE_RESULTS,$(1))/1_synth.odb \
 	  -- $(call LANE_ORFS,$(1),$(LANE_SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth

@@ -56,6 +56,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 909
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
+export SYNTH_SCRIPT   = $(COMMON_FLOW)/synth.tcl
+export ABC_MAP_SCRIPT = $(COMMON_FLOW)/abc_map.script
 
 # ==================================================================
 # floorplan

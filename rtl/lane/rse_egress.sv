@@ -125,19 +125,24 @@ module rse_egress
   // ---- credit counter --------------------------------------------
   // A credit in the transport register is usable in the same cycle, so
   // the loop from DEC to DEC is 11 cycles.
+  // The nonzero flag is registered beside the count, so DEC sees no
+  // compare behind the counter.
   logic [CREDIT_W-1:0] count_q;
   logic [CREDIT_W:0]   count_sum;
+  logic                nonzero_q;
 
-  assign credit_ok = (count_q != '0) | credit_west_q;
+  assign credit_ok = nonzero_q | credit_west_q;
   assign count_sum = (CREDIT_W + 1)'(count_q) + (CREDIT_W + 1)'(credit_west_q)
                    + (CREDIT_W + 1)'(rd_park) - (CREDIT_W + 1)'(enter);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !up_west_q) begin
       count_q      <= '0;
+      nonzero_q    <= 1'b0;
       credit_error <= 1'b0;
     end else begin
       count_q      <= count_sum[CREDIT_W-1:0];
+      nonzero_q    <= count_sum[CREDIT_W-1:0] != '0;
       credit_error <= count_sum > (CREDIT_W + 1)'(CREDITS);
     end
   end

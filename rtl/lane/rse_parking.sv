@@ -53,16 +53,6 @@ module rse_parking
   localparam int DEPTH = PARK_DEPTH;
 
   // ---- search helpers --------------------------------------------
-  // Log-depth prefix OR, so the 64-entry searches stay shallow.
-  function automatic logic [DEPTH-1:0] lowest_onehot(input logic [DEPTH-1:0] mask);
-    logic [DEPTH-1:0] below;
-    below = mask << 1;
-    for (int step = 1; step < DEPTH; step = step * 2) begin
-      below = below | (below << step);
-    end
-    return mask & ~below;
-  endfunction
-
   function automatic logic [PARK_W-1:0] onehot_index(input logic [DEPTH-1:0] onehot);
     logic [PARK_W-1:0] index;
     index = '0;
@@ -138,19 +128,36 @@ module rse_parking
   logic [DEPTH-1:0] free_mask;
   logic [DEPTH-1:0] free_rest;
 
+  logic [DEPTH-1:0] free_first;
+  logic [DEPTH-1:0] free_next;
+  logic             free_any;
+  logic             free_next_any;
+
   assign free_mask = ~valid_q;
   assign free_rest = free_mask & ~free_onehot_q;
+
+  rse_find_first #(.WIDTH(DEPTH)) u_free_first (
+    .mask   (free_mask),
+    .onehot (free_first),
+    .any    (free_any)
+  );
+
+  rse_find_first #(.WIDTH(DEPTH)) u_free_next (
+    .mask   (free_rest),
+    .onehot (free_next),
+    .any    (free_next_any)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       free_onehot_q <= '0;
       free_valid_q  <= 1'b0;
     end else if (park_take) begin
-      free_onehot_q <= lowest_onehot(free_rest);
-      free_valid_q  <= |free_rest;
+      free_onehot_q <= free_next;
+      free_valid_q  <= free_next_any;
     end else begin
-      free_onehot_q <= lowest_onehot(free_mask);
-      free_valid_q  <= |free_mask;
+      free_onehot_q <= free_first;
+      free_valid_q  <= free_any;
     end
   end
 
@@ -168,18 +175,35 @@ module rse_parking
   logic             issue;
   logic [DEPTH-1:0] issue_onehot;
 
+  logic [DEPTH-1:0] pick_first;
+  logic [DEPTH-1:0] pick_next;
+  logic             pick_any;
+  logic             pick_next_any;
+
   assign pick_rest = released_q & ~pick_onehot_q;
+
+  rse_find_first #(.WIDTH(DEPTH)) u_pick_first (
+    .mask   (released_q),
+    .onehot (pick_first),
+    .any    (pick_any)
+  );
+
+  rse_find_first #(.WIDTH(DEPTH)) u_pick_next (
+    .mask   (pick_rest),
+    .onehot (pick_next),
+    .any    (pick_next_any)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       pick_onehot_q <= '0;
       pick_valid_q  <= 1'b0;
     end else if (issue) begin
-      pick_onehot_q <= lowest_onehot(pick_rest);
-      pick_valid_q  <= |pick_rest;
+      pick_onehot_q <= pick_next;
+      pick_valid_q  <= pick_next_any;
     end else begin
-      pick_onehot_q <= lowest_onehot(released_q);
-      pick_valid_q  <= |released_q;
+      pick_onehot_q <= pick_first;
+      pick_valid_q  <= pick_any;
     end
   end
 
