@@ -393,9 +393,16 @@ module rse_tracker
 
   assign wb_base = arr_word_held ? arr_rd_data : '0;
 
+  // Each field is written with a constant select. Yosys reads a select
+  // at a variable offset as a shift by a negative amount, and Verilator
+  // evaluates that netlist with the AG field lost.
   always_comb begin
     arr_wb_data = wb_base;
-    arr_wb_data[(wb_phase ? FIELD_W : 0) +: FIELD_W] = FIELD_W'(entry_count[wb_entry]);
+    if (wb_phase) begin
+      arr_wb_data[FIELD_W +: FIELD_W] = FIELD_W'(entry_count[wb_entry]);
+    end else begin
+      arr_wb_data[0 +: FIELD_W] = FIELD_W'(entry_count[wb_entry]);
+    end
   end
 
   assign arr_wb       = wb_busy && !complete[wb_entry];
