@@ -14,6 +14,7 @@ all: ci
 include mk/model.mk
 include mk/lane.mk
 include mk/top.mk
+include mk/checks.mk
 
 # ---- bench and function checks ------------------------------------
 bench:

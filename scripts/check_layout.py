@@ -41,6 +41,7 @@ LEVELS = {
         "lanes": None,
     },
     "top": {
+        "level_um": 0.01,
         "utilization": None,
         "aspect": (1.225, 1.275),
         "keep_x": 4.32,
@@ -65,7 +66,7 @@ LEVELS = {
 # halo_pin are read as keep_y and the wider of the two as keep_x.
 # Tables that this script does not check make it fail by name, so
 # that no target passes unread.
-CHECKED_TABLES = {"blocks", "lanes", "srams", "sides"}
+CHECKED_TABLES = {"blocks", "lanes", "srams", "sides", "pass"}
 
 
 def load_targets(level, path):
@@ -88,11 +89,11 @@ def load_targets(level, path):
             target["aspect"] = tuple(value)
         elif key == "sides":
             target["sides"] = [(entry["side"], entry["pattern"]) for entry in value]
-            unread += [f"sides {entry['pattern']} lane" for entry in value if entry.get("lane")]
+            target["lane_sides"] = [entry["pattern"] for entry in value if entry.get("lane")]
         elif key == "srams":
             target["keepout_blockage"] = value.get("keepout") != "rows"
             target["srams"] = value
-        elif key in target or key in CHECKED_TABLES:
+        elif key in target or key in CHECKED_TABLES or key == "level_um":
             target[key] = value
         else:
             unread.append(key)
@@ -123,7 +124,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     puts "MACRO [$inst getName] [$master getName] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]]"
   } elseif {[string match CORE* $type]} {
-    puts "CELL $type [$inst getPlacementStatus] [box [$inst getBBox]]"
+    puts "CELL $type [$inst getPlacementStatus] [box [$inst getBBox]] [$inst getName]"
   }
 }
 foreach blockage [$block getBlockages] {
@@ -140,8 +141,28 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} { puts "SUPPLY [$net getName] [[$sbox getTechLayer] getName]" }
+      if {![$sbox isVia]} { puts "SUPPLY [$net getName] [[$sbox getTechLayer] getName] [box $sbox]" }
     }
+  }
+}
+
+# ---- pins to blocks ---------------------------------------------
+# Each port is followed through port buffers to the block pins on
+# its net, which a top's pins are placed level with.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        puts "PINLINK [$bterm getName] [$inst getName] [[$iterm getMTerm] getName] [box [$iterm getBBox]]"
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isInputSignal] == [expr {[$bterm getIoType] eq "INPUT"}]} {
+        set other [expr {[$iterm isInputSignal] ? [$inst getFirstOutput] : [$inst getFirstInput]}]
+        if {$other ne "NULL"} { set next [$other getNet] }
+      }
+    }
+    set net $next
   }
 }
 
@@ -302,6 +323,7 @@ def check(args):
 
     die = core = None
     macros, cells, blockages, pins, supply, chains, opens = [], [], [], [], set(), [], []
+    straps, links = [], {}
     flops = enabled = None
     for line in run_dump(args.odb, target, tool):
         word = line.split()
@@ -314,13 +336,16 @@ def check(args):
         elif word[0] == "MACRO":
             macros.append((word[1], word[2], word[3], word[4], tuple(map(float, word[5:9]))))
         elif word[0] == "CELL":
-            cells.append((word[1], word[2], tuple(map(float, word[3:7]))))
+            cells.append((word[1], word[2], tuple(map(float, word[3:7])), word[7]))
         elif word[0] == "BLOCKAGE":
             blockages.append((word[1] == "1", tuple(map(float, word[2:6]))))
         elif word[0] == "PIN":
             pins.append((word[1], word[2], word[3], tuple(map(float, word[4:8]))))
         elif word[0] == "SUPPLY":
             supply.add(word[2])
+            straps.append((word[1], word[2], tuple(map(float, word[3:7]))))
+        elif word[0] == "PINLINK":
+            links.setdefault(word[1], []).append((word[2], word[3], tuple(map(float, word[4:8]))))
         elif word[0] == "SCANFLOPS":
             flops = int(word[1])
         elif word[0] == "SCANENABLED":
@@ -471,14 +496,76 @@ def check(args):
         if srams.get("column") == "west" and target.get("lanes"):
             lane_west = min((m[4][0] for m in macros if m[1] == target["blocks"]["master"]), default=die[2])
             expect(all(m[4][2] <= lane_west for m in chosen), "top SRAMs wholly west of the lanes")
+    # ---- lane pins level with their lane ----------------------------
+    lane_boxes = {m[0]: m[4] for m in macros if target["blocks"] and m[1] == target["blocks"]["master"]}
+    for pattern in target.get("lane_sides", []):
+        matched = [p for p in signal_pins if re.match(pattern, p[0])]
+        outside, unlevel, unlinked, offset = [], [], [], 0.0
+        for name, kind, layer, box in matched:
+            lane = f"u_lane{re.search(r'[0-9]', name).group(0)}"
+            lane_box = lane_boxes.get(lane)
+            if lane_box is None or box[1] < lane_box[1] - 1e-3 or box[3] > lane_box[3] + 1e-3:
+                outside.append(name)
+            ends = [link[2] for link in links.get(name, []) if link[0] == lane]
+            if not ends:
+                unlinked.append(name)
+                continue
+            gap = min(abs((box[1] + box[3]) / 2 - (end[1] + end[3]) / 2) for end in ends)
+            offset = max(offset, gap)
+            if gap > target["level_um"]:
+                unlevel.append(f"{name} ({gap:.3f} um)")
+        expect(matched and not outside, f"{len(matched)} pins '{pattern}' within their lane's height" if not outside
+               else f"pins '{pattern}' outside their lane's height: {outside[:5]}")
+        expect(not unlinked, f"every pin '{pattern}' reaches its lane's pin" if not unlinked
+               else f"pins '{pattern}' with no pin of their lane on the net: {unlinked[:5]}")
+        expect(not unlevel, f"pins '{pattern}' level with their lane pins, at most {offset:.3f} um apart"
+               if not unlevel else f"pins '{pattern}' more than {target['level_um']} um off their lane pin: "
+               f"{unlevel[:5]}")
+
+    # ---- pass-through bus -----------------------------------------
+    if target.get("pass"):
+        bus = target["pass"]
+        ends = {}
+        for name, kind, layer, box in signal_pins:
+            found = re.match(r"^pass_(in|out)\[(\d+)\]$", name)
+            if found:
+                ends.setdefault(found.group(1), {})[int(found.group(2))] = (layer, box)
+        ins, outs = ends.get("in", {}), ends.get("out", {})
+        expect(len(ins) == bus["bits"] and len(outs) == bus["bits"],
+               f"pass_in {len(ins)} and pass_out {len(outs)} pins, {bus['bits']} each")
+        layers = sorted({layer for layer, _ in list(ins.values()) + list(outs.values())})
+        expect(layers == [bus["layer"]], f"pass-through pins on {layers}, target {bus['layer']}")
+        if bus.get("aligned"):
+            skewed = [bit for bit in ins if bit not in outs or
+                      abs((ins[bit][1][0] + ins[bit][1][2]) / 2 - (outs[bit][1][0] + outs[bit][1][2]) / 2) > 1e-3]
+            expect(not skewed, f"pass_out[i] directly below pass_in[i] for {len(ins)} bits" if not skewed
+                   else f"pass_out not below pass_in for bits {skewed[:8]}")
+        clear = bus.get("strap_clear_um", 0.0)
+        bus_straps = [b for net, layer, b in straps if layer == bus["layer"]]
+        touched = sorted({bit for bit, (layer, box) in ins.items() for strap in bus_straps
+                          if strap[0] < box[2] + clear and box[0] - clear < strap[2]})
+        expect(not touched, f"no {bus['layer']} supply strap within {clear} um of a bus track "
+               f"({len(bus_straps)} straps)" if not touched else f"straps within {clear} um of bus bits {touched[:8]}")
+        for stage in bus.get("stages", []):
+            upper, lower = (lane_boxes.get(name) for name in stage["between"])
+            members = [c for c in cells if re.match(stage["cells"], c[3])]
+            if upper is None or lower is None:
+                failures.append(f"stage '{stage['cells']}': lanes {stage['between']} not placed")
+                continue
+            strays = [c[3] for c in members if c[2][1] < lower[3] - 1e-3 or c[2][3] > upper[1] + 1e-3]
+            expect(members and not strays, f"{len(members)} cells of '{stage['cells']}' in the channel between "
+                   f"{stage['between'][0]} and {stage['between'][1]}" if members and not strays
+                   else f"'{stage['cells']}': {len(members)} cells, outside the channel: {strays[:5]}")
+
     for key in unread:
         failures.append(f"target '{key}' is not checked by this script")
 
-    for note in notes:
-        print(f"  ok    {note}")
-    for failure in failures:
-        print(f"  FAIL  {failure}")
-    print(f"check_layout {args.level}: {len(notes)} passed, {len(failures)} failed")
+    lines = [f"  ok    {note}" for note in notes] + [f"  FAIL  {failure}" for failure in failures]
+    lines.append(f"check_layout {args.level}: {len(notes)} passed, {len(failures)} failed")
+    print("\n".join(lines))
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text("\n".join(lines) + "\n")
     return 1 if failures else 0
 
 
@@ -489,6 +576,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--synth")
     parser.add_argument("--targets", help="a TOML file of the level's targets")
+    parser.add_argument("--report", help="a copy of the printed result")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legal yet, so only the keep-out blockages are held")
     args = parser.parse_args()

@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------
+# checks.mk    scan, reset, flat timing, layout and clock checks
+# ------------------------------------------------------------------
+
+.PHONY: checks check-scan-lane check-scan-top check-reset-lane check-reset-top \
+        check-flat-timing check-layout-top check-clock-slew-lane check-clock-slew-top \
+        checks-placed-spef checks-selftest
+
+CHECKS         := $(CURDIR)/build/checks
+CHECK_STAGE    ?= 6_final
+
+# ---- inputs --------------------------------------------------------
+# Each defaults to the level's final stage of the main run, and any
+# can be given on make's command line.
+CHECK_LANE_DB     ?= $(call LANE_RESULTS,main)/$(CHECK_STAGE).odb
+CHECK_TOP_DB      ?= $(call TOP_RESULTS,main)/$(CHECK_STAGE).odb
+CHECK_LANE_CHAINS ?= $(call LANE_REPORTS,main)/scan_chains.rpt
+CHECK_TOP_CHAINS  ?= $(call TOP_REPORTS,main)/scan_chains.rpt
+CHECK_LANE_SPEF   ?= $(call LANE_RESULTS,main)/$(CHECK_STAGE).spef
+CHECK_TOP_SPEF    ?= $(call TOP_RESULTS,main)/$(CHECK_STAGE).spef
+CHECK_LANE_VIEWS  ?= $(TOP_LANE_VIEWS)
+
+checks: check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-timing \
+        check-layout-top check-clock-slew-lane check-clock-slew-top
+
+# ==================================================================
+# scan and reset
+# ==================================================================
+
+check-scan-lane:
+	python3 scripts/scan_shift.py --level lane --odb $(CHECK_LANE_DB) \
+	  --chains $(CHECK_LANE_CHAINS) --out $(CHECKS)/scan_shift_lane
+
+check-scan-top:
+	python3 scripts/scan_shift.py --level top --odb $(CHECK_TOP_DB) --chains $(CHECK_TOP_CHAINS) \
+	  --lane-odb $(CHECK_LANE_DB) --lane-chains $(CHECK_LANE_CHAINS) --out $(CHECKS)/scan_shift_top
+
+# CHECK_RESET_SOURCE=netlist simulates the final netlists instead.
+CHECK_RESET_SOURCE ?= rtl
+
+check-reset-lane:
+	python3 scripts/reset_sim.py --level lane --source $(CHECK_RESET_SOURCE) \
+	  $(if $(filter netlist,$(CHECK_RESET_SOURCE)),--odb $(CHECK_LANE_DB)) \
+	  --out $(CHECKS)/reset_sim_lane_$(CHECK_RESET_SOURCE)
+
+check-reset-top:
+	python3 scripts/reset_sim.py --level top --source $(CHECK_RESET_SOURCE) \
+	  $(if $(filter netlist,$(CHECK_RESET_SOURCE)),--odb $(CHECK_TOP_DB) --lane-odb $(CHECK_LANE_DB)) \
+	  --out $(CHECKS)/reset_sim_top_$(CHECK_RESET_SOURCE)
+
+# ==================================================================
+# timing
+# ==================================================================
+
+check-flat-timing:
+	python3 scripts/flat_timing.py --top-odb $(CHECK_TOP_DB) --lane-odb $(CHECK_LANE_DB) \
+	  --top-spef $(CHECK_TOP_SPEF) --lane-spef $(CHECK_LANE_SPEF) $(CHECK_FLAT_ARGS) \
+	  --out $(CHECKS)/flat_timing
+
+check-clock-slew-lane:
+	python3 scripts/clock_slew.py --level lane --odb $(CHECK_LANE_DB) \
+	  $(if $(wildcard $(CHECK_LANE_SPEF)),--spef $(CHECK_LANE_SPEF)) --out $(CHECKS)/clock_slew_lane
+
+check-clock-slew-top:
+	python3 scripts/clock_slew.py --level top --odb $(CHECK_TOP_DB) --lane-views $(CHECK_LANE_VIEWS) \
+	  $(if $(wildcard $(CHECK_TOP_SPEF)),--spef $(CHECK_TOP_SPEF)) --out $(CHECKS)/clock_slew_top
+
+# Estimated SPEF of placed databases, until the levels are routed.
+# Point CHECK_LANE_SPEF and CHECK_TOP_SPEF at these files to use them.
+checks-placed-spef:
+	@mkdir -p $(CHECKS)/spef
+	SPEF_DB=$(CHECK_LANE_DB) SPEF_OUT=$(CHECKS)/spef/rse_lane.spef \
+	  openroad -exit -no_init -no_splash -threads 4 flow/common/placed_spef.tcl
+	SPEF_DB=$(CHECK_TOP_DB) SPEF_OUT=$(CHECKS)/spef/rse_top.spef \
+	  openroad -exit -no_init -no_splash -threads 4 flow/common/placed_spef.tcl
+
+# ==================================================================
+# layout
+# ==================================================================
+
+check-layout-top:
+	python3 scripts/check_layout.py --level top --odb $(CHECK_TOP_DB) \
+	  --config $(TOP_CONFIG) --targets scripts/check_layout_top.toml --report $(CHECKS)/layout_top/summary.txt
+
+# ==================================================================
+# self-test
+# ==================================================================
+
+# Every check is fed one bad input and must fail on it.
+checks-selftest:
+	python3 scripts/checks_selftest.py --out $(CHECKS)/selftest

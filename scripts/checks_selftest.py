@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# checks_selftest.py    each check fed a bad input must fail
+# ------------------------------------------------------------------
+
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "scripts"
+LANE_DB = ROOT / "build/rse_lane/main/results/asap7/rse_lane/base/3_place.odb"
+TOP_DB = ROOT / "build/rse_top/main/results/asap7/rse_top/base/3_place.odb"
+
+# ==================================================================
+# bad inputs
+# ==================================================================
+
+
+def short_chains(folder):
+    """A lane of 17 chains of two flops, whose chain 5 holds a third
+    flop that the stitch report leaves out."""
+    lines = ["module rse_lane (clk, scan_enable, test_mode, scan_in, scan_out);",
+             " input clk;", " input scan_enable;", " input test_mode;",
+             " input [16:0] scan_in;", " output [16:0] scan_out;"]
+    rows = ["# chain position flop inverted_at_scan_out"]
+    for chain in range(17):
+        net = f"scan_in[{chain}]"
+        for position in range(3 if chain == 5 else 2):
+            name = f"flop_{chain}_{position}"
+            lines.append(f" SDFHx1_ASAP7_75t_L {name} (.CLK(clk), .D(test_mode), .QN(link_{chain}_{position}), "
+                         f".SE(scan_enable), .SI({net}));")
+            net = f"link_{chain}_{position}"
+            if position < 2:
+                rows.append(f"{chain} {position} {name} {1 - position}")
+        lines.append(f" BUFx2_ASAP7_75t_L out_{chain} (.A({net}), .Y(scan_out[{chain}]));")
+    lines.append("endmodule")
+    (folder / "short_chains.v").write_text("\n".join(lines) + "\n")
+    (folder / "short_chains.rpt").write_text("\n".join(rows) + "\n")
+    return ["scan_shift.py", "--level", "lane", "--netlist", folder / "short_chains.v",
+            "--chains", folder / "short_chains.rpt", "--out", folder / "scan_shift"]
+
+
+def unreset_output(folder):
+    """A lane whose csr_busy comes from a flop that no reset reaches."""
+    (folder / "unreset.v").write_text("""module rse_lane (clk, rst_n, csr_busy, ring_out_data, ring_out_hdr, scan_out);
+ input clk;
+ input rst_n;
+ output csr_busy;
+ output [1:0] ring_out_data;
+ output [1:0] ring_out_hdr;
+ output [0:0] scan_out;
+ TIELOx1_ASAP7_75t_L tie (.L(low));
+ SDFHx1_ASAP7_75t_L busy_q (.CLK(clk), .D(busy_n), .QN(busy_n), .SE(low), .SI(low));
+ INVx1_ASAP7_75t_L busy_out (.A(busy_n), .Y(csr_busy));
+endmodule
+""")
+    return ["reset_sim.py", "--level", "lane", "--source", "netlist", "--netlist", folder / "unreset.v",
+            "--out", folder / "reset_sim"]
+
+
+def slow_crossing(folder):
+    """A path from a top flop through all four lanes, 40 buffers each,
+    back to a top flop: far longer than the 909 ps clock."""
+    lane = ["module rse_lane (a, y);", " input a;", " output y;"]
+    for stage in range(40):
+        lane.append(f" BUFx2_ASAP7_75t_L b{stage} (.A({'a' if stage == 0 else f'n{stage - 1}'}), "
+                    f".Y({'y' if stage == 39 else f'n{stage}'}));")
+    (folder / "slow_lane.v").write_text("\n".join(lane + ["endmodule"]) + "\n")
+    top = ["module rse_top (clk, scan_enable);", " input clk;", " input scan_enable;",
+           " SDFHx1_ASAP7_75t_L launch (.CLK(clk), .D(back), .QN(l0), .SE(scan_enable), .SI(back));"]
+    for number in range(4):
+        top.append(f" rse_lane u_lane{number} (.a(l{number}), .y(l{number + 1}));")
+    top.append(" SDFHx1_ASAP7_75t_L capture (.CLK(clk), .D(l4), .QN(back), .SE(scan_enable), .SI(l4));")
+    (folder / "slow_top.v").write_text("\n".join(top + ["endmodule"]) + "\n")
+    (folder / "sdc").mkdir(exist_ok=True)
+    (folder / "sdc" / "func.sdc").write_text("create_clock -name clk -period 909 [get_ports clk]\n"
+                                             "set_case_analysis 0 [get_ports scan_enable]\n")
+    header = "\n".join(['*SPEF "IEEE 1481-1998"', '*DESIGN "{0}"', '*DATE "none"', '*VENDOR "none"',
+                        '*PROGRAM "none"', '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /",
+                        "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
+                        "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", ""])
+    net = "*D_NET {0} 1.0\n*CONN\n*I {1} O\n*I {2} I\n*CAP\n1 {2} 1.0\n*RES\n1 {1} {2} 0.1\n*END\n"
+    (folder / "slow_top.spef").write_text(header.format("rse_top") + net.format("l0", "launch:QN", "u_lane0:a"))
+    (folder / "slow_lane.spef").write_text(header.format("rse_lane") + net.format("n0", "b0:Y", "b1:A"))
+    return ["flat_timing.py", "--top-netlist", folder / "slow_top.v", "--lane-netlist", folder / "slow_lane.v",
+            "--top-spef", folder / "slow_top.spef", "--lane-spef", folder / "slow_lane.spef",
+            "--sdc-dir", folder / "sdc", "--modes", "func", "--corners", "slow", "--out", folder / "flat_timing"]
+
+
+def stray_stage_cell(folder):
+    """The placed top with one cell of the first pass-through stage
+    moved into lane 0."""
+    script = folder / "stray.tcl"
+    script.write_text(f"""read_db {TOP_DB}
+set block [ord::get_db_block]
+set lane [[$block findInst u_lane0] getBBox]
+foreach inst [$block getInsts] {{
+  if {{[string match u_pass_stage0* [$inst getName]]}} {{
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {{([$lane yMin] + [$lane yMax]) / 2}}]
+    break
+  }}
+}}
+write_db {folder / 'stray_stage.odb'}
+""")
+    subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4", script],
+                   capture_output=True, timeout=600, check=True)
+    return ["check_layout.py", "--level", "top", "--odb", folder / "stray_stage.odb",
+            "--config", ROOT / "flow/rse_top/config.mk", "--targets", SCRIPTS / "check_layout_top.toml",
+            "--report", folder / "layout_top/summary.txt"]
+
+
+def no_clock_tree(folder):
+    """The placed lane, whose clock net has no tree yet."""
+    return ["clock_slew.py", "--level", "lane", "--odb", LANE_DB, "--modes", "func", "--corners", "typical",
+            "--out", folder / "clock_slew"]
+
+
+# Each case gives the text that its failure must print, so that a
+# check which merely cannot run does not count as caught.
+CASES = [
+    ("scan_shift", short_chains, "flops shifted, report gives"),
+    ("reset_sim", unreset_output, "control outputs X or Z after reset"),
+    ("flat_timing", slow_crossing, "setup WNS"),
+    ("check_layout", stray_stage_cell, "outside the channel"),
+    ("clock_slew", no_clock_tree, "sinks over"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--only", nargs="+", help="case names")
+    args = parser.parse_args()
+
+    passed = failed = 0
+    for name, make, expected in CASES:
+        if args.only and name not in args.only:
+            continue
+        folder = Path(args.out).resolve() / name
+        folder.mkdir(parents=True, exist_ok=True)
+        start = time.time()
+        command = make(folder)
+        result = subprocess.run([sys.executable, SCRIPTS / command[0], *map(str, command[1:])],
+                                capture_output=True, text=True, timeout=3600)
+        output = result.stdout + result.stderr
+        (folder / "selftest.log").write_text(output)
+        caught = result.returncode != 0 and expected in output
+        passed, failed = passed + caught, failed + (not caught)
+        verdict = "caught" if caught else f"NOT CAUGHT (exit {result.returncode})"
+        case = " ".join(make.__doc__.split())
+        print(f"{name:13s} {verdict} in {time.time() - start:.0f} s: {case}")
+        if not caught:
+            print("    " + "\n    ".join(output.strip().splitlines()[-6:]))
+    print(f"checks-selftest: {passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -73,5 +73,7 @@ Verilog and Python 3. `make model` also needs the Debian package `rumur`.
 | `tb/run.sh` | builds the top-level testbench once and runs all twelve runs |
 | `make model` | the reference model's self-test and both protocol models (about 9 minutes) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
+| `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the top's layout targets and clock slew (results in `build/checks/`) |
+| `make checks-selftest` | feeds each of those checks one bad input, which it must fail |
 
 Build products go to `build/`, which is not committed.
