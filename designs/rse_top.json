@@ -60,7 +60,8 @@
     "fakeram7_128x64",
     "fakeram7_64x256",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rse_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -42,6 +42,7 @@ module rse_axi_slave
   input  logic                  irq_pending
 );
 
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // ---- request handshake -----------------------------------------
@@ -163,10 +164,17 @@ module rse_axi_slave
 
   // ---- response registers ----------------------------------------
   always_ff @(posedge clk_axi) begin
-    if (state == STATE_PENDING && !core_running) begin
+    if (!rst_n) begin
+      response <= RESP_OKAY;
+    end else if (state == STATE_PENDING && !core_running) begin
       response <= RESP_SLVERR;
     end else if (state == STATE_PENDING && answer) begin
-      response  <= answer_resp;
+      response <= answer_resp;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (state == STATE_PENDING && core_running && answer) begin
       axi_rdata <= answer_rdata;
     end
   end
