@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# scan_stitch.tcl    stitch scan flops into chains by location
+# scan_stitch.tcl    stitch scan chains by clock group and location
 # ------------------------------------------------------------------
 
 namespace eval scan {
@@ -41,21 +41,35 @@ set chains $::env(SCAN_CHAINS)
 set limit  $::env(SCAN_MAX_FLOPS)
 set offset $::env(SCAN_FIRST_BIT)
 set buffer [$db findMaster $::env(SCAN_BUFFER_CELL)]
+set lockup [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set no_end [expr {[info exists ::env(SCAN_NO_END)] ? $::env(SCAN_NO_END) : {}}]
 set core   [$block getCoreArea]
+if {$lockup eq "NULL"} {
+  utl::error FLW 916 "lockup latch $::env(SCAN_LOCKUP_CELL) not found"
+}
 
 # ---- flops -------------------------------------------------------
-# Falling-edge flops lead their chain, so that no bit races through
-# a falling-edge flop behind a rising-edge one in the same cycle.
+# Each flop belongs to the group of its clock net and edge. Chains take
+# whole groups where they can, so that a chain changes clock branch
+# only a few times, and a lockup latch sits at each change.
 set flops {}
+set groups [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master -> edge]} continue
   if {![$inst isPlaced]} {
     utl::error FLW 911 "scan flop [$inst getName] is not placed"
   }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    utl::error FLW 917 "scan flop [$inst getName] has no clock"
+  }
   lassign [scan::center [$inst getBBox]] x y
-  lappend flops [list $inst $x $y [expr {$edge eq "L" ? 0 : 1}]]
+  # Falling-edge groups sort first, so that no bit races through a
+  # falling-edge flop behind a rising-edge one in the same cycle.
+  set key [list [expr {$edge eq "L" ? 0 : 1}] [$clock_net getName]]
+  dict lappend groups $key [list $inst $x $y $clock_net]
+  lappend flops $inst
 }
 set total [llength $flops]
 set longest [expr {($total + $chains - 1) / $chains}]
@@ -66,8 +80,8 @@ if {$longest > $limit} {
 }
 
 # ---- ports -------------------------------------------------------
-# Chains take bands of flops from south to north in the order of
-# their scan inputs along the edge.
+# Chains take pieces from south to north in the order of their scan
+# inputs along the edge.
 set ports {}
 for {set k 0} {$k < $chains} {incr k} {
   set bit [expr {$offset + $k}]
@@ -82,39 +96,77 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 set ports [lsort -integer -index 3 $ports]
 
-# ---- bands -------------------------------------------------------
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 2 $flops]
-set width [$core dx]
-set start 0
-set report {}
+# ---- pieces ------------------------------------------------------
+# A group longer than a chain is cut into bands from south to north.
+# Pieces then fill the chains in order of their centre's height, and a
+# piece that overflows a chain is cut by x.
+set size [expr {$total / $chains}]
+set pieces {}
+foreach key [lsort [dict keys $groups]] {
+  set members [lsort -integer -index 2 [lsort -integer -index 1 [dict get $groups $key]]]
+  while {[llength $members] > 0} {
+    set piece [lrange $members 0 [expr {$size - 1}]]
+    set members [lrange $members $size end]
+    set sum_y 0
+    foreach entry $piece { incr sum_y [lindex $entry 2] }
+    lappend pieces [list [lindex $key 0] [expr {$sum_y / [llength $piece]}] $piece]
+  }
+}
+set pieces [lsort -integer -index 1 $pieces]
+set pieces [lsort -integer -index 0 $pieces]
+
+set chain_pieces {}
+set queue $pieces
 for {set k 0} {$k < $chains} {incr k} {
-  set size [expr {$total / $chains + ($k < $total % $chains ? 1 : 0)}]
-  set band [lrange $flops $start [expr {$start + $size - 1}]]
-  incr start $size
+  set room [expr {$total / $chains + ($k < $total % $chains ? 1 : 0)}]
+  set taken {}
+  while {$room > 0} {
+    set queue [lassign $queue piece]
+    lassign $piece edge_rank centre members
+    if {[llength $members] > $room} {
+      set members [lsort -integer -index 1 $members]
+      lappend taken [list $edge_rank [lrange $members 0 [expr {$room - 1}]]]
+      set queue [linsert $queue 0 [list $edge_rank $centre [lrange $members $room end]]]
+      set room 0
+    } else {
+      lappend taken [list $edge_rank $members]
+      incr room -[llength $members]
+    }
+  }
+  lappend chain_pieces $taken
+}
+
+set report {}
+set lockups 0
+for {set k 0} {$k < $chains} {incr k} {
   lassign [lindex $ports $k] in out in_x in_y out_x
 
-  # Ports on opposite edges take the band in one sweep toward the
-  # output. Ports on one edge take the band's south half outward and
-  # its north half back.
-  if {abs($out_x - $in_x) > $width / 2} {
-    set order [expr {$out_x > $in_x ? "-increasing" : "-decreasing"}]
-    set band [lsort -integer $order -index 1 $band]
-  } else {
-    set half [expr {[llength $band] / 2}]
-    set away [expr {$in_x < [$core xMin] + $width / 2 ? "-increasing" : "-decreasing"}]
-    set back [expr {$away eq "-increasing" ? "-decreasing" : "-increasing"}]
-    set band [concat [lsort -integer $away -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-                     [lsort -integer $back -index 1 [lrange $band $half end]]]
+  # Pieces follow each other by their centre along the sweep from the
+  # input port toward the output port, and each piece is swept the
+  # same way.
+  set order [expr {$out_x >= $in_x ? "-increasing" : "-decreasing"}]
+  set ranked {}
+  foreach piece [lindex $chain_pieces $k] {
+    lassign $piece edge_rank members
+    set sum_x 0
+    foreach entry $members { incr sum_x [lindex $entry 1] }
+    lappend ranked [list $edge_rank [expr {$sum_x / [llength $members]}] \
+                      [lsort -integer $order -index 1 $members]]
   }
-  set band [lsort -integer -index 3 $band]
+  set ranked [lsort -integer $order -index 1 $ranked]
+  set ranked [lsort -integer -index 0 $ranked]
+  set band {}
+  foreach piece $ranked {
+    set band [concat $band [lindex $piece 2]]
+  }
 
   # A synchronizer's first stage may not end a chain, so the last such
-  # flop trades places with the nearest one before it that may.
+  # flop trades places with the nearest one before it on the same clock.
   set last [expr {[llength $band] - 1}]
   foreach pattern $no_end {
     if {[string match $pattern [[lindex $band $last 0] getName]]} {
       for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        if {[lindex $band $i 3] ne [lindex $band $last 3]} break
         if {![string match $pattern [[lindex $band $i 0] getName]]} {
           set swap [lindex $band $i]
           lset band $i [lindex $band $last]
@@ -144,13 +196,28 @@ for {set k 0} {$k < $chains} {incr k} {
     }
   }
 
+  # Where the clock net changes, a latch that is open while the
+  # launching clock is low holds the bit for half a cycle, so the shift
+  # path gains that much hold margin across the branches.
   set index 0
+  set previous ""
   foreach entry $band {
     set inst [lindex $entry 0]
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
       utl::error FLW 914 "[$inst getName]/SI is already connected"
     }
+    if {$previous ne "" && [lindex $previous 3] ne [lindex $entry 3]} {
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_${k}_$index"]
+      [$latch findITerm D] connect $link
+      [$latch findITerm CLK] connect [lindex $previous 3]
+      set link [odb::dbNet_create $block "scan_lockup_net_${k}_$index"]
+      [$latch findITerm Q] connect $link
+      $latch setLocation [lindex $previous 1] [lindex $previous 2]
+      $latch setPlacementStatus PLACED
+      incr lockups
+    }
+    set previous $entry
     $si connect $link
     set qn [$inst findITerm QN]
     set link [$qn getNet]
@@ -198,6 +265,7 @@ for {set k 0} {$k < $chains} {incr k} {
   utl::info FLW 915 "scan chain $k: [llength $band] flops from [$in getName] to [$out getName]"
 }
 
+utl::info FLW 918 "$lockups lockup latches where chains change clock net"
 global_connect
 
 # ---- record ------------------------------------------------------

@@ -84,6 +84,7 @@ export SCAN_CHAINS      = 17
 export SCAN_FIRST_BIT   = 0
 export SCAN_MAX_FLOPS   = 700
 export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
 # ==================================================================
 # placement
@@ -110,3 +111,45 @@ export MAX_ROUTING_LAYER = M6
 export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
+
+# ==================================================================
+# clock tree
+# ==================================================================
+
+# The tree's own repair is skipped. cts_post.tcl hangs the SRAMs on
+# the register tree, sources the SDC again with propagated clocks
+# (the port budgets follow the tree) and repairs setup and hold.
+# Gated branches came out about 80 ps earlier than the free ones until
+# the tree balanced their levels. Leaf nets spanned up to 112 um at a
+# diameter of 40, and the slowest leaves held the hold misses, so the
+# clusters are smaller. The root nets' double-spaced rule overflowed
+# global routing over the 64 gated trees of the parking unit, so the
+# tree is built without it.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/cts_post.tcl
+export CTS_SDC_FILE           = $(LANE_FLOW)/flow.sdc
+export CTS_SRAM_MASTERS       = fakeram*
+export CTS_SRAM_CLOCK_PIN     = clk
+
+# ==================================================================
+# global route
+# ==================================================================
+
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+export SKIP_REPORT_METRICS    = 1
+
+# ==================================================================
+# detailed route
+# ==================================================================
+
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ==================================================================
+# finishing
+# ==================================================================
+
+export GDS_ALLOW_EMPTY = fakeram.*
