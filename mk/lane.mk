@@ -2,29 +2,37 @@
 # lane.mk    lane partition flow targets
 # ------------------------------------------------------------------
 
-.PHONY: lane-synth lane-floorplan lane-place lane-ci lane-check lane-images
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
+        lane-ci lane-check lane-images
 
 FLOW_HOME      ?= /opt/orfs/flow
 LANE_CONFIG    := flow/rse_lane/config.mk
 LANE_BUILD     := $(CURDIR)/build/rse_lane
 LANE_STAGE     := flow/common/stage.sh
-LANE_SETTINGS   = $(foreach s,$(1),--section $(LANE_CONFIG):$(s))
+LANE_SETTINGS   = $(foreach s,$(1),--section $(LANE_CONFIG):$(s)) \
+                  $(if $(2),--section '$(LANE_CONFIG):$(2)')
 LANE_FILES      = $(foreach f,$(1),--in $(f))
 
 # The platform sets DONT_USE_CELLS itself, so the lane's list goes on
 # make's command line. DFFHQx4 and DFFLQx4 have no scan twin.
 LANE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
+# From the clock tree on, hold repair may use the HB delay cells, which
+# the platform's *xp* pattern bars with the weak gates.
+LANE_DONT_USE_CTS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+                     N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
 # ABC sees SLVT cells as no larger than the others and gave them 30%
 # of the netlist. Synthesis therefore maps to LVT and RVT, and SLVT
 # comes in only where placement's repair needs it.
 LANE_SYNTH_DONT_USE := $(LANE_DONT_USE) *_ASAP7_75t_SL
 
-# ORFS in one work folder; $(1) names the folder under build/rse_lane
-# and $(2) gives the cells barred
+# ORFS in one work folder; $(1) names the folder under build/rse_lane,
+# $(2) gives the cells barred and $(3) the threads (4 unless given).
+# Each stage keeps its thread count, so that its runs repeat exactly.
 LANE_ORFS       = $(MAKE) --no-print-directory -C $(LANE_BUILD) -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(LANE_BUILD)/$(1) \
-                  FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 DONT_USE_CELLS='$(2)'
+                  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(or $(3),4) DONT_USE_CELLS='$(2)'
 LANE_RESULTS    = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/base
 LANE_REPORTS    = $(LANE_BUILD)/$(1)/reports/asap7/rse_lane/base
 LANE_LOGS       = $(LANE_BUILD)/$(1)/logs/asap7/rse_lane/base
@@ -81,6 +89,40 @@ define lane_ci_checks
 
 endef
 
+# $(1) work folder
+define lane_cts
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/cts.stamp \
+	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/3_place.odb $(call LANE_RESULTS,$(1))/3_place.sdc) \
+	  $(call LANE_FILES,flow/rse_lane/flow.sdc flow/common/cts_pre.tcl flow/common/cts_post.tcl) \
+	  $(call LANE_SETTINGS,design corners routing repair,clock tree) \
+	  --out $(call LANE_RESULTS,$(1))/4_cts.odb \
+	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS)) do-4_1_cts do-4_cts
+endef
+
+define lane_grt
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/grt.stamp \
+	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/4_cts.odb $(call LANE_RESULTS,$(1))/4_cts.sdc) \
+	  $(call LANE_SETTINGS,design corners routing repair,global route) \
+	  --out $(call LANE_RESULTS,$(1))/5_1_grt.odb \
+	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS),8) do-5_1_grt
+endef
+
+define lane_route
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/route.stamp \
+	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/5_1_grt.odb) \
+	  $(call LANE_SETTINGS,design corners routing repair,detailed route) \
+	  --out $(call LANE_RESULTS,$(1))/5_route.odb \
+	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS),8) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+define lane_finish
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/finish.stamp \
+	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/5_route.odb $(call LANE_RESULTS,$(1))/5_route.sdc) \
+	  $(call LANE_SETTINGS,design corners routing,finishing) \
+	  --out $(call LANE_RESULTS,$(1))/6_final.odb --out $(call LANE_RESULTS,$(1))/6_final.gds \
+	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS),8) do-finish do-gds
+endef
+
 LANE_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
                     do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 LANE_GP_STEPS    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -102,6 +144,18 @@ lane-place: lane-floorplan
 	  openroad -exit -no_init -threads 4 flow/common/vt_count.tcl
 	$(call LANE_ORFS,main,$(LANE_DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
 	  REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_timing
+
+lane-cts: lane-place
+	$(call lane_cts,main)
+
+lane-grt: lane-cts
+	$(call lane_grt,main)
+
+lane-route: lane-grt
+	$(call lane_route,main)
+
+lane-final: lane-route
+	$(call lane_finish,main)
 
 lane-check:
 	python3 scripts/check_layout.py --level lane \
