@@ -15,6 +15,7 @@ include mk/model.mk
 include mk/lane.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/signoff.mk
 
 # ---- bench and function checks ------------------------------------
 bench:

@@ -4,22 +4,23 @@
 # ------------------------------------------------------------------
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs"/*.result
 
 # ---- step runner ---------------------------------------------------
+# Each step writes its own log and a result file, so that two groups
+# of steps can run side by side and be tallied afterwards.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "==== $name"
-  if "$@"; then
-    passed=$((passed + 1))
+  echo "==== $name started"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo "passed $((SECONDS - start))" >"$logs/$name.result"
     echo "==== $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "failed $((SECONDS - start))" >"$logs/$name.result"
     echo "==== $name FAILED in $((SECONDS - start)) s"
   fi
 }
@@ -27,7 +28,7 @@ step() {
 # ---- tools ---------------------------------------------------------
 tools_present() {
   local missing=0
-  for tool in signoff verilator yosys openroad python3 make; do
+  for tool in signoff verilator iverilog yosys openroad python3 make; do
     if ! command -v "$tool" >/dev/null; then
       echo "missing tool: $tool"
       missing=1
@@ -36,16 +37,47 @@ tools_present() {
   return $missing
 }
 
+# ---- groups --------------------------------------------------------
+# The function group runs the bench, mutants and coverage from the RTL.
+# The layout group builds the lane and the top through global placement
+# and runs sign-off's early checks on each.
+function_group() {
+  step model-self-test python3 -m model.test_model
+  step lane-function scripts/run_signoff.sh rse_lane function --only lock,design,bench
+  step top-function scripts/run_signoff.sh rse_top function --only lock,design,bench
+  step reset-lane make check-reset-lane
+  step reset-top make check-reset-top
+}
+
+layout_group() {
+  step lane-place make lane-ci
+  step lane-early scripts/run_signoff.sh rse_lane early \
+    --early build/rse_lane/ci/results/asap7/rse_lane/base/3_3_place_gp.odb
+}
+
 step tools tools_present
-step model-self-test python3 -m model.test_model
-step lane-function scripts/run_signoff.sh rse_lane function --only lock,design,bench
-step top-function scripts/run_signoff.sh rse_top function --only lock,design,bench
-step lane-place make lane-ci
-step lane-early scripts/run_signoff.sh rse_lane early --early build/rse_lane/ci/results/asap7/rse_lane/base/3_3_place_gp.odb
+function_group &
+layout_group &
+wait
+
+# ---- tally ---------------------------------------------------------
+passed=0
+failed=0
+for result in "$logs"/*.result; do
+  name=$(basename "$result" .result)
+  if [[ $(cut -d' ' -f1 "$result") == passed ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo
+    echo "==== $name log, last lines"
+    tail -n 60 "$logs/$name.log"
+  fi
+done
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+for result in "$logs"/*.result; do
+  printf '%-18s %s s\n' "$(basename "$result" .result)" "$(cut -d' ' -f1,2 --output-delimiter=' in ' "$result")"
 done
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

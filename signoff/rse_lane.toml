@@ -5,6 +5,29 @@
 include = "signoff/rse_lane.limits.toml"
 design  = "designs/rse_lane.json"
 
+# ---- layout ------------------------------------------------------
+[files]
+synth = "build/rse_lane/main/results/asap7/rse_lane/base/1_2_yosys.v"
+odb   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.odb"
+gds   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds"
+
+# ---- test logic --------------------------------------------------
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains and their lockup latches are stitched after placement, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane's scan needs only scan_enable, and test_mode is kept in the partition's port list for the top's test control"
+
 # ---- memories ----------------------------------------------------
 [[macro]]
 name  = "fakeram7_128x64"
