@@ -468,9 +468,16 @@ disabled and the tracker is idle.
 7. Scan
 =======
 
-Every flop is a scan flop (SDFH) stitched into chains by location, and every
-clock gate is an ICGx1 whose SE pin is ``scan_enable``. A lane has 17 chains
-and the top 10, each of at most 700 flops. The top's ``scan_in`` and
+Every flop is a scan flop (SDFH), and every clock gate is an ICGx1 whose SE pin
+is ``scan_enable``. Chains are stitched after global placement. Each takes
+whole groups of flops that share a clock net (a clock gate's output or the
+ungated clock), where a group longer than a chain is cut into bands by
+location, and each group is swept by location. Where a chain passes from one
+clock net to another, a lockup latch (DLLx1, open while the launching clock is
+low) holds the bit for half a cycle, so shift paths across clock branches have
+half a cycle of hold margin. The lane's chains hold 84 lockup latches. A lane
+has 17 chains and the top 10, each of at most 700 flops. The chains invert at
+every flop, because SDFH has only QN. The top's ``scan_in`` and
 ``scan_out`` bits 9 to 0 are the top's chains, and bits 10+17L+k are chain k of
 lane L, 78 bits in all.
 

@@ -59,7 +59,37 @@ are RTL changes for the next pass.
 The first synthesis gave 11,349 flops, which made 16 chains of 710, above
 the limit of 700. The lane therefore has 17 chains.
 
-4. Not run
+4. Third pass
+=============
+
+The searches now sit in a module of their own (``rse_find_first``), which
+hierarchical synthesis keeps, so the DEC verdict only selects between two
+finished candidates. The egress registers its nonzero-credit flag beside the
+count. Synthesis maps with ABC's speed script less its ``buffer`` step, since
+global placement strips those buffers anyway. Run ``lane_place_3`` at commit
+4b9cfe6 reached the target with no failing endpoint::
+
+    worst slack max 0.8
+    tns max 0.0
+    worst slack min -9.8
+
+The table compares the second and third runs.
+
+========================== ================ ================
+Figure                     lane_place_2     lane_place_3
+========================== ================ ================
+Synthesised cells          50,935           49,036
+Placed cells               51,435           51,978
+SLVT share                 1.9%             0.75%
+Setup WNS, TNS             -48.3, -201.8 ps +0.8, 0.0 ps
+Placed utilization         0.57             0.575
+========================== ================ ================
+
+The synthesised count is now under the 50,000-cell ceiling, by 2%. The own
+layout check passed all 16 items on the placed database.
+
+5. Not run
 ==========
 
-Clock tree, routing, extraction and sign-off timing were not run.
+Clock tree, routing, extraction and sign-off timing were not run in these
+placement passes.

@@ -2,6 +2,13 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,record
 lane_place_1,rse_lane,detailed placement,-27.9,-75.8,-8.4 (ideal clocks),n/a,not routed,core 332.7 x 67.0 (7360 cell + 4445 macro at start),02020c4 RTL with 16 chains,lane_place.rst
 lane_place_2,rse_lane,detailed placement,-48.3,-201.8,not repaired,0 (trial global route),not routed,core 332.7 x 67.0,1c165b3,lane_place.rst
+lane_place_3,rse_lane,detailed placement,0.8,0.0,-9.8 (ideal clocks),n/a,not routed,core 332.7 x 67.0,4b9cfe6,lane_place.rst
 top_place_1,rse_top,detailed placement,0.0,0.0,4.3 (ideal clocks),n/a,not routed,block 391.5 x 313.2,1c165b3,top_place.rst
 top_place_2,rse_top,detailed placement,35.5,0.0,3.3 (ideal clocks),1 (trial global route),not routed,block 391.5 x 313.2,1c165b3,top_place.rst
 bench_1,rse_top,RTL bench,n/a,n/a,n/a,n/a,n/a,n/a,1c165b3,bench.rst
+top_cts_1,rse_top,clock tree (views of the placed lane),-9616.1 at repair start,n/a,not reached,n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
+top_cts_2,rse_top,clock tree (trial-tree views),-194.6 when ended,n/a,not reached,n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
+top_cts_3,rse_top,clock tree (trial-tree views),-373.8,n/a,-203.5 (RSZ-0060 at 7156 buffers),n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
+top_cts_4,rse_top,clock tree (trial-tree views),-373.8,n/a,-123.1 (RSZ-0060 at 7182 buffers),n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
+top_cts_5,rse_top,clock tree (trial-tree views),-373.8,-1395.4,9.9 (FF),n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
+top_grt_1,rse_top,global route (trial-tree views),-72.2,-137.6,10.0 (FF),0,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
