@@ -679,6 +679,141 @@ module rse_tb
     end
     return flit;
   endfunction
+
+  // exponent sweep pairs
+  // Position p of the flit takes exponent first + p * (256 / positions)
+  // and its partner takes one next to it. In sweep 0 the flit holds the
+  // swept exponent, in sweep 1 the staged word does, and in sweep 2 the
+  // partner is up to 30 away on either side. Over 256 values of first
+  // every position sees every exponent in each sweep.
+  static function automatic void sweep_pair(bit format, int sweep, int first,
+                                            output logic [FLIT_W-1:0] flit,
+                                            output logic [FLIT_W-1:0] staged);
+    int          width;
+    int          positions;
+    int          exponent;
+    int          partner;
+    logic [31:0] a;
+    logic [31:0] b;
+    width     = (format == FORMAT_BF16) ? 16 : 32;
+    positions = FLIT_W / width;
+    for (int p = 0; p < positions; p++) begin
+      exponent = (first + p * (256 / positions)) % 256;
+      if (sweep == 2) begin
+        partner = exponent + $urandom_range(60) - 30;
+      end else begin
+        partner = exponent + $urandom_range(2) - 1;
+      end
+      partner = (partner < 0) ? 0 : (partner > 255) ? 255 : partner;
+      a = {1'($urandom_range(1)), 8'(exponent), 23'($urandom())};
+      b = {1'($urandom_range(1)), 8'(partner), 23'($urandom())};
+      if (sweep == 1 || (sweep == 2 && $urandom_range(1) == 1)) begin
+        {a, b} = {b, a};
+      end
+      if (format == FORMAT_BF16) begin
+        flit[16*p +: 16]   = a[31:16];
+        staged[16*p +: 16] = b[31:16];
+      end else begin
+        flit[32*p +: 32]   = a;
+        staged[32*p +: 32] = b;
+      end
+    end
+  endfunction
+
+  // rounding and cancellation pairs
+  // A rounding case puts the minor operand d places below the major one,
+  // with a dropped part of exactly half an ULP or of half plus or minus
+  // a quarter, an eighth or 2^-d of an ULP. The major operand's last bit
+  // is set so that the kept sum is even, and the dropped part alone then
+  // decides the rounding. Past the significand the minor operand lies
+  // wholly below the guard bit, mostly beside a major power of two, where
+  // a difference rounds across the exponent boundary. A cancellation
+  // case gives a difference whose leading one sits at each position, at
+  // a middle exponent and next to the subnormal range. Variant bit 0
+  // swaps the operands and bit 1 makes a rounding case a subtraction.
+  static function automatic int edge_count(bit format);
+    int sig;
+    sig = (format == FORMAT_BF16) ? 8 : 24;
+    return (sig + 2) * 24 + sig * 8;
+  endfunction
+
+  static function automatic void edge_pair(bit format, int n, output logic [31:0] a,
+                                           output logic [31:0] b);
+    int          sig;
+    int          d;
+    int          k;
+    int          half;
+    int          fraction;
+    int          exponent;
+    logic [31:0] major;
+    logic [31:0] minor;
+    logic [31:0] whole;
+    logic [31:0] spread;
+    logic [1:0]  variant;
+    bit          sign;
+    bit          subtract;
+
+    sig     = (format == FORMAT_BF16) ? 8 : 24;
+    variant = 2'(n);
+    sign    = 1'($urandom_range(1));
+    spread  = $urandom();
+
+    if (n < (sig + 2) * 24) begin
+      d        = n / 24 + 1;
+      half     = 1 << (d - 1);
+      subtract = variant[1];
+      case (n / 4 % 6)
+        0:       fraction = half;
+        1:       fraction = half + ((d >= 2) ? 1 << (d - 2) : 0);
+        2:       fraction = half + ((d >= 3) ? 1 << (d - 3) : 0);
+        3:       fraction = half + ((d >= 2) ? 1 : 0);
+        4:       fraction = (d >= 2 && d < sig) ? half - (1 << (d - 2)) : half;
+        default: fraction = (d >= 2 && d < sig) ? half - 1 : half;
+      endcase
+      if (d < sig) begin
+        minor = (32'd1 << (sig - 1)) | ((spread << d) & ((32'd1 << (sig - 1)) - 1)) | fraction;
+      end else if (d == sig) begin
+        minor = fraction;
+      end else begin
+        minor = (32'd1 << (sig - 1)) | (n[2] ? spread & ((32'd1 << (sig - 1)) - 1) : 0);
+      end
+      whole = (d < 32) ? minor >> d : 0;
+
+      // no carry out of a sum and no shift of a difference past d = 1
+      major = (32'd1 << (sig - 1)) | (32'($urandom()) & ((32'd1 << (sig - 2)) - 1));
+      major[sig - 2] = subtract;
+      major[0]       = subtract ? !whole[0] : whole[0];
+      if (d > sig && n / 8 % 3 != 2) begin
+        major = 32'd1 << (sig - 1);
+      end
+      exponent       = 64 + n % 64;
+      a = {sign, 8'(exponent), 23'(major << (24 - sig))};
+      b = {sign ^ subtract, 8'(exponent - d), 23'(minor << (24 - sig))};
+    end else begin
+      k        = (n - sig * 24) / 8;
+      k        = (k > sig - 2) ? sig - 2 : k;
+      exponent = n[1] ? 2 + k % 6 : 100;
+      if (!n[2]) begin
+        major = (32'd1 << sig) - 1 - ((k <= sig - 3) ? spread & ((32'd1 << k) - 1) : 0);
+        minor = major - (32'd1 << k) - ((k <= sig - 3) ? 32'($urandom()) & ((32'd1 << k) - 1) : 0);
+        a = {sign, 8'(exponent), 23'(major << (24 - sig))};
+        b = {!sign, 8'(exponent), 23'(minor << (24 - sig))};
+      end else begin
+        major = (32'd1 << (sig - 1)) | ((k >= 2) ? spread & ((32'd1 << (k - 1)) - 1) : 0);
+        minor = (major << 1) - (32'd1 << k) - (32'($urandom()) & ((32'd1 << k) - 1));
+        a = {sign, 8'(exponent), 23'(major << (24 - sig))};
+        b = {!sign, 8'(exponent - 1), 23'(minor << (24 - sig))};
+      end
+    end
+
+    if (variant[0]) begin
+      {a, b} = {b, a};
+    end
+    if (format == FORMAT_BF16) begin
+      a = {16'd0, a[31:16]};
+      b = {16'd0, b[31:16]};
+    end
+  endfunction
   endclass
 
   function automatic logic [31:0] random_fp32();
@@ -1082,6 +1217,27 @@ module rse_tb
     end
   end
 
+  // link ready low time
+  int ready_low [LANES][2];
+
+  always @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int side = 0; side < 2; side++) begin
+        logic now;
+        now = (side == 0) ? seen_in_rx_ready[l] : seen_out_tx_ready[l];
+        if (!now) begin
+          ready_low[l][side]++;
+        end else begin
+          if (judge && ready_low[l][side] > 0 && ready_low[l][side] < 8) begin
+            fail($sformatf("lane %0d %s ready rose after %0d cycles at 0", l,
+                           (side == 0) ? "ingress" : "egress", ready_low[l][side]));
+          end
+          ready_low[l][side] = 0;
+        end
+      end
+    end
+  end
+
   // ---- watchdog --------------------------------------------------
   always @(posedge clk) begin
     if (edge_count == WATCHDOG_EDGES) begin
@@ -1432,6 +1588,89 @@ module rse_tb
 
     run_traffic(16000);
     check_idle();
+
+    // two chunks parked around each other on lane 0
+    // X takes the first 17 and the last 15 places and Y the 32 between
+    // them. X is staged and released alone, so its released flits are
+    // read across the gap that Y leaves.
+    x = new_chunk(0, 32, FORMAT_BF16, 1'b1, 1'b0, 1);
+    y1 = new_chunk(0, 32, FORMAT_FP32, 1'b1, 1'b0, 2);
+    program_chunk(x);
+    program_chunk(y1);
+    dma_run[0] <= 1'b0;
+    fill(x);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 17; i++) begin
+      send(x, i, PHASE_RS);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      send(y1, i, PHASE_RS);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 17; i < 32; i++) begin
+      send(x, i, PHASE_RS);
+    end
+    start = edge_count;
+    while (source_pending(0) != 0 && edge_count < start + 400) begin
+      edges(1);
+    end
+    edges(24);
+    reg_expect(REG_PARKED, 64);
+
+    dma_run[0] <= 1'b1;
+    start = edge_count;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      while (u_scoreboard.egress_edge_of(x, i, PHASE_RS) < 0 && edge_count < start + 1000) begin
+        edges(1);
+      end
+    end
+    reg_expect(REG_PARKED, 32);
+    fill(y1);
+    run_traffic(4000);
+    check_idle();
+
+    // a chunk number back on lane 0 after its bank was freed
+    // Q is staged in bank B behind P and finishes. Its number then comes
+    // back, the new chunk's flits park before its fill, and the fill
+    // goes to bank A while bank B is free and last held the same number.
+    p = new_chunk(0, 16, FORMAT_FP32, 1'b1, 1'b0, 1);
+    q = new_chunk(0, 16, FORMAT_BF16, 1'b1, 1'b0, 2);
+    program_chunk(p);
+    program_chunk(q);
+    fill(p);
+    fill(q);
+    firsts.delete();
+    firsts.push_back(q);
+    wait_staged(firsts, 1000);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      send(p, i, PHASE_RS);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      send(q, i, PHASE_RS);
+    end
+    run_traffic(4000);
+
+    x = new_chunk(0, 16, FORMAT_FP32, 1'b1, 1'b0, 3, chunk_number[q]);
+    program_chunk(x);
+    dma_run[0] <= 1'b0;
+    fill(x);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      send(x, i, PHASE_RS);
+    end
+    start = edge_count;
+    while (source_pending(0) != 0 && edge_count < start + 400) begin
+      edges(1);
+    end
+    edges(24);
+    reg_expect(REG_PARKED, 16);
+    dma_run[0] <= 1'b1;
+    run_traffic(4000);
+    check_idle();
   endtask
 
   // ---- fill race -------------------------------------------------
@@ -1690,6 +1929,36 @@ module rse_tb
       end
     end
     check_idle();
+
+    // fill fault on every lane
+    // The third beat of a two-flit chunk names another chunk. The lane
+    // flags a fault and still stages the chunk under its first number.
+    firsts.delete();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      logic [FLIT_W-1:0] word;
+      int                id;
+      id = new_chunk(l, 2, l[0], 1'b1, 1'b0, 1);
+      program_chunk(id);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 2; i++) begin
+        word = staged_word[word_key(id, i)];
+        dma_push(l, word[FILL_W-1:0], chunk_number[id] ^ i, 1'b0, 0, 0);
+        dma_push(l, word[FLIT_W-1:FILL_W], chunk_number[id], i == 1, 0, 0);
+      end
+      u_scoreboard.expect_fill(l, id, chunk_number[id]);
+      firsts.push_back(id);
+    end
+    wait_staged(firsts, 1000);
+    foreach (firsts[n]) begin
+      send(firsts[n], 0, PHASE_RS);
+      send(firsts[n], 1, PHASE_RS);
+    end
+    run_traffic(2000);
+    edges(8);
+    reg_expect(REG_ERR, 32'hF0);
+    reg_write(REG_ERR, 32'hF0);
+    check_idle();
   endtask
 
   // ---- tracker ---------------------------------------------------
@@ -1883,6 +2152,175 @@ module rse_tb
     done_wanted.delete();
     reg_write(REG_ERR, 32'h1 << ERR_OVERFLOW);
     check_idle();
+
+    sweep_numbers();
+    check_idle();
+
+    // parked flits released while lane 0 is short of entries
+    // Twelve one-flit RS chunks park before their fills start, and the AG
+    // flits of twelve chunks follow them interleaved. Each release then
+    // needs an entry of its own while the AG chunks hold the rest.
+    ids.delete();
+    firsts.delete();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 12; c++) begin
+      firsts.push_back(new_chunk(0, 1, c[0], 1'b1, 1'b0, $urandom_range(3, 1)));
+      ids.push_back(new_chunk(0, 2 + c % 5, !c[0], 1'b0, 1'b1, 0));
+    end
+    program_all(firsts);
+    program_all(ids);
+    dma_run[0] <= 1'b0;
+    foreach (firsts[c]) begin
+      fill(firsts[c]);
+      send(firsts[c], 0, PHASE_RS);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      foreach (ids[c]) begin
+        if (i < chunk_length[ids[c]]) begin
+          send(ids[c], i, PHASE_AG);
+        end
+      end
+    end
+    wait_sent(0, source_sent(0) + 12);
+    edges(8);
+    reg_expect(REG_PARKED, 12);
+    dma_run[0] <= 1'b1;
+    run_traffic(4000);
+    check_idle();
+  endtask
+
+  // ---- chunk number sweep ----------------------------------------
+  // Every chunk number is used twice by a short chunk. The AG flits of a
+  // window of 14 chunks on each lane interleave, so every lane runs out
+  // of tracker entries and each chunk is written back and reloaded. The
+  // second descriptor of a number is written once its first chunk has
+  // been read from DONE and the queue is empty, and it expects RS, AG or
+  // both. In the second turn the fill runs at a third of its rate, so RS
+  // flits park and are released while the entries are short. The lanes
+  // start their windows apart, because the chunks of one window finish
+  // within a few cycles and all four windows at once would overrun the
+  // 16-entry done queue.
+  task automatic sweep_numbers();
+    localparam int WINDOW   = 14;
+    localparam int LENGTH   = 3;
+    localparam int PER_LANE = CHUNKS / LANES;
+    int          uses [2][CHUNKS];
+    int          window_ids[$];
+    int          rewrite[$];
+    int          rs_order[$];
+    int          rs_index[$];
+    int          ag_order[$];
+    int          ag_index[$];
+    int          left;
+    int          id;
+    bit          rs;
+    bit          ag;
+    logic [31:0] entry;
+    longint      start;
+
+    /*verilator unroll_disable*/
+    for (int turn = 0; turn < 2; turn++) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < CHUNKS; n++) begin
+        rs = (turn == 0) || (n % 3 != 2);
+        ag = (turn == 0) || (n % 3 != 1);
+        uses[turn][n] = new_chunk(n / PER_LANE, LENGTH, 1'(n + turn), rs, ag,
+                                 rs ? $urandom_range(3, 1) : 0, n);
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int turn = 0; turn < 2; turn++) begin
+      /*verilator unroll_disable*/
+      for (int base = 0; base < PER_LANE; base += WINDOW) begin
+        window_ids.delete();
+        /*verilator unroll_disable*/
+        for (int l = 0; l < LANES; l++) begin
+          /*verilator unroll_disable*/
+          for (int k = base; k < base + WINDOW && k < PER_LANE; k++) begin
+            window_ids.push_back(uses[turn][l * PER_LANE + k]);
+          end
+        end
+        if (turn == 0) begin
+          program_all(window_ids);
+        end
+
+        // RS flits chunk by chunk, AG flits across the window
+        /*verilator unroll_disable*/
+        for (int l = 0; l < LANES; l++) begin
+          rs_order.delete();
+          rs_index.delete();
+          ag_order.delete();
+          ag_index.delete();
+          /*verilator unroll_disable*/
+          for (int i = 0; i < LENGTH; i++) begin
+            foreach (window_ids[n]) begin
+              id = window_ids[n];
+              if (chunk_lane[id] != l) begin
+                continue;
+              end
+              if (chunk_rs[id]) begin
+                rs_order.push_back(id);
+              end
+              if (chunk_ag[id]) begin
+                ag_order.push_back(id);
+                ag_index.push_back(i);
+              end
+            end
+          end
+          rs_order.sort();
+          foreach (rs_order[n]) begin
+            rs_index.push_back((n > 0 && rs_order[n - 1] == rs_order[n]) ? rs_index[n - 1] + 1 : 0);
+            if (rs_index[n] == 0) begin
+              fill(rs_order[n], -1, 3 * turn);
+            end
+          end
+          start = edge_count + ((turn == 0) ? 500 : 200) * l;
+          while (rs_order.size() > 0 || ag_order.size() > 0) begin
+            if (ag_order.size() > 0) begin
+              send(ag_order.pop_front(), ag_index.pop_front(), PHASE_AG, start);
+            end
+            if (rs_order.size() > 0) begin
+              send(rs_order.pop_front(), rs_index.pop_front(), PHASE_RS, start);
+            end
+          end
+        end
+
+        // DONE entries of the window
+        left  = window_ids.size();
+        start = edge_count;
+        while (left > 0 && edge_count - start < 6000) begin
+          reg_read(REG_DONE, entry);
+          if (entry[31]) begin
+            check_done(entry);
+            left--;
+            if (turn == 0) begin
+              rewrite.push_back(int'(entry[7:0]));
+            end
+          end else begin
+            if (entry != 0) begin
+              fail($sformatf("DONE reads %h while empty", entry));
+            end
+            while (rewrite.size() > 0) begin
+              program_chunk(uses[1][rewrite.pop_front()]);
+            end
+            edges(4);
+          end
+        end
+        while (rewrite.size() > 0) begin
+          program_chunk(uses[1][rewrite.pop_front()]);
+        end
+        foreach (window_ids[n]) begin
+          id = window_ids[n];
+          if (done_wanted.exists(chunk_number[id]) && done_wanted[chunk_number[id]] == id) begin
+            fail($sformatf("use %0d of chunk %0d never came out of the done queue", turn + 1,
+                           chunk_number[id]));
+          end
+        end
+      end
+    end
+    run_traffic(4000);
   endtask
 
   // ---- vectors ---------------------------------------------------
@@ -2048,6 +2486,59 @@ module rse_tb
       $fclose(fd);
       if (lines < 100) begin
         fail($sformatf("flit_cases.vec holds only %0d cases", lines));
+      end
+    end
+
+    // every exponent in every slot and half of every lane
+    // Sixteen chunks of 64 flits a sweep go to the lanes in turn, so each
+    // lane takes four of them and first runs over all 256 values.
+    vector_index = 0;
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 2; f++) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 3 * 4 * 64 * LANES; n++) begin
+        index = vector_slot(1'b1, 1'b0);
+        operands::sweep_pair(f[0], n / (4 * 64 * LANES),
+                             (n % (4 * 64 * LANES)) / (64 * LANES) * 64 + n % 64, flit, staged);
+        staged_word[word_key(vector_chunk, index)] = staged;
+        hdr = u_reference.make_hdr(chunk_number[vector_chunk], index, PHASE_RS, f[0],
+                                   $urandom_range(15), $urandom_range(2047));
+        flit_lane.push_back(vector_lane);
+        flit_chunk.push_back(vector_chunk);
+        flit_hdr.push_back(hdr);
+        flit_hdr_out.push_back(u_reference.reduce_hdr(hdr));
+        flit_data.push_back(flit);
+        flit_staged.push_back(staged);
+        flit_out.push_back(u_reference.reduce_data(f[0], flit, staged));
+      end
+    end
+
+    // rounding and cancellation cases in every slot of every lane
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 2; f++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < LANES; l++) begin
+        /*verilator unroll_disable*/
+        for (int n = 0; n < operands::edge_count(f[0]); n++) begin
+          if (n % 64 == 0) begin
+            vector_chunk = new_chunk(l, 64, FORMAT_FP32, 1'b1, 1'b0, 0);
+          end
+          operands::edge_pair(f[0], n, a, b);
+          for (int k = 0; k < FLIT_W / 32; k++) begin
+            flit[32*k +: 32]   = f[0] ? {a[15:0], a[15:0]} : a;
+            staged[32*k +: 32] = f[0] ? {b[15:0], b[15:0]} : b;
+          end
+          staged_word[word_key(vector_chunk, n % 64)] = staged;
+          hdr = u_reference.make_hdr(chunk_number[vector_chunk], n % 64, PHASE_RS, f[0],
+                                     $urandom_range(15), $urandom_range(2047));
+          flit_lane.push_back(l);
+          flit_chunk.push_back(vector_chunk);
+          flit_hdr.push_back(hdr);
+          flit_hdr_out.push_back(u_reference.reduce_hdr(hdr));
+          flit_data.push_back(flit);
+          flit_staged.push_back(staged);
+          flit_out.push_back(u_reference.reduce_data(f[0], flit, staged));
+        end
       end
     end
 
@@ -2331,6 +2822,46 @@ module rse_tb
     reg_expect(REG_ERR, 0);
   endtask
 
+  // Lanes disabled for a moment. Their link readies must stay at 0 until
+  // the lanes have been enabled again for 8 cycles, and the lanes are
+  // enabled no earlier than the edge that accepts the write.
+  task automatic lane_restart();
+    longint accepted;
+    longint rise [LANES][2];
+    logic   now;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'hF);
+    accepted = u_axi.accepted_at;
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      rise[l][0] = -1;
+      rise[l][1] = -1;
+    end
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 40; n++) begin
+      edges(1);
+      /*verilator unroll_disable*/
+      for (int l = 0; l < LANES; l++) begin
+        if (rise[l][0] < 0 && seen_in_rx_ready[l]) begin
+          rise[l][0] = edge_count - 1;
+        end
+        if (rise[l][1] < 0 && seen_out_tx_ready[l]) begin
+          rise[l][1] = edge_count - 1;
+        end
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      for (int side = 0; side < 2; side++) begin
+        if (rise[l][side] < 0 || rise[l][side] - accepted < 8) begin
+          fail($sformatf("lane %0d %s ready rose at edge %0d, LANE_EN write accepted at %0d", l,
+                         (side == 0) ? "ingress" : "egress", rise[l][side], accepted));
+        end
+      end
+    end
+  endtask
+
   // Capture mode first: clk_axi must still follow clk_axi_en, which the
   // port checks of the AXI master see, and an access takes as long as
   // in function.
@@ -2357,6 +2888,8 @@ module rse_tb
     end
 
     run_bist(6'h0);
+    lane_restart();
+    u_axi.ready_delay = 2;
     source_hold <= '1;
     /*verilator unroll_disable*/
     for (int l = 0; l < LANES; l++) begin

@@ -39,6 +39,8 @@ module rse_tb_axi_master
   bit     expect_b       = 1'b0;
   bit     expect_r       = 1'b0;
   int     last_latency   = 0;
+  int     ready_delay    = 0;
+  longint accepted_at    = 0;
   longint finished_at    = 0;
   longint last_valid_at  = 0;
 
@@ -99,24 +101,30 @@ module rse_tb_axi_master
   endtask
 
   // ---- protocol --------------------------------------------------
+  // With ready_delay above 0 the master holds bready or rready at 0 for
+  // that many AXI edges of a valid response, which must stay offered.
   initial begin
     bit aw_taken;
     bit w_taken;
+    bit ready_now;
     int waited;
+    int held;
     forever begin
       wait (request);
       @(posedge clk iff axi_edge);
+      ready_now = (ready_delay == 0);
+      held      = 0;
       if (is_write) begin
         awvalid <= #(DRIVE_DELAY) 1'b1;
         awaddr  <= #(DRIVE_DELAY) req_addr;
         wvalid  <= #(DRIVE_DELAY) 1'b1;
         wdata   <= #(DRIVE_DELAY) req_data;
         wstrb   <= #(DRIVE_DELAY) req_strb;
-        bready  <= #(DRIVE_DELAY) 1'b1;
+        bready  <= #(DRIVE_DELAY) ready_now;
       end else begin
         arvalid <= #(DRIVE_DELAY) 1'b1;
         araddr  <= #(DRIVE_DELAY) req_addr;
-        rready  <= #(DRIVE_DELAY) 1'b1;
+        rready  <= #(DRIVE_DELAY) ready_now;
       end
       aw_taken      = 1'b0;
       w_taken       = 1'b0;
@@ -132,13 +140,21 @@ module rse_tb_axi_master
         if (!axi_rst_n) begin
           break;
         end
-        if (is_write && expect_b && bvalid) begin
-          got_resp = bresp;
-          got_done = 1'b1;
-        end else if (!is_write && expect_r && rvalid) begin
-          got_data = rdata;
-          got_resp = rresp;
-          got_done = 1'b1;
+        if ((is_write && expect_b && bvalid) || (!is_write && expect_r && rvalid)) begin
+          if (ready_now) begin
+            got_data = is_write ? '0 : rdata;
+            got_resp = is_write ? bresp : rresp;
+            got_done = 1'b1;
+          end else begin
+            held++;
+            if (held >= ready_delay) begin
+              ready_now = 1'b1;
+              bready   <= #(DRIVE_DELAY) is_write;
+              rready   <= #(DRIVE_DELAY) !is_write;
+            end
+          end
+        end else if (held > 0) begin
+          fail($sformatf("response to %h withdrawn before its ready", req_addr));
         end
         if (got_done) begin
           last_latency = int'(edge_count - last_valid_at);
@@ -154,11 +170,13 @@ module rse_tb_axi_master
           wvalid  <= #(DRIVE_DELAY) 1'b0;
         end
         if (is_write && aw_taken && w_taken && !expect_b) begin
-          expect_b = 1'b1;
+          expect_b    = 1'b1;
+          accepted_at = edge_count;
         end
         if (!is_write && arvalid && arready) begin
-          arvalid  <= #(DRIVE_DELAY) 1'b0;
-          expect_r  = 1'b1;
+          arvalid     <= #(DRIVE_DELAY) 1'b0;
+          expect_r     = 1'b1;
+          accepted_at  = edge_count;
         end
         if (waited > HANDSHAKE_LIMIT) begin
           fail($sformatf("access to %h got no response", req_addr));
