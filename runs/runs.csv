@@ -12,3 +12,4 @@ top_cts_3,rse_top,clock tree (trial-tree views),-373.8,n/a,-203.5 (RSZ-0060 at 7
 top_cts_4,rse_top,clock tree (trial-tree views),-373.8,n/a,-123.1 (RSZ-0060 at 7182 buffers),n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
 top_cts_5,rse_top,clock tree (trial-tree views),-373.8,-1395.4,9.9 (FF),n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
 top_grt_1,rse_top,global route (trial-tree views),-72.2,-137.6,10.0 (FF),0,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
+top_route_1,rse_top,detailed route (trial-tree views),not timed,not timed,not timed,0 (global route),0,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst

@@ -27,12 +27,14 @@ export SDC_FILE         = $(TOP_FLOW_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # ---- lane views --------------------------------------------------
-# lane_views.tcl writes the abstract of the lane's placed layout and
-# its Liberty, one corner a session, under build/rse_top/lane.
+# lane_views.tcl writes the abstract of the lane's layout and its
+# Liberty, one corner a session. top.mk names the folder on the
+# command line.
 export LANE_VIEWS      ?= $(TOP_ROOT)/build/rse_top/lane
 export LANE_LEF        ?= $(LANE_VIEWS)/rse_lane.lef
 export LANE_LIB_SLOW   ?= $(LANE_VIEWS)/rse_lane_slow.lib
 export LANE_LIB_FAST   ?= $(LANE_VIEWS)/rse_lane_fast.lib
+export LANE_GDS        ?= $(TOP_ROOT)/build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds
 
 # ---- top SRAMs ---------------------------------------------------
 TOP_RAMS                = fakeram_256x64 fakeram7_256x32
@@ -92,6 +94,7 @@ export SCAN_CHAINS        = 10
 export SCAN_FIRST_BIT     = 0
 export SCAN_MAX_FLOPS     = 700
 export SCAN_BUFFER_CELL   = BUFx2_ASAP7_75t_L
+export SCAN_LOCKUP_CELL   = DLLx1_ASAP7_75t_L
 export SCAN_NO_END        = u_clock_reset.u_core_sync.stage1* u_clock_reset.u_axi_sync.stage1*
 
 # ==================================================================
@@ -122,3 +125,61 @@ export FASTROUTE_TCL      = $(TOP_FLOW_DIR)/fastroute.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
+
+# ==================================================================
+# clock tree
+# ==================================================================
+
+# The tree's own repair is skipped. The common hooks take the SRAMs
+# off the tree and hang them on register-tree leaves after it, source
+# the SDC again with propagated clocks (the port budgets follow the
+# tree) and repair setup and hold. The top's hooks run around them:
+# clk_axi is left out of the build, the SRAMs hang on clk_regs, and
+# each lane clock pin gets delay buffers until the lane's registers
+# meet the mean arrival at the top's registers.
+#
+# The top's registers spread over 195 ps at the slow corner with
+# clusters of 24 sinks within 40 um. The lane's smaller clusters and
+# level balance, which narrowed its spread, are used here too.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export CTS_SDC_FILE           = $(TOP_FLOW_DIR)/flow.sdc
+export CTS_SRAM_MASTERS       = fakeram*
+export CTS_SRAM_CLOCK_PIN     = clk
+
+# clk_axi_en gates clk_axi ahead of the reference pin of the AXI
+# budgets, and report_checks -from that port then never ends.
+export SKIP_REPORT_METRICS    = 1
+
+# ==================================================================
+# global route
+# ==================================================================
+
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+
+# ==================================================================
+# detailed route
+# ==================================================================
+
+export PRE_DETAIL_ROUTE_TCL         = $(TOP_FLOW_DIR)/detail_route.tcl
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ==================================================================
+# finishing
+# ==================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the final
+# IR report (PSM-0021). final_rc.tcl sets them before it.
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/final_rc.tcl
+
+# The SRAMs have no layout in the kit, and the lane's GDS is merged
+# once its own run has made it. A run on views of another lane
+# database gives LANE_GDS= on make's command line, which leaves the
+# lane empty, because the lane's pins move from one lane run to the
+# next.
+export ADDITIONAL_GDS         = $(wildcard $(LANE_GDS))
+export GDS_ALLOW_EMPTY        = fakeram.*$(if $(ADDITIONAL_GDS),,|rse_lane)

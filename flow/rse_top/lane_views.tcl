@@ -29,7 +29,19 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
 proc set_driving_cell {args} {}
 read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed lane brings its extracted parasitics of this corner.
+if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+  read_spef $::env(LANE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Once the lane has its clock tree, the arcs must carry it, as the
+# insertion delay of the view does. Before that the clock stays ideal.
+if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+  set_propagated_clock [all_clocks]
+}
 
 # write_timing_model counts source latency into the arcs.
 set_clock_latency -source 0 [all_clocks]

@@ -71,11 +71,13 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width \
 
 # ---- vias --------------------------------------------------------
 # Above M6 the default via arrays break the cut spacing rules, so each
-# connection gets a cut pitch of its own.
+# connection gets a cut pitch of its own. The V6 arrays take 0.34 um
+# in x and 0.08 um in y, because the deck's V6.S.1-2-3 rule wants
+# 45 nm between cuts where the default array leaves 34 nm.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -98,7 +100,7 @@ foreach inst [$block getInsts] {
 # ---- lanes -------------------------------------------------------
 # Each crossing of a top M7 strap with a lane M6 supply pin gets vias.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [lsort -unique $lane_cells]
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ---- SRAMs -------------------------------------------------------
 # The SRAMs' rails run east-west on M4, and the core grid's M5 straps

@@ -1,0 +1,175 @@
+.. ------------------------------------------------------------------
+.. top_route.rst    top clock tree, routing and GDS, first pass
+.. ------------------------------------------------------------------
+
+==========================================
+Top clock tree and routing, first pass
+==========================================
+
+1. Run
+======
+
+The top ``rse_top`` was taken from synthesis through the clock tree, global
+and detailed routing to GDS in ``build/rse_top/main`` (``make top-final``,
+4 threads up to global routing, 8 in detailed routing). The lane is a macro
+with development views, because the lane's own clock tree and routing have not
+run yet. All figures are therefore estimates of the flow, not of the block.
+Timing is at SS and FF with placement parasitics after the tree and global
+routing parasitics after global routing, both with propagated clocks.
+
+2. Lane views
+=============
+
+The views of the previous lane placement were written from a database without
+a clock tree. Their clock pin carries the whole unbuffered clock net, and their
+insertion delay is that net's wire delay. The first tree run on them was
+stopped (``top_cts_1``): the top tree drove 2.3 pF at each lane pin, and repair
+after the tree began at a setup WNS of -9,616 ps on the lanes' outputs.
+
+For the rest of the work the same lane placement was given a trial clock tree
+in a scratch session (the lane's own tree settings, SRAMs hung on register
+leaves), and the views were written from it with ``lane_views.tcl``. The table
+compares the clock pin of the two sets at SS.
+
+========================= ===================== =====================
+Figure at SS              Placed lane           Trial tree
+========================= ===================== =====================
+Clock pin capacitance     2,330 fF              1.6 fF
+Insertion, early to late  0 to 862 ps           167 to 285 ps
+Insertion at FF           0 to 412 ps           100 to 148 ps
+========================= ===================== =====================
+
+``lane_views.tcl`` first wrote the trial-tree views with ideal clocks, so their
+arcs left out the tree that their insertion delay counted. It now propagates
+the clock when the lane database holds a tree, as the routed lane will.
+
+3. Clock tree
+=============
+
+The tree builder splits ``clk`` into a macro tree for the four lanes and the
+AXI clock gate and a register tree on ``clk_regs``. Three faults were found
+and fixed in the top's own hooks around the common ones, besides the views'
+arcs of section 2.
+
+- The builder times sinks against ``clk`` only. The 93 AXI registers behind
+  the generated clock ``clk_axi`` read as arrival 0 (CTS-0179), and the latency
+  balance put 22 delay buffers, 620 ps, in front of the lanes. The lanes'
+  registers then ran 550 ps behind the tracker, which missed setup by 416 ps.
+  ``flow/rse_top/cts_pre.tcl`` deletes ``clk_axi`` for the build, and the SDC
+  that ``cts_post.tcl`` sources creates it again.
+- The balance sets a lane by the late insertion of its view and by the AXI
+  gate's branch, and left the lanes' registers about 100 ps ahead of the
+  top's mean. Hold repair then ran out of buffers (RSZ-0060).
+  ``flow/rse_top/cts_post.tcl`` now puts BUFx4 cells in front of each lane
+  clock pin until the lane pin's arrival plus the midpoint of the view's
+  insertion meets the mean arrival at the top's registers at SS. Three or four
+  buffers went in front of each lane.
+- The common hook looks for leaves named after ``clk``, which the split names
+  after ``clk_regs``. The top's hook hands it the register tree's net.
+
+The clock arrivals after global routing are listed below, at rising edges, in
+ps. A lane's registers sit at its pin arrival plus the view's insertion
+(209.5 ps at SS and 122.2 ps at FF, midpoints).
+
+============================ ========= ========= =========
+Sinks                        min       mean      max
+============================ ========= ========= =========
+Top registers, SS late       483.3     553.1     678.6
+Lane clock pins, SS late     329.7     335.7     339.9
+Top registers, FF early      258.8     321.6     409.5
+Lane clock pins, FF early    184.9     188.8     191.9
+============================ ========= ========= =========
+
+The lanes' registers therefore sit at 539 to 549 ps at SS and 307 to 314 ps at
+FF, within 15 ps of the top's mean at both corners. The top's own registers
+spread over 195 ps at SS. The latest are the pass-through flops at the east
+end of the channels.
+
+4. Results
+==========
+
+The table compares the four tree runs on the trial-tree views, each with one
+fix more than the one before. Slack is in ps after the tree's repair, SS for
+setup and FF for hold.
+
+======================== ============ ============ ============ ============
+Figure                   top_cts_2    top_cts_3    top_cts_4    top_cts_5
+======================== ============ ============ ============ ============
+``clk_axi`` in the build yes          no           no           no
+Lane clock buffers       none         none         3 or 4       3 or 4
+Views' arcs              ideal clock  ideal clock  ideal clock  with tree
+Setup WNS                -194.6       -373.8       -373.8       -373.8
+Hold WNS                 not reached  -203.5       -123.1       +9.9
+Hold buffers             not reached  7,156        7,182        4,295
+Outcome                  ended        RSZ-0060     RSZ-0060     saved
+======================== ============ ============ ============ ============
+
+``top_cts_2`` was still repairing setup on the lane-to-tracker paths after
+4,182 passes when the session that ran it ended. ``top_cts_5`` is the saved
+tree. Its setup and hold after the tree and after global routing are listed
+below, in ps.
+
+============ ============ ============ ============ ============
+Stage        SS setup     SS hold      FF setup     FF hold
+============ ============ ============ ============ ============
+Tree         -373.8       +9.6         -317.1       +9.9
+             (TNS -1,395)              (TNS -625)
+Global route -72.2        +10.8        -19.6        +10.0
+             (TNS -138)                (TNS -32)
+============ ============ ============ ============ ============
+
+The remaining setup misses are the two scan outputs of chains 7 and 8 in
+function mode, whose budget is 227 ps. Both chains end on pass-through flops
+at the east end of the northern channel (``u_pass_stage0.pass_out[529]`` for
+chain 8), about 350 um east and 235 um north of their pins at the south-west
+corner::
+
+    u_pass_stage0.pass_out[529]$_DFF_P_/QN   677.1
+    scan_out_buffer_8/Y (BUFx24)             713.9
+    scan_out[8] (out), 111.6 fF, 2,555 ps    1560.5    slack -373.8 after the tree
+
+The output net has no buffer along its length. Global-routing parasitics put
+its wire at 562 ps on the upper layers, against 847 ps from the placement
+estimate, which leaves -72.2 ps.
+The other figures of the run are listed below.
+
+======================== ==================================================
+Figure                   Value
+======================== ==================================================
+Block                    391.5 x 313.2 um
+Cells                    29,242 placed, 33,920 after the tree, 34,455 after
+                         global routing
+Global route overflow    0, after 13 extra iterations; M2 18.9%, M7 20.9%,
+                         M8 unused
+Global route wire        565,523 um
+Detailed route           0 violations after iteration 9 (10,550 after
+                         iteration 0), 506,316 um of wire, 373,966 vias,
+                         no wire on M8 or M9
+Flow's IR estimate       1.33% on VDD and 1.08% on VSS, fed at every M9
+                         strap rather than at the bumps
+Run times                tree 11.0 min, global route 14.8 min, detailed
+                         route 58.9 min (8 threads, 20.9 GB), finishing
+                         3.2 min
+======================== ==================================================
+
+The GDS holds the top's cells and wiring. The four lanes and the two top SRAMs
+are empty in it, the SRAMs because the kit has no layout for them and the
+lanes because the routed lane's pins no longer match the development views
+(799 of its 806 pins moved since the previous placement).
+
+5. Failed or not run
+====================
+
+- The lane views are development views from a trial tree. The top must be
+  rebuilt from the views of the routed lane, and its lane delay buffers will
+  then be counted again from those views.
+- Chains 7 and 8 miss their function-mode budget by 72 ps after global
+  routing. The stitch has to end them near their scan outputs.
+- The top has 34,455 cells after global routing, above the 32,000-cell
+  ceiling of the limits. 4,709 of them are hold buffers.
+- The lane's routed GDS appeared during this run, and the first merge took it
+  in against the old pins. The GDS was merged again with ``LANE_GDS=``, which
+  leaves the lanes empty.
+- Timing after detailed routing, sign-off's whole run and sign-off's IR
+  analysis on the bumps were not run. The ``top-ci`` target and the early
+  sign-off run on its database passed.
