@@ -38,21 +38,29 @@ tools_present() {
 }
 
 # ---- groups --------------------------------------------------------
-# The function group runs the bench, mutants and coverage from the RTL.
-# The layout group builds the lane and the top through global placement
-# and runs sign-off's early checks on each.
+# The function group runs the bench, the reset simulation, mutants and
+# coverage from the RTL. The layout group builds the lane and then the
+# top, from the lane's views, through global placement and runs
+# sign-off's early checks on each.
 function_group() {
   step model-self-test python3 -m model.test_model
   step lane-function scripts/run_signoff.sh rse_lane function --only lock,design,bench
   step top-function scripts/run_signoff.sh rse_top function --only lock,design,bench
   step reset-lane make check-reset-lane
   step reset-top make check-reset-top
+  step lane-mutants scripts/run_signoff.sh rse_lane mutants --only mutants
+  step top-mutants scripts/run_signoff.sh rse_top mutants --only mutants
+  step lane-coverage scripts/run_signoff.sh rse_lane coverage --only coverage
+  step top-coverage scripts/run_signoff.sh rse_top coverage --only coverage
 }
 
 layout_group() {
   step lane-place make lane-ci
   step lane-early scripts/run_signoff.sh rse_lane early \
     --early build/rse_lane/ci/results/asap7/rse_lane/base/3_3_place_gp.odb
+  step top-place make top-ci
+  step top-early scripts/run_signoff.sh rse_top early \
+    --early build/rse_top/ci/results/asap7/rse_top/base/3_3_place_gp.odb -D lane_views=build/rse_top/ci_lane
 }
 
 step tools tools_present
