@@ -106,8 +106,9 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # ==================================================================
 
 # The session prints one record a line. Chains are traced here from
-# each scan input through buffers and inverters, QN to SI, to the
-# scan output, so the check does not rely on the stitcher's report.
+# each scan input through buffers, inverters and lockup latches, QN to
+# SI, to the scan output, so the check does not rely on the stitcher's
+# report.
 DUMP = r"""
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -187,7 +188,8 @@ proc reach {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} [[$inst getMaster] getName]]} {
         lappend found [list $iterm $parity]
-      } elseif {[passes $inst]} {
+      } elseif {[passes $inst] || ([regexp {^DLL} [[$inst getMaster] getName]]
+                                   && [[$iterm getMTerm] getName] eq "D")} {
         set out [$inst getFirstOutput]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend todo [list [$out getNet] [expr {$parity ^ [inverts $inst]}]]

@@ -18,10 +18,24 @@ module fakeram_256x64 (
   // ---- fault injection -------------------------------------------
   // +sram_fault=NAME holds bit 0 of word 3 at 1 in the instance whose
   // hierarchical name is NAME, so memory test can be seen to fail.
+  // Names are compared by their letters and digits alone, because a
+  // final netlist flattens and escapes the RTL's instance names.
+  function automatic string bare(input string name);
+    string letters;
+    letters = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if ((name[i] >= "a" && name[i] <= "z") || (name[i] >= "A" && name[i] <= "Z")
+          || (name[i] >= "0" && name[i] <= "9")) begin
+        letters = $sformatf("%s%c", letters, name[i]);
+      end
+    end
+    return letters;
+  endfunction
+
   initial begin
     faulty = 1'b0;
     if ($value$plusargs("sram_fault=%s", fault_at)) begin
-      faulty = (fault_at == $sformatf("%m"));
+      faulty = (bare(fault_at) == bare($sformatf("%m")));
     end
   end
 
