@@ -17,9 +17,10 @@ module fakeram7_64x256 (
 
   // ---- fault injection -------------------------------------------
   // +sram_fault=NAME holds bit 0 of word 3 at 1 in the instance whose
-  // hierarchical name is NAME, so memory test can be seen to fail.
-  // Names are compared by their letters and digits alone, because a
-  // final netlist flattens and escapes the RTL's instance names.
+  // hierarchical name is NAME, so memory test can be seen to fail. A
+  // final netlist flattens, prefixes and escapes the RTL's instance
+  // names, so each level of NAME is looked for in order among the
+  // letters and digits of the instance's own name.
   function automatic string bare(input string name);
     string letters;
     letters = "";
@@ -32,10 +33,40 @@ module fakeram7_64x256 (
     return letters;
   endfunction
 
+  function automatic bit named(input string wanted, input string actual);
+    string have;
+    string level;
+    string key;
+    int    from;
+    int    found;
+    have  = bare(actual);
+    level = "";
+    from  = 0;
+    for (int i = 0; i <= wanted.len(); i++) begin
+      if (i == wanted.len() || wanted[i] == ".") begin
+        key   = bare(level);
+        found = -1;
+        for (int k = from; k + key.len() <= have.len(); k++) begin
+          if (found < 0 && have.substr(k, k + key.len() - 1) == key) begin
+            found = k;
+          end
+        end
+        if (found < 0) begin
+          return 1'b0;
+        end
+        from  = found + key.len();
+        level = "";
+      end else begin
+        level = $sformatf("%s%c", level, wanted[i]);
+      end
+    end
+    return from == have.len();
+  endfunction
+
   initial begin
     faulty = 1'b0;
     if ($value$plusargs("sram_fault=%s", fault_at)) begin
-      faulty = (bare(fault_at) == bare($sformatf("%m")));
+      faulty = named(fault_at, $sformatf("%m"));
     end
   end
 
