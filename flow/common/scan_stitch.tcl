@@ -143,8 +143,17 @@ for {set k 0} {$k < $chains} {incr k} {
 
   # Pieces follow each other by their centre along the sweep from the
   # input port toward the output port, and each piece is swept the
-  # same way.
-  set order [expr {$out_x >= $in_x ? "-increasing" : "-decreasing"}]
+  # same way. Ports on one edge take each piece's south half on the way
+  # out and its north half on the way back, so the chain ends beside
+  # its output port.
+  set width [$core dx]
+  set folded [expr {abs($out_x - $in_x) <= $width / 2}]
+  if {$folded} {
+    set order [expr {$in_x < [$core xMin] + $width / 2 ? "-increasing" : "-decreasing"}]
+    set back  [expr {$order eq "-increasing" ? "-decreasing" : "-increasing"}]
+  } else {
+    set order [expr {$out_x >= $in_x ? "-increasing" : "-decreasing"}]
+  }
   set ranked {}
   foreach piece [lindex $chain_pieces $k] {
     lassign $piece edge_rank members
@@ -156,8 +165,19 @@ for {set k 0} {$k < $chains} {incr k} {
   set ranked [lsort -integer $order -index 1 $ranked]
   set ranked [lsort -integer -index 0 $ranked]
   set band {}
-  foreach piece $ranked {
-    set band [concat $band [lindex $piece 2]]
+  if {$folded} {
+    set return_path {}
+    foreach piece $ranked {
+      set members [lsort -integer -index 2 [lindex $piece 2]]
+      set half [expr {[llength $members] / 2}]
+      set band [concat $band [lsort -integer $order -index 1 [lrange $members 0 [expr {$half - 1}]]]]
+      set return_path [concat [lsort -integer $back -index 1 [lrange $members $half end]] $return_path]
+    }
+    set band [concat $band $return_path]
+  } else {
+    foreach piece $ranked {
+      set band [concat $band [lindex $piece 2]]
+    }
   }
 
   # A synchronizer's first stage may not end a chain, so the last such
