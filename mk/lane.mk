@@ -2,7 +2,7 @@
 # lane.mk    lane partition flow targets
 # ------------------------------------------------------------------
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco \
         lane-ci lane-check lane-images
 
 FLOW_HOME      ?= /opt/orfs/flow
@@ -123,6 +123,21 @@ define lane_finish
 	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS),8) do-finish do-gds
 endef
 
+# The ECO reads the routed database of the base variant and leaves its
+# globally routed 5_1_grt.odb in the eco variant, whose detailed route,
+# fill, final report and GDS follow in the stock steps.
+LANE_ECO_RESULTS = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/eco
+
+define lane_eco
+	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/eco.stamp \
+	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/6_final.odb $(call LANE_RESULTS,$(1))/6_final.sdc) \
+	  $(call LANE_FILES,flow/common/eco.tcl) \
+	  $(call LANE_SETTINGS,design corners routing,finishing) \
+	  --out $(call LANE_ECO_RESULTS,$(1))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1))/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1)
+endef
+
 LANE_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
                     do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 LANE_GP_STEPS    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -156,6 +171,16 @@ lane-route: lane-grt
 
 lane-final: lane-route
 	$(call lane_finish,main)
+
+lane-eco: lane-final
+	$(call lane_eco,main)
+
+.PHONY: lane-eco-run
+lane-eco-run:
+	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),8) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  ECO_RESULTS=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK)) RUN_LOG_NAME_STEM=6_eco
+	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),8) FLOW_VARIANT=eco \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 lane-check:
 	python3 scripts/check_layout.py --level lane \
