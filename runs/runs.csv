@@ -3,6 +3,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,record
 lane_place_1,rse_lane,detailed placement,-27.9,-75.8,-8.4 (ideal clocks),n/a,not routed,core 332.7 x 67.0 (7360 cell + 4445 macro at start),02020c4 RTL with 16 chains,lane_place.rst
 lane_place_2,rse_lane,detailed placement,-48.3,-201.8,not repaired,0 (trial global route),not routed,core 332.7 x 67.0,1c165b3,lane_place.rst
 lane_place_3,rse_lane,detailed placement,0.8,0.0,-9.8 (ideal clocks),n/a,not routed,core 332.7 x 67.0,4b9cfe6,lane_place.rst
+lane_cts_1,rse_lane,clock tree,-0.9,n/a,9.5,n/a,not routed,core 332.7 x 67.0,0a2c31b,lane_route.rst
+lane_grt_1,rse_lane,global route,-7.8,-28.0,-4.8 (one scan input),0,not routed,core 332.7 x 67.0,0a2c31b,lane_route.rst
+lane_route_1,rse_lane,detailed route and GDS,-23.6 (sign-off SS),-157.8 (32 endpoints),-5.5 (sign-off FF),0,0 (router and deck),cells 8842 um2 in core 22281 um2,c805989,lane_route.rst
+lane_eco_1,rse_lane,ECO and full reroute,-207.9 (sign-off SS),-7802 (72 endpoints),-2.6 (sign-off FF),0,0 (router),core 332.7 x 67.0,d6a64b3,lane_route.rst
 top_place_1,rse_top,detailed placement,0.0,0.0,4.3 (ideal clocks),n/a,not routed,block 391.5 x 313.2,1c165b3,top_place.rst
 top_place_2,rse_top,detailed placement,35.5,0.0,3.3 (ideal clocks),1 (trial global route),not routed,block 391.5 x 313.2,1c165b3,top_place.rst
 bench_1,rse_top,RTL bench,n/a,n/a,n/a,n/a,n/a,n/a,1c165b3,bench.rst

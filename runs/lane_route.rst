@@ -1,0 +1,143 @@
+.. ------------------------------------------------------------------
+.. lane_route.rst    lane clock tree, routing and GDS
+.. ------------------------------------------------------------------
+
+===============================
+Lane clock tree and routing
+===============================
+
+1. Run
+======
+
+Run ``lane_route_1`` takes the third lane placement (commit 4b9cfe6 RTL with
+the scan chains of commit 39a71c9) through the clock tree, global and detailed
+routing and GDS (``make lane-final``; 4 threads to the tree, 8 from global
+route on). Timing is at SS with parasitics estimated from placement or from
+global route, as noted. The SRAM views are typical only, so every figure that
+passes through an SRAM is an estimate.
+
+2. Clock tree
+=============
+
+The first tree clocked the gated branches about 80 ps ahead of the free
+register tree, whose leaves themselves spread over about 95 ps. Scan shift
+paths crossed between the branches at almost every stitch, and hold repair
+stopped at the buffer limit::
+
+    [INFO RSZ-0046] Found ... endpoints with hold violations.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Three changes followed, each aimed at a cause seen in the reports:
+
+* The chains take whole clock-gate groups and have a lockup latch (DLLx1)
+  wherever the clock net changes, 84 in the lane.
+* The tree balances the levels of its gated branches, and its clusters are
+  smaller (20 sinks within 25 um, after leaf nets of up to 112 um).
+* Hold repair may use the HB delay cells from the tree on.
+
+The SRAM clock pins leave the tree before CTS and join the nearest ungated
+leaf of the register tree after it (``flow/common/cts_pre.tcl`` and
+``cts_post.tcl``). The SDC is then sourced again with the tree built, so that
+the port budgets count from the registers' mean clock arrival.
+
+The table compares the two trees, with placement parasitics.
+
+========================== ==================== ====================
+Figure                     First tree           Final tree
+========================== ==================== ====================
+Hold buffers               over 10,000, stopped 71
+Setup WNS after repair     not reached          -0.9 ps
+Hold WNS after repair      not reached          +9.5 ps
+========================== ==================== ====================
+
+3. Global route
+===============
+
+With the tree's double-spaced rule on its root nets, global routing overflowed
+over the parking unit, whose 64 gated trees have their roots side by side.
+The router removed the rule from those nets one by one and had not converged
+after 60 extra iterations, so the run was stopped. Without the rule, the route
+converged after 8 extra iterations with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              481590        221124           45.92%             0 /  0 /  0
+    M3              670488        289240           43.14%             0 /  0 /  0
+    M4              517336        198589           38.39%             0 /  0 /  0
+    M5              541721        118579           21.89%             0 /  0 /  0
+    M6              375614        130783           34.82%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 669057 um
+
+After the flow's repair, with global-route parasitics, setup WNS was -7.8 ps
+(TNS -28.0 ps, on input registers of the ingress and staging units) and one
+scan input missed hold by 4.8 ps.
+
+4. Detailed route and GDS
+=========================
+
+Detailed routing converged to no violation in 27 minutes on 8 threads, with
+560,824 um of wire and 698,775 vias::
+
+    [INFO DRT-0199]   Number of violations = 26898.    (pass 0)
+    [INFO DRT-0199]   Number of violations = 3956.     (pass 1)
+    [INFO DRT-0199]   Number of violations = 0.
+
+5. Sign-off, first full run
+===========================
+
+``make signoff-lane`` ran every check on the routed lane of commit c805989,
+with the bench of commit 1b410ed (run ``lane_signoff_1``). The verdict was
+SIGNOFF FAIL with 22 checks passing, among them drc (no marker of the kit's
+deck), lvs (traced, since ASAP7 has no LVS deck), routing, equiv, rtl,
+structure, crossings, power, bench, coverage and mutants. The failures are
+listed below with their figures.
+
+============ ======================================================= ===========================
+Check        Figure                                                  Cause
+============ ======================================================= ===========================
+slack        setup -23.6 ps at SS (32 endpoints, reduction slot),    repair at global route only
+             hold -5.5 ps at FF (2 scan inputs)
+electrical   slew up to 0.54 ns on 176 SE pins of the parking unit   scan enable net under-buffered
+clocks       port registers up to 78 ps from the mean arrival        tree spread over 333 um
+             (at most 45.5), clock slew 76.6 ps at TT (at most 60)   on 103 pins
+ir           0.68% on VDD (at most 0.6), at the register tree's      lane grid fed over 13 M6
+             first branch                                            pin shapes
+gatesim      bist_fault: no fault planted in the netlists            model matched the RTL name
+record       no row in runs/signoff.csv yet                          first recorded run
+============ ======================================================= ===========================
+
+Other figures of the run: 49,027 synthesised cells, 56,721 placed, 60.0%
+utilization, 56.9 mW at TT on the workload (40.5 mW of it in the SRAMs, from
+their estimates), clock latency 404 ps at SS. Every figure that passes through
+an SRAM is an estimate.
+
+6. ECO on the routed lane
+=========================
+
+``make lane-eco`` (``flow/common/eco.tcl``) reads the routed lane, extracts it
+as sign-off does, repairs slew, setup (5 ps margin) and hold (8 ps margin) and
+legalizes the new and resized cells (run ``lane_eco_1``)::
+
+    [INFO RSZ-0038] Inserted 31 buffers in 35 nets.
+    [INFO RSZ-0051] Resized 48 instances: 8 up, 0 up match, 0 down, 40 VT
+    [INFO FLW-0931] ECO: 195 new or resized cells, 57506 nets to route again
+
+Three ways of routing the repaired lane were tried. Detailed routing in the
+same session, after an incremental global route with the touched nets ripped
+up, crashed in its first pass (segmentation fault). The stock detailed route
+on that database met the old wires with 1,570,668 markers at 60% of its first
+pass and was stopped. With every wire removed and the lane routed again from a
+new global route, routing converged to no marker, but sign-off then found
+setup 184 ps worse than before the ECO:
+
+========================== ==================== ====================
+Figure                     lane_route_1         lane_eco_1
+========================== ==================== ====================
+Setup WNS at SS            -23.6 ps (32)        -207.9 ps (72)
+Hold WNS at FF             -5.5 ps (2)          -2.6 ps (3)
+Slew over the limit (SS)   176 pins             42 pins
+========================== ==================== ====================
+
+The new route took a different path for the reduction slot's alignment logic,
+whose repair had been made on the old wires. The sign-off configuration
+therefore names the database of ``lane_route_1``, and the ECO remains to be
+done as an incremental route that keeps the untouched wires.

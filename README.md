@@ -29,34 +29,36 @@ SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | bench `workload`, commit 1c165b3 |
-| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | bench `workload`, commit 1c165b3 |
-| Lane setup at SS after placement | WNS no worse than -45 ps | -48.3 ps, TNS -201.8 ps, missed by 3.3 ps (estimate) | `runs/lane_place.rst` |
-| Top setup at SS after placement | WNS no worse than -45 ps | 0.0 ps, lane from its placed abstract (estimate) | `runs/top_place.rst` |
-| SLVT share | at most 28% of cells | lane 1.8% of 51,427 cells | placed lane, `flow/common/vt_count.tcl` |
-| Scan chains | at most 700 flops | 17 lane chains of 667 to 668 | placed lane, `scripts/check_layout.py` |
-| Static IR drop at 1.25 x peak | 3% per rail | not measured yet | |
+| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | bench `workload`, commit 1b410ed |
+| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | bench `workload`, commit 1b410ed |
+| Lane synthesised cells | at most 50,000 | 49,027 | sign-off `size`, commit 4b9cfe6 |
+| Lane setup at SS after placement | WNS no worse than -45 ps | +6.8 ps, TNS 0 (estimate) | `lane_place_3` with the chains of commit 39a71c9 |
+| Top setup at SS after placement | WNS no worse than -45 ps | +10.9 ps after placement repair, lane from its routed views (estimate) | `top_place_3`, commit d6a64b3 |
+| Lane routing | no violation | 0 router and deck markers | `lane_route_1`, commit c805989 |
+| Lane sign-off slack at every corner | 0 ps | setup -23.6 ps (SS), hold -5.5 ps (FF) before the ECO (estimate) | `lane_signoff_1`, see `runs/lane_route.rst` |
+| Lane static IR drop | 0.6% (the lane's share) | 0.68% on VDD (estimate) | `lane_signoff_1` |
+| SLVT share | at most 28% of cells | lane 0.75% of 52,064, top 16.8% of 29,076 after placement | `flow/common/vt_count.tcl` |
+| Scan chains | at most 700 flops | lane 17 of 667 to 668 with 84 lockup latches, top 10 of 409 with 2 | `scripts/check_layout.py`, stitch report |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 18, top 28 and 17 | sign-off `mutants`, commit 1b410ed |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.8% | sign-off `coverage`, commit 1b410ed |
 | Tracker lookup and update | one cycle | held by assertions in every bench run | bench |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | not run yet: the block is placed, not routed | |
+| Top routing and sign-off | SIGNOFF PASS | not reached: the top is being routed on the routed lane's views | `runs/top_route.rst` |
 
 ## Status
 
-The block is not signed off. Both levels are synthesized and placed at full
-size, and sign-off's lock, design and bench checks pass on both levels. The
-following are open:
+The block is not signed off. The lane is routed to GDS, and its first full
+sign-off run failed on slack, electrical (scan-enable slew), clocks (port
+skew and clock slew), IR drop, gate simulation of the fault run and the run
+record (`runs/lane_route.rst`). The following are open:
 
-- clock trees, routing, GDS, the full sign-off run and the IR analysis of both
-  levels;
-- mutants: with no mutant on, the `tracker` run fails on the RTL as Yosys
-  reads it, so no mutant is drawn yet (`runs/bench.rst`);
-- coverage and gate-level simulation, not run yet;
-- `signoff --early` on the top, which needs a top netlist that CI can build
-  without the placed lane;
-- the lane's placed setup, 3.3 ps short of the placement target, with the
-  parking free-entry search as the critical path;
-- the lane's synthesized size (50,935 cells with buffers) against the
-  specification's ceiling of 50,000 cells, not yet judged by sign-off's size
-  check.
+- the top's routing, GDS and full sign-off run on the routed lane;
+- the lane's clock tree: port registers up to 78 ps from the mean arrival
+  (at most 45.5 ps) and clock slew of 76.6 ps at TT (at most 60 ps);
+- the lane's grid, whose drop is 0.68% against its share of 0.6%;
+- the own checks of the final layouts (`make checks`), the combined IR map of
+  the four lanes at 1.25 times peak, which has no script yet, and the top's
+  layout targets, whose SRAM keep-outs held cells on the last placement;
+- RTL freeze, which waits for the first full sign-off of the top.
 
 ## Tools
 
@@ -69,10 +71,12 @@ Verilog and Python 3. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design and bench checks of both levels, the lane's flow through global placement with its checks and the layout check, and `signoff --early` on the placed lane |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutants and coverage checks of both levels, the four-state reset simulation of both levels, the lane's and the top's flows through global placement with the lane's layout check, and `signoff --early` on both placed levels |
 | `tb/run.sh` | builds the top-level testbench once and runs all twelve runs |
 | `make model` | the reference model's self-test and both protocol models (about 9 minutes) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
+| `make lane-final`, `make lane-eco`, `make top-final` | each level to GDS; the lane's ECO repairs the routed database and routes it again |
+| `make signoff` | both levels to GDS, a full sign-off run of each, then the own checks; fails where any of them fails |
 | `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the top's layout targets and clock slew (results in `build/checks/`) |
 | `make checks-selftest` | feeds each of those checks one bad input, which it must fail |
 
