@@ -141,3 +141,32 @@ The new route took a different path for the reduction slot's alignment logic,
 whose repair had been made on the old wires. The sign-off configuration
 therefore names the database of ``lane_route_1``, and the ECO remains to be
 done as an incremental route that keeps the untouched wires.
+
+7. Sign-off, second full run
+============================
+
+With the SRAM models matching the fault's instance level by level (commit
+81f4fa6), run ``lane_signoff_2`` on the same layout passed gate simulation
+(24 of 24 items, bist_fault included) and wrote the figures to
+``runs/signoff.csv``. Its verdict::
+
+    SIGNOFF FAIL rse_lane (not signed off): 23 passed; failed: ir, slack, clocks, electrical
+
+The four failures are those of the first run and stand in ``signoff/pending``.
+
+8. Own checks on the routed lane
+================================
+
+The project's own checks ran on the routed lane of ``lane_route_1``.
+
+==================== ====================================================== =======
+Check                Result                                                 Verdict
+==================== ====================================================== =======
+Scan shift           17 chains shift 11,354 flops, 667 to 668 a chain,      pass
+                     956 cycles, order as in the stitch report
+Reset (netlist)      13 control outputs known for 64 cycles after reset     pass
+Clock slew           76.6 ps at TT on 103 sinks (at most 60), 104.9 ps at   fail
+                     SS and 73.2 ps at FF reported
+==================== ====================================================== =======
+
+Flat timing and the top's layout targets need the routed top and were not run.

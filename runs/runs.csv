@@ -6,6 +6,8 @@ lane_place_3,rse_lane,detailed placement,0.8,0.0,-9.8 (ideal clocks),n/a,not rou
 lane_cts_1,rse_lane,clock tree,-0.9,n/a,9.5,n/a,not routed,core 332.7 x 67.0,0a2c31b,lane_route.rst
 lane_grt_1,rse_lane,global route,-7.8,-28.0,-4.8 (one scan input),0,not routed,core 332.7 x 67.0,0a2c31b,lane_route.rst
 lane_route_1,rse_lane,detailed route and GDS,-23.6 (sign-off SS),-157.8 (32 endpoints),-5.5 (sign-off FF),0,0 (router and deck),cells 8842 um2 in core 22281 um2,c805989,lane_route.rst
+lane_signoff_1,rse_lane,full sign-off,-23.6,-157.8,-5.5 (FF),0,0,cells 8842 um2 in core 22281 um2,c805989 layout,lane_route.rst
+lane_signoff_2,rse_lane,full sign-off,-23.6,-157.8,-5.5 (FF),0,0,cells 8842 um2 in core 22281 um2,c805989 layout and 81f4fa6 models,lane_route.rst
 lane_eco_1,rse_lane,ECO and full reroute,-207.9 (sign-off SS),-7802 (72 endpoints),-2.6 (sign-off FF),0,0 (router),core 332.7 x 67.0,d6a64b3,lane_route.rst
 top_place_1,rse_top,detailed placement,0.0,0.0,4.3 (ideal clocks),n/a,not routed,block 391.5 x 313.2,1c165b3,top_place.rst
 top_place_2,rse_top,detailed placement,35.5,0.0,3.3 (ideal clocks),1 (trial global route),not routed,block 391.5 x 313.2,1c165b3,top_place.rst
@@ -17,3 +19,6 @@ top_cts_4,rse_top,clock tree (trial-tree views),-373.8,n/a,-123.1 (RSZ-0060 at 7
 top_cts_5,rse_top,clock tree (trial-tree views),-373.8,-1395.4,9.9 (FF),n/a,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
 top_grt_1,rse_top,global route (trial-tree views),-72.2,-137.6,10.0 (FF),0,not routed,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
 top_route_1,rse_top,detailed route (trial-tree views),not timed,not timed,not timed,0 (global route),0,block 391.5 x 313.2,cd538e5 and uncommitted flow,top_route.rst
+top_place_3,rse_top,detailed placement (routed lane views),10.9 (after repair),0.0,not repaired,n/a,not routed,block 391.5 x 313.2,d6a64b3,top_route.rst
+top_cts_6,rse_top,clock tree (routed lane views),-271.1 (shift path in the flow's view),n/a,-43.8,n/a,not routed,block 391.5 x 313.2,d6a64b3,top_route.rst
+top_grt_2,rse_top,global route (routed lane views),-31.6 (scan_enable 0),n/a,-53.5 (scan_enable 0),0,not routed,block 391.5 x 313.2,d6a64b3,top_route.rst

@@ -165,11 +165,45 @@ lanes because the routed lane's pins no longer match the development views
   then be counted again from those views.
 - Chains 7 and 8 miss their function-mode budget by 72 ps after global
   routing. The stitch has to end them near their scan outputs.
-- The top has 34,455 cells after global routing, above the 32,000-cell
-  ceiling of the limits. 4,709 of them are hold buffers.
+- The top has 34,455 cells after global routing, 4,709 of them hold buffers.
+  The limits' ceiling of 32,000 cells applies to the synthesised netlist,
+  which holds 25,144.
 - The lane's routed GDS appeared during this run, and the first merge took it
   in against the old pins. The GDS was merged again with ``LANE_GDS=``, which
   leaves the lanes empty.
 - Timing after detailed routing, sign-off's whole run and sign-off's IR
   analysis on the bumps were not run. The ``top-ci`` target and the early
   sign-off run on its database passed.
+
+6. Second pass on the routed lane's views
+=========================================
+
+The top was built again from synthesis on the views of the routed lane
+(``lane_route_1``, its SPEF and propagated clocks, one corner a session),
+with the scan chains folded back toward their ports (commit d6a64b3), the HB
+cells free for hold repair and the lane's tree settings. The table gives the
+figures of each stage, at SS with ``scan_enable`` and ``test_mode`` held at 0
+where noted, since the flow's own view also times the shift paths at the core
+clock.
+
+========================== ============================================ ==========
+Stage                      Figure                                       Run
+========================== ============================================ ==========
+Placement                  10 chains of 409 flops, 2 lockup latches;    top_place_3
+                           WNS +10.9 ps after repair (ideal clocks);
+                           29,076 cells, SLVT 16.8%
+Clock tree                 1,650 hold buffers (4,709 in the first       top_cts_6
+                           pass); lane pins 3 to 8 delay buffers each
+Global route               no overflow, 545,989 um; WNS -31.6 ps        top_grt_2
+                           (``u_regfile.desc_wdata``), hold -53.5 ps
+                           at ``u_pass_stage0`` from ``pass_in`` (with
+                           ``scan_enable`` at 0)
+========================== ============================================ ==========
+
+The shift path from the lockup latch into ``u_axi_slave.irq`` reads -291 ps in
+the flow's view, where ``clk_axi`` runs at its functional period. Sign-off's
+shift mode clocks both at 10 ns.
+
+Detailed routing was still running when these figures were recorded.
+Sign-off's whole run on the top, its IR analysis on the bumps and the own
+checks of the top were not run.

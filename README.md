@@ -46,18 +46,22 @@ SRAM views are estimates.
 
 ## Status
 
-The block is not signed off. The lane is routed to GDS, and its first full
-sign-off run failed on slack, electrical (scan-enable slew), clocks (port
-skew and clock slew), IR drop, gate simulation of the fault run and the run
-record (`runs/lane_route.rst`). The following are open:
+The block is not signed off. The lane is routed to GDS, and its full sign-off
+run (`lane_signoff_2`, on the layout of commit c805989) passes 23 checks,
+among them drc, lvs, routing, equiv, rtl, gate simulation, power, bench,
+coverage and mutants. Slack, electrical, clocks and IR drop fail, with their
+figures and causes in `signoff/pending` and `runs/lane_route.rst`. The
+following are open:
 
 - the top's routing, GDS and full sign-off run on the routed lane;
 - the lane's clock tree: port registers up to 78 ps from the mean arrival
   (at most 45.5 ps) and clock slew of 76.6 ps at TT (at most 60 ps);
 - the lane's grid, whose drop is 0.68% against its share of 0.6%;
-- the own checks of the final layouts (`make checks`), the combined IR map of
-  the four lanes at 1.25 times peak, which has no script yet, and the top's
-  layout targets, whose SRAM keep-outs held cells on the last placement;
+- the own checks of the top's final layout (flat timing, the top's scan shift,
+  reset and clock slew), which wait for the routed top; on the routed lane the
+  scan shift and reset checks pass and the clock slew check fails as sign-off
+  does; the combined IR map of the four lanes at 1.25 times peak has no script
+  yet, and the top's SRAM keep-outs held cells on the last placement;
 - RTL freeze, which waits for the first full sign-off of the top.
 
 ## Tools
