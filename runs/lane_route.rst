@@ -153,6 +153,10 @@ With the SRAM models matching the fault's instance level by level (commit
     SIGNOFF FAIL rse_lane (not signed off): 23 passed; failed: ir, slack, clocks, electrical
 
 The four failures are those of the first run and stand in ``signoff/pending``.
+Run ``lane_signoff_3``, on the same layout with that list in place, compared
+its figures with ``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN rse_lane (not signed off): 24 passed; open: ir, slack, clocks, electrical
 
 8. Own checks on the routed lane
 ================================

@@ -8,6 +8,7 @@ lane_grt_1,rse_lane,global route,-7.8,-28.0,-4.8 (one scan input),0,not routed,c
 lane_route_1,rse_lane,detailed route and GDS,-23.6 (sign-off SS),-157.8 (32 endpoints),-5.5 (sign-off FF),0,0 (router and deck),cells 8842 um2 in core 22281 um2,c805989,lane_route.rst
 lane_signoff_1,rse_lane,full sign-off,-23.6,-157.8,-5.5 (FF),0,0,cells 8842 um2 in core 22281 um2,c805989 layout,lane_route.rst
 lane_signoff_2,rse_lane,full sign-off,-23.6,-157.8,-5.5 (FF),0,0,cells 8842 um2 in core 22281 um2,c805989 layout and 81f4fa6 models,lane_route.rst
+lane_signoff_3,rse_lane,full sign-off (SIGNOFF OPEN),-23.6,-157.8,-5.5 (FF),0,0,cells 8842 um2 in core 22281 um2,c805989 layout and ad71310 pending list,lane_route.rst
 lane_eco_1,rse_lane,ECO and full reroute,-207.9 (sign-off SS),-7802 (72 endpoints),-2.6 (sign-off FF),0,0 (router),core 332.7 x 67.0,d6a64b3,lane_route.rst
 top_place_1,rse_top,detailed placement,0.0,0.0,4.3 (ideal clocks),n/a,not routed,block 391.5 x 313.2,1c165b3,top_place.rst
 top_place_2,rse_top,detailed placement,35.5,0.0,3.3 (ideal clocks),1 (trial global route),not routed,block 391.5 x 313.2,1c165b3,top_place.rst

@@ -35,8 +35,9 @@ SRAM views are estimates.
 | Lane setup at SS after placement | WNS no worse than -45 ps | +6.8 ps, TNS 0 (estimate) | `lane_place_3` with the chains of commit 39a71c9 |
 | Top setup at SS after placement | WNS no worse than -45 ps | +10.9 ps after placement repair, lane from its routed views (estimate) | `top_place_3`, commit d6a64b3 |
 | Lane routing | no violation | 0 router and deck markers | `lane_route_1`, commit c805989 |
-| Lane sign-off slack at every corner | 0 ps | setup -23.6 ps (SS), hold -5.5 ps (FF) before the ECO (estimate) | `lane_signoff_1`, see `runs/lane_route.rst` |
-| Lane static IR drop | 0.6% (the lane's share) | 0.68% on VDD (estimate) | `lane_signoff_1` |
+| Lane sign-off slack at every corner | 0 ps | setup -23.6 ps (SS), hold -5.5 ps (FF) (estimate) | `lane_signoff_3`, see `runs/lane_route.rst` |
+| Lane sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, ir, slack, clocks and electrical pending | `lane_signoff_3` |
+| Lane static IR drop | 0.6% (the lane's share) | 0.68% on VDD (estimate) | `lane_signoff_3` |
 | SLVT share | at most 28% of cells | lane 0.75% of 52,064, top 16.8% of 29,076 after placement | `flow/common/vt_count.tcl` |
 | Scan chains | at most 700 flops | lane 17 of 667 to 668 with 84 lockup latches, top 10 of 409 with 2 | `scripts/check_layout.py`, stitch report |
 | Mutants | 26 of 30, 14 of 20 in control | lane 29 and 18, top 28 and 17 | sign-off `mutants`, commit 1b410ed |
@@ -47,11 +48,11 @@ SRAM views are estimates.
 ## Status
 
 The block is not signed off. The lane is routed to GDS, and its full sign-off
-run (`lane_signoff_2`, on the layout of commit c805989) passes 23 checks,
-among them drc, lvs, routing, equiv, rtl, gate simulation, power, bench,
-coverage and mutants. Slack, electrical, clocks and IR drop fail, with their
-figures and causes in `signoff/pending` and `runs/lane_route.rst`. The
-following are open:
+run (`lane_signoff_3`, on the layout of commit c805989) ends SIGNOFF OPEN with
+24 checks passing, among them drc, lvs, routing, equiv, rtl, gate simulation,
+power, bench, coverage, mutants and the run record. Slack, electrical, clocks
+and IR drop fail, with their figures and causes in `signoff/pending` and
+`runs/lane_route.rst`. The following are open:
 
 - the top's routing, GDS and full sign-off run on the routed lane;
 - the lane's clock tree: port registers up to 78 ps from the mean arrival
