@@ -204,6 +204,8 @@ The shift path from the lockup latch into ``u_axi_slave.irq`` reads -291 ps in
 the flow's view, where ``clk_axi`` runs at its functional period. Sign-off's
 shift mode clocks both at 10 ns.
 
-Detailed routing was still running when these figures were recorded.
+Detailed routing had passed its second iteration, at 1,767 markers (9,206
+after the first), when this record was written; it did not finish in this
+pass.
 Sign-off's whole run on the top, its IR analysis on the bumps and the own
 checks of the top were not run.
