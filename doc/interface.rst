@@ -833,8 +833,10 @@ below hold at the lane's ports and at the block's ports of the lane.
   flit leaves the buffer for DEC. A flit sampled at edge n that enters DEC at
   once, in cycle n+1, has its credit on ``ring_in_credit`` in cycle n+2.
 - ``ring_in_rx_ready`` and ``ring_out_tx_ready`` are 1 while the lane is out
-  of reset and enabled. They follow the lane's bit of ``CTRL.LANE_EN``, the
-  lane's ``csr_enable``, two cycles late.
+  of reset and has been enabled for 8 cycles. They follow the lane's bit of
+  ``CTRL.LANE_EN``, the lane's ``csr_enable``, two cycles late when it falls
+  and ten cycles late when it rises, so a ready that falls stays 0 for at
+  least 8 cycles (the specification, section 3.8).
 - The ingress link is up in cycle n when ``ring_in_rx_ready`` is 1 and edge n
   sampled ``ring_in_tx_ready`` at 1. The egress link is up in cycle n when
   ``ring_out_tx_ready`` is 1 and edge n sampled ``ring_out_rx_ready`` at 1.

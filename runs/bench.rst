@@ -37,8 +37,17 @@ start once a reset has been seen.
 4. Open
 =======
 
-``signoff run --only mutants`` stops before drawing mutants: with no mutant
-on, the ``tracker`` run fails on the RTL as Yosys reads it (chunk 8 of lane 0
-never leaves the done queue at edge 6056), while it passes on the RTL as the
-simulator reads it. The cause is not found yet. Coverage and gate-level
-simulation were not run.
+The mutant run that stopped here, because the ``tracker`` run failed on the
+RTL as Yosys read it, was cured by the tracker's part-select fix (commit
+53e98a7). Mutants and coverage now run in CI with the figures in the README.
+Gate-level simulation runs in sign-off's full runs.
+
+The bench has these known weaknesses. Each is a gap in stimulus or checking,
+not a failing run, and none has a run of its own yet:
+
+- No memory test run injects a fault into the parking SRAM, so the lane's
+  memory test is never seen to flag that SRAM.
+- The staging fill queue never holds two beats at once, so the path on which
+  two beats arrive after a bank stops is not exercised.
+- A tracker entry that is reloaded in the same cycle as a verdict on the same
+  chunk is never hit, so that case of the one-cycle update is unchecked.
