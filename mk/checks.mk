@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------
-# checks.mk    scan, reset, flat timing, layout and clock checks
+# checks.mk    scan, reset, timing, layout, clock and IR checks
 # ------------------------------------------------------------------
 
 .PHONY: checks check-scan-lane check-scan-top check-reset-lane check-reset-top \
         check-flat-timing check-layout-top check-clock-slew-lane check-clock-slew-top \
-        checks-placed-spef checks-selftest
+        check-ir-map checks-placed-spef checks-selftest
 
 CHECKS         := $(CURDIR)/build/checks
 CHECK_STAGE    ?= 6_final
@@ -12,16 +12,19 @@ CHECK_STAGE    ?= 6_final
 # ---- inputs --------------------------------------------------------
 # Each defaults to the level's final stage of the main run, and any
 # can be given on make's command line.
-CHECK_LANE_DB     ?= $(call LANE_RESULTS,main)/$(CHECK_STAGE).odb
+CHECK_LANE_DB     ?= $(call LANE_RESULTS,$(LANE_WORK))/$(CHECK_STAGE).odb
 CHECK_TOP_DB      ?= $(call TOP_RESULTS,main)/$(CHECK_STAGE).odb
-CHECK_LANE_CHAINS ?= $(call LANE_REPORTS,main)/scan_chains.rpt
+CHECK_LANE_CHAINS ?= $(call LANE_REPORTS,$(LANE_WORK))/scan_chains.rpt
 CHECK_TOP_CHAINS  ?= $(call TOP_REPORTS,main)/scan_chains.rpt
-CHECK_LANE_SPEF   ?= $(call LANE_RESULTS,main)/$(CHECK_STAGE).spef
+CHECK_LANE_SPEF   ?= $(call LANE_RESULTS,$(LANE_WORK))/$(CHECK_STAGE).spef
 CHECK_TOP_SPEF    ?= $(call TOP_RESULTS,main)/$(CHECK_STAGE).spef
 CHECK_LANE_VIEWS  ?= $(TOP_LANE_VIEWS)
+CHECK_LANE_POWER  ?= build/signoff/rse_lane/power/instances.tsv
+CHECK_TOP_POWER   ?= build/signoff/rse_top/power/instances.tsv
+CHECK_TOP_BUMPS   ?= $(TOP_BUILD)/bumps.toml
 
 checks: check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-timing \
-        check-layout-top check-clock-slew-lane check-clock-slew-top
+        check-layout-top check-clock-slew-lane check-clock-slew-top check-ir-map
 
 # ==================================================================
 # scan and reset
@@ -81,6 +84,19 @@ checks-placed-spef:
 check-layout-top:
 	python3 scripts/check_layout.py --level top --odb $(CHECK_TOP_DB) \
 	  --config $(TOP_CONFIG) --targets scripts/check_layout_top.toml --report $(CHECKS)/layout_top/summary.txt
+
+# ==================================================================
+# power grid
+# ==================================================================
+
+# Static IR drop of both levels at 1.25 times the peak power, added
+# for every lane at its place in the top. The power tables are those
+# of the levels' sign-off power checks, and the top's exists only
+# after the top's full sign-off run.
+check-ir-map:
+	python3 scripts/ir_map.py --lane-odb $(CHECK_LANE_DB) --top-odb $(CHECK_TOP_DB) \
+	  --lane-power $(CHECK_LANE_POWER) --top-power $(CHECK_TOP_POWER) --bumps $(CHECK_TOP_BUMPS) \
+	  --out $(CHECKS)/ir_map
 
 # ==================================================================
 # self-test

@@ -123,16 +123,19 @@ define lane_finish
 	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS),8) do-finish do-gds
 endef
 
-# The ECO reads the routed database of the base variant and leaves its
-# globally routed 5_1_grt.odb in the eco variant, whose detailed route,
-# fill, final report and GDS follow in the stock steps.
+# The ECO reads the routed database of the base variant with its
+# extracted parasitics and leaves its globally routed 5_1_grt.odb in
+# the eco variant, whose detailed route, fill, final report and GDS
+# follow in the stock steps. Detailed routing keeps every wire that
+# the ECO left and routes only the nets it touched. Every ECO step runs
+# on 3 threads, so that its runs repeat exactly.
 LANE_ECO_RESULTS = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/eco
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
 	$(LANE_STAGE) $(LANE_BUILD)/$(1)/eco.stamp \
 	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/6_final.odb $(call LANE_RESULTS,$(1))/6_final.sdc) \
-	  $(call LANE_FILES,flow/common/eco.tcl) \
+	  $(call LANE_FILES,flow/common/eco.tcl flow/common/extract.tcl) \
 	  $(call LANE_SETTINGS,design corners routing,finishing) \
 	  --out $(call LANE_ECO_RESULTS,$(1))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1))/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1)
@@ -146,46 +149,57 @@ LANE_GP_STEPS    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 # targets
 # ==================================================================
 
+# The main flow works in build/rse_lane/$(LANE_WORK). A trial of a
+# changed setting can run beside it, in a folder of its own, with
+# LANE_WORK on make's command line.
+LANE_WORK ?= main
+
 lane-synth:
-	$(call lane_synth,main)
+	$(call lane_synth,$(LANE_WORK))
 
 lane-floorplan: lane-synth
-	$(call lane_floorplan,main)
+	$(call lane_floorplan,$(LANE_WORK))
 
 lane-place: lane-floorplan
-	$(call lane_place,main,$(LANE_PLACE_STEPS),3_place.odb)
-	VT_DB=$(call LANE_RESULTS,main)/3_place.odb VT_SLVT_MAX=$(LANE_SLVT_MAX) \
-	  VT_REPORT=$(call LANE_REPORTS,main)/place_vt.rpt \
+	$(call lane_place,$(LANE_WORK),$(LANE_PLACE_STEPS),3_place.odb)
+	VT_DB=$(call LANE_RESULTS,$(LANE_WORK))/3_place.odb VT_SLVT_MAX=$(LANE_SLVT_MAX) \
+	  VT_REPORT=$(call LANE_REPORTS,$(LANE_WORK))/place_vt.rpt \
 	  openroad -exit -no_init -threads 4 flow/common/vt_count.tcl
-	$(call LANE_ORFS,main,$(LANE_DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+	$(call LANE_ORFS,$(LANE_WORK),$(LANE_DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
 	  REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_timing
 
 lane-cts: lane-place
-	$(call lane_cts,main)
+	$(call lane_cts,$(LANE_WORK))
 
 lane-grt: lane-cts
-	$(call lane_grt,main)
+	$(call lane_grt,$(LANE_WORK))
 
 lane-route: lane-grt
-	$(call lane_route,main)
+	$(call lane_route,$(LANE_WORK))
 
 lane-final: lane-route
-	$(call lane_finish,main)
+	$(call lane_finish,$(LANE_WORK))
 
 lane-eco: lane-final
-	$(call lane_eco,main)
+	$(call lane_eco,$(LANE_WORK))
 
 .PHONY: lane-eco-run
 lane-eco-run:
-	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),8) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	@mkdir -p $(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))
+	EXTRACT_DB=$(call LANE_RESULTS,$(LANE_ECO_WORK))/6_final.odb \
+	  EXTRACT_SPEF=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))/6_eco_base.spef \
+	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -exit -no_init -threads 3 flow/common/extract.tcl
+	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),3) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  ECO_SPEF=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))/6_eco_base.spef \
 	  ECO_RESULTS=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK)) RUN_LOG_NAME_STEM=6_eco
-	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),8) FLOW_VARIANT=eco \
+	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),3) FLOW_VARIANT=eco \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 lane-check:
 	python3 scripts/check_layout.py --level lane \
-	  --odb $(call LANE_RESULTS,main)/3_place.odb \
-	  --synth $(call LANE_REPORTS,main)/synth_stat.txt \
+	  --odb $(call LANE_RESULTS,$(LANE_WORK))/3_place.odb \
+	  --synth $(call LANE_REPORTS,$(LANE_WORK))/synth_stat.txt \
 	  --config $(LANE_CONFIG)
 
 # CI runs the lane in a folder of its own up to global placement, so
@@ -206,6 +220,6 @@ lane-ci:
 # Pictures of the placed lane and its grid. The GUI needs an X
 # server, which xvfb-run provides.
 lane-images:
-	@mkdir -p $(LANE_BUILD)/images
-	IMAGE_DB=$(call LANE_RESULTS,main)/3_place.odb IMAGE_PREFIX=$(LANE_BUILD)/images/3_place \
+	@mkdir -p $(LANE_BUILD)/$(LANE_WORK)/images
+	IMAGE_DB=$(call LANE_RESULTS,$(LANE_WORK))/3_place.odb IMAGE_PREFIX=$(LANE_BUILD)/$(LANE_WORK)/images/3_place \
 	  xvfb-run -a openroad -exit -no_init -threads 4 flow/common/layout_images.tcl

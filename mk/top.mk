@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-        top-ci top-bumps top-report top-timing
+        top-ci top-bumps top-report top-timing top-handoff
 
 FLOW_HOME      ?= /opt/orfs/flow
 TOP_CONFIG     := flow/rse_top/config.mk
@@ -44,20 +44,21 @@ TOP_SDC        := flow/rse_top/flow.sdc flow/rse_top/func.sdc
 
 # The lane's layout gives its abstract and one Liberty view a corner,
 # each corner in a session of its own. Sign-off reads all three, and
-# the flow slow and fast. With TOP_LANE_DB empty, the views already in
+# the flow slow and fast. They come from the routed lane with its
+# extracted parasitics. With TOP_LANE_DB empty, the views already in
 # TOP_LANE_VIEWS are used as they are.
-TOP_LANE_DB    ?= build/rse_lane/main/results/asap7/rse_lane/base/3_place.odb
+TOP_LANE_DB    ?= build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/base/6_final.odb
 TOP_LANE_VIEWS ?= $(TOP_BUILD)/lane
 TOP_LANE_SDC   := flow/rse_lane/flow.sdc
-TOP_LANE_SPEF  ?=
+TOP_LANE_SPEF  ?= $(if $(TOP_LANE_DB),$(TOP_LANE_DB:.odb=.spef))
 TOP_PRINT       = $(shell $(call TOP_ORFS,main,$(TOP_LANE_VIEWS)) print-$(1) | sed -n 's/^$(1): //p')
 
 # $(1) corner, $(2) the platform's library list of that corner
 define top_lane_view
-	VIEW_CORNER=$(1) VIEW_LIBS="$(call TOP_PRINT,$(2))" LANE_VIEWS=$(TOP_LANE_VIEWS) \
-	  LANE_DB=$(TOP_LANE_DB) LANE_SDC=$(TOP_LANE_SDC) LANE_SPEF=$(TOP_LANE_SPEF) \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(call TOP_PRINT,$(2))" VIEW_BLOCK_LIBS= VIEW_NAME=rse_lane \
+	  VIEW_DIR=$(TOP_LANE_VIEWS) VIEW_DB=$(TOP_LANE_DB) VIEW_SDC=$(TOP_LANE_SDC) VIEW_SPEF=$(TOP_LANE_SPEF) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -exit -no_init -no_splash -threads 4 flow/rse_top/lane_views.tcl \
+	  openroad -exit -no_init -no_splash -threads 4 flow/common/block_views.tcl \
 	  -log $(TOP_LANE_VIEWS)/$(1).log
 
 endef
@@ -66,7 +67,7 @@ endef
 define top_lane_views
 	@mkdir -p $(1)
 	$(TOP_STAGE) $(1)/views.stamp \
-	  $(call TOP_FILES,$(2) $(TOP_LANE_SDC) $(TOP_LANE_SPEF) flow/rse_top/lane_views.tcl) \
+	  $(call TOP_FILES,$(2) $(TOP_LANE_SDC) $(TOP_LANE_SPEF) flow/common/block_views.tcl) \
 	  --out $(1)/rse_lane.lef --out $(1)/rse_lane_slow.lib \
 	  --out $(1)/rse_lane_fast.lib --out $(1)/rse_lane_typical.lib \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-lane-views-run \
@@ -238,3 +239,32 @@ top-bumps: top-floorplan
 top-report: top-place
 	TOP_REPORT=$(call TOP_REPORTS,main)/place_timing.rpt \
 	  $(call TOP_ORFS,main,$(TOP_LANE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/report_place.tcl
+
+# ==================================================================
+# hand-off
+# ==================================================================
+
+# The block as chip integration takes it: layout, abstract, netlist,
+# parasitics, both modes' constraints and one Liberty view a corner,
+# each corner written in a session of its own.
+HANDOFF     := $(CURDIR)/build/handoff/rse_top
+TOP_FINAL    = $(call TOP_RESULTS,main)/6_final
+
+define top_handoff_view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(call TOP_PRINT,$(2))" VIEW_BLOCK_LIBS=$(TOP_LANE_VIEWS)/rse_lane_$(1).lib \
+	  VIEW_NAME=rse_top VIEW_DIR=$(HANDOFF) VIEW_DB=$(TOP_FINAL).odb VIEW_SDC=flow/rse_top/flow.sdc \
+	  VIEW_SPEF=$(TOP_FINAL).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -no_splash -threads 4 flow/common/block_views.tcl \
+	  -log $(HANDOFF)/$(1).log
+
+endef
+
+top-handoff: top-final
+	@mkdir -p $(HANDOFF)
+	$(foreach corner,slow fast typical,$(call top_handoff_view,$(corner),$(TOP_LIBS_$(corner))))
+	cp $(TOP_FINAL).gds $(HANDOFF)/rse_top.gds
+	cp $(TOP_FINAL).v $(HANDOFF)/rse_top.v
+	cp $(TOP_FINAL).spef $(HANDOFF)/rse_top.spef
+	cp flow/rse_top/func.sdc $(HANDOFF)/rse_top_func.sdc
+	cp flow/rse_top/shift.sdc $(HANDOFF)/rse_top_shift.sdc
+	cd $(HANDOFF) && sha256sum rse_top* >manifest.sha256

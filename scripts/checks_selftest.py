@@ -118,6 +118,32 @@ def no_clock_tree(folder):
             "--out", folder / "clock_slew"]
 
 
+def stacked_drop(folder):
+    """A lane, placed mirrored, whose own worst drop of 9 mV and the
+    top's drop of 13 mV over that spot are each within 21 mV but add
+    to 22 mV."""
+    maps = folder / "maps"
+    maps.mkdir(exist_ok=True)
+    (maps / "lanes.csv").write_text("instance,orient,x0,y0,x1,y1\nu_lane0,MX,10.0,10.0,60.0,30.0\n")
+    for net in ("VDD", "VSS"):
+        lane = ["instance,x,y,drop_mv"]
+        for column in range(12):
+            for row in range(6):
+                x, y = 2.0 + 4 * column, 1.5 + 3 * row
+                hot = net == "VDD" and (column, row) == (6, 3)
+                lane.append(f"cell_{column}_{row},{x:.1f},{y:.1f},{9.0 if hot else 3.0}")
+        top = ["owner,instance,x,y,drop_mv"]
+        for column in range(10):
+            for row in range(4):
+                x, y = 12.7 + 5.4 * column, 12.7 + 5.4 * row
+                hot = net == "VDD" and abs(x - 36.0) < 6 and abs(y - 20.5) < 6
+                top.append(f"u_lane0,tap_{column}_{row},{x:.2f},{y:.2f},{13.0 if hot else 6.0}")
+        top += [f"top,cell_{number},{3.0 + 2 * number:.1f},40.0,4.0" for number in range(20)]
+        (maps / f"lane_{net}.csv").write_text("\n".join(lane) + "\n")
+        (maps / f"top_{net}.csv").write_text("\n".join(top) + "\n")
+    return ["ir_map.py", "--maps", maps, "--out", folder / "ir_map"]
+
+
 # Each case gives the text that its failure must print, so that a
 # check which merely cannot run does not count as caught.
 CASES = [
@@ -126,6 +152,7 @@ CASES = [
     ("flat_timing", slow_crossing, "setup WNS"),
     ("check_layout", stray_stage_cell, "outside the channel"),
     ("clock_slew", no_clock_tree, "sinks over"),
+    ("ir_map", stacked_drop, "over the limit of"),
 ]
 
 

@@ -6,10 +6,16 @@ include = "signoff/rse_lane.limits.toml"
 design  = "designs/rse_lane.json"
 
 # ---- layout ------------------------------------------------------
+# A trial run in its own folder, or the ECO's variant, is judged with
+# -D work=FOLDER or -D variant=eco.
+[vars]
+work    = "main"
+variant = "base"
+
 [files]
-synth = "build/rse_lane/main/results/asap7/rse_lane/base/1_2_yosys.v"
-odb   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.odb"
-gds   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds"
+synth = "build/rse_lane/$work/results/asap7/rse_lane/base/1_2_yosys.v"
+odb   = "build/rse_lane/$work/results/asap7/rse_lane/$variant/6_final.odb"
+gds   = "build/rse_lane/$work/results/asap7/rse_lane/$variant/6_final.gds"
 
 # ---- test logic --------------------------------------------------
 [[inserted]]

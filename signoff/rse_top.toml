@@ -2,14 +2,53 @@
 # rse_top.toml    block top sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/rse_top.limits.toml"
-design  = "designs/rse_top.json"
+include  = "signoff/rse_top.limits.toml"
+design   = "designs/rse_top.json"
+
+# The top's GDS holds all four lanes, so its decks and extraction run
+# several times as long as the lane's.
+patience = 3
 
 # ---- lane views --------------------------------------------------
 # CI points lane_views at its own views with -D lane_views=...
 [vars]
 lane_views = "build/rse_top/lane"
 lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds"
+
+# ---- test logic --------------------------------------------------
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's scan chains and their lockup latches are stitched after placement, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so address bits 1 and 0 are ignored (interface, AXI4-Lite slave)"
+
+# ---- resets ------------------------------------------------------
+# Each reset port enters a two-flop synchronizer without reset in its
+# own clock domain (specification, section 5.2). Test mode bypasses
+# both synchronizers, so the entries hold for the function mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_sync.stage1"]
+modes  = ["func"]
+reason = "core reset port into the core domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_clock_reset.u_axi_sync.stage1"]
+modes  = ["func"]
+reason = "AXI reset port into the AXI domain's two-flop synchronizer"
 
 # ---- layout ------------------------------------------------------
 [files]

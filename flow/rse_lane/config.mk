@@ -124,9 +124,11 @@ export TNS_END_PERCENT     = 100
 # diameter of 40, and the slowest leaves held the hold misses, so the
 # clusters are smaller. The root nets' double-spaced rule overflowed
 # global routing over the 64 gated trees of the parking unit, so the
-# tree is built without it.
+# tree is built without it. With leaves of 20 sinks over 25 um, a
+# BUFx8 leaf gave up to 76.6 ps of clock slew at TT on 103 pins
+# (lane_signoff_3), against 60, so the leaves are smaller again.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
-                                -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+                                -sink_clustering_size 14 -sink_clustering_max_diameter 18 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_FLOW)/cts_pre.tcl

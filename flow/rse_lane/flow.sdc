@@ -28,6 +28,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Placement repair left a BUFx10 driving 133 scan-enable pins of the
+# parking unit. Its routed wire took their slew to 0.54 ns at SS
+# (lane_signoff_3), where global routing had estimated it within the
+# limit. A fanout limit splits such nets before they are routed.
+set_max_fanout 40 [current_design]
+
 # ---- port budgets -------------------------------------------------
 # Budgets count from the mean clock arrival at the lane's registers.
 source /opt/signoff/sdc.tcl

@@ -77,8 +77,10 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/fences.tcl
 export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
 
+# The SRAMs' keep-out is the row cut itself. At 0.54 um north and south,
+# 18 and 36 cells of the placed top stood within 1.08 um of them.
 export MACRO_ROWS_HALO_X  = 1.08
-export MACRO_ROWS_HALO_Y  = 0.54
+export MACRO_ROWS_HALO_Y  = 1.08
 
 # M7 supply straps over the lanes: pdn.tcl draws them and pins.tcl
 # keeps the pass-through tracks clear of them.

@@ -61,8 +61,9 @@ and IR drop fail, with their figures and causes in `signoff/pending` and
 - the own checks of the top's final layout (flat timing, the top's scan shift,
   reset and clock slew), which wait for the routed top; on the routed lane the
   scan shift and reset checks pass and the clock slew check fails as sign-off
-  does; the combined IR map of the four lanes at 1.25 times peak has no script
-  yet, and the top's SRAM keep-outs held cells on the last placement;
+  does; the combined IR map of the four lanes at 1.25 times peak
+  (`make check-ir-map`) waits for the top's sign-off power table, and the
+  top's SRAM keep-outs held cells on the last placement;
 - RTL freeze, which waits for the first full sign-off of the top.
 
 ## Tools
@@ -82,7 +83,7 @@ Verilog and Python 3. `make model` also needs the Debian package `rumur`.
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
 | `make lane-final`, `make lane-eco`, `make top-final` | each level to GDS; the lane's ECO repairs the routed database and routes it again |
 | `make signoff` | both levels to GDS, a full sign-off run of each, then the own checks; fails where any of them fails |
-| `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the top's layout targets and clock slew (results in `build/checks/`) |
+| `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the top's layout targets, clock slew and the static IR drop of both levels added at every lane (results in `build/checks/`) |
 | `make checks-selftest` | feeds each of those checks one bad input, which it must fail |
 
 Build products go to `build/`, which is not committed.
