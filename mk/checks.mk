@@ -13,11 +13,11 @@ CHECK_STAGE    ?= 6_final
 # Each defaults to the level's final stage of the main run, and any
 # can be given on make's command line.
 CHECK_LANE_DB     ?= $(call LANE_RESULTS,$(LANE_WORK))/$(CHECK_STAGE).odb
-CHECK_TOP_DB      ?= $(call TOP_RESULTS,main)/$(CHECK_STAGE).odb
+CHECK_TOP_DB      ?= $(call TOP_RESULTS,$(TOP_WORK))/$(CHECK_STAGE).odb
 CHECK_LANE_CHAINS ?= $(call LANE_REPORTS,$(LANE_WORK))/scan_chains.rpt
-CHECK_TOP_CHAINS  ?= $(call TOP_REPORTS,main)/scan_chains.rpt
+CHECK_TOP_CHAINS  ?= $(call TOP_REPORTS,$(TOP_WORK))/scan_chains.rpt
 CHECK_LANE_SPEF   ?= $(call LANE_RESULTS,$(LANE_WORK))/$(CHECK_STAGE).spef
-CHECK_TOP_SPEF    ?= $(call TOP_RESULTS,main)/$(CHECK_STAGE).spef
+CHECK_TOP_SPEF    ?= $(call TOP_RESULTS,$(TOP_WORK))/$(CHECK_STAGE).spef
 CHECK_LANE_VIEWS  ?= $(TOP_LANE_VIEWS)
 CHECK_LANE_POWER  ?= build/signoff/rse_lane/power/instances.tsv
 CHECK_TOP_POWER   ?= build/signoff/rse_top/power/instances.tsv

@@ -181,34 +181,38 @@ TOP_GP_STEPS    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 # targets
 # ==================================================================
 
+# The main flow works in build/rse_top/$(TOP_WORK). A trial can run
+# beside it with TOP_WORK on make's command line.
+TOP_WORK ?= main
+
 top-synth: top-lane-views
-	$(call top_synth,main,$(TOP_LANE_VIEWS))
+	$(call top_synth,$(TOP_WORK),$(TOP_LANE_VIEWS))
 
 top-floorplan: top-synth
-	$(call top_floorplan,main,$(TOP_LANE_VIEWS))
+	$(call top_floorplan,$(TOP_WORK),$(TOP_LANE_VIEWS))
 
 top-place: top-floorplan
-	$(call top_place,main,$(TOP_LANE_VIEWS),$(TOP_PLACE_STEPS),3_place.odb)
-	VT_DB=$(call TOP_RESULTS,main)/3_place.odb VT_SLVT_MAX=$(TOP_SLVT_MAX) \
-	  VT_REPORT=$(call TOP_REPORTS,main)/place_vt.rpt \
+	$(call top_place,$(TOP_WORK),$(TOP_LANE_VIEWS),$(TOP_PLACE_STEPS),3_place.odb)
+	VT_DB=$(call TOP_RESULTS,$(TOP_WORK))/3_place.odb VT_SLVT_MAX=$(TOP_SLVT_MAX) \
+	  VT_REPORT=$(call TOP_REPORTS,$(TOP_WORK))/place_vt.rpt \
 	  openroad -exit -no_init -no_splash -threads 4 flow/common/vt_count.tcl
 
 top-cts: top-place
-	$(call top_cts,main,$(TOP_LANE_VIEWS))
-	$(call top_timing,main,4_cts)
+	$(call top_cts,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_timing,$(TOP_WORK),4_cts)
 
 top-grt: top-cts
-	$(call top_grt,main,$(TOP_LANE_VIEWS))
-	$(call top_timing,main,5_1_grt)
+	$(call top_grt,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_timing,$(TOP_WORK),5_1_grt)
 
 top-route: top-grt
-	$(call top_route,main,$(TOP_LANE_VIEWS))
+	$(call top_route,$(TOP_WORK),$(TOP_LANE_VIEWS))
 
 top-final: top-route
-	$(call top_finish,main,$(TOP_LANE_VIEWS))
+	$(call top_finish,$(TOP_WORK),$(TOP_LANE_VIEWS))
 
 top-timing:
-	$(call top_timing,main,$(or $(REPORT_STAGE),3_place))
+	$(call top_timing,$(TOP_WORK),$(or $(REPORT_STAGE),3_place))
 
 # CI builds its own lane views from the lane's CI database and takes
 # the top to global placement in folders of its own, so that no run of
@@ -248,7 +252,7 @@ top-report: top-place
 # parasitics, both modes' constraints and one Liberty view a corner,
 # each corner written in a session of its own.
 HANDOFF     := $(CURDIR)/build/handoff/rse_top
-TOP_FINAL    = $(call TOP_RESULTS,main)/6_final
+TOP_FINAL    = $(call TOP_RESULTS,$(TOP_WORK))/6_final
 
 define top_handoff_view
 	VIEW_CORNER=$(1) VIEW_LIBS="$(call TOP_PRINT,$(2))" VIEW_BLOCK_LIBS=$(TOP_LANE_VIEWS)/rse_lane_$(1).lib \

@@ -10,8 +10,10 @@ design   = "designs/rse_top.json"
 patience = 3
 
 # ---- lane views --------------------------------------------------
-# CI points lane_views at its own views with -D lane_views=...
+# CI points lane_views at its own views with -D lane_views=..., and a
+# trial top in its own folder is judged with -D work=FOLDER.
 [vars]
+work       = "main"
 lane_views = "build/rse_top/lane"
 lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds"
 
@@ -52,9 +54,9 @@ reason = "AXI reset port into the AXI domain's two-flop synchronizer"
 
 # ---- layout ------------------------------------------------------
 [files]
-synth = "build/rse_top/main/results/asap7/rse_top/base/1_2_yosys.v"
-odb   = "build/rse_top/main/results/asap7/rse_top/base/6_final.odb"
-gds   = "build/rse_top/main/results/asap7/rse_top/base/6_final.gds"
+synth = "build/rse_top/$work/results/asap7/rse_top/base/1_2_yosys.v"
+odb   = "build/rse_top/$work/results/asap7/rse_top/base/6_final.odb"
+gds   = "build/rse_top/$work/results/asap7/rse_top/base/6_final.gds"
 
 # ---- memories ----------------------------------------------------
 [[macro]]

@@ -34,7 +34,7 @@ export LANE_VIEWS      ?= $(TOP_ROOT)/build/rse_top/lane
 export LANE_LEF        ?= $(LANE_VIEWS)/rse_lane.lef
 export LANE_LIB_SLOW   ?= $(LANE_VIEWS)/rse_lane_slow.lib
 export LANE_LIB_FAST   ?= $(LANE_VIEWS)/rse_lane_fast.lib
-export LANE_GDS        ?= $(TOP_ROOT)/build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds
+export LANE_GDS        ?= $(TOP_ROOT)/build/rse_lane/$(or $(LANE_WORK),main)/results/asap7/rse_lane/base/6_final.gds
 
 # ---- top SRAMs ---------------------------------------------------
 TOP_RAMS                = fakeram_256x64 fakeram7_256x32
