@@ -872,8 +872,9 @@ valid and ready handshake (the specification, section 3.5).
 - Beat 2i carries bits 127:0 of flit i and beat 2i+1 bits 255:128. The last
   beat of a chunk carries ``fill_last``, so a chunk of n flits takes 2n beats,
   n being 1 to 128. A 256th beat ends the chunk even without ``fill_last``.
-- Chunks go to bank A and bank B in turn, starting with bank A after a core
-  reset and after the start of a memory test.
+- Each chunk goes to a free bank, bank A when both are free (the
+  specification, section 3.5). Strict alternation between the banks would
+  deadlock a lane.
 - ``fill_ready`` is a register. It is 1 when the lane is out of reset and
   enabled, no memory test runs, no earlier beat waits inside the lane and the
   bank being filled is free.

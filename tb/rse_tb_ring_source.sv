@@ -27,6 +27,9 @@ module rse_tb_ring_source
   longint            queue_earliest [$];
   int                queue_gap      [$];
 
+  longint session_credit [$];
+  longint session_sample [$];
+
   longint last_sent    = 0;
   int     errors       = 0;
   int     credits      = 0;
@@ -69,13 +72,30 @@ module rse_tb_ring_source
     queue_gap.delete();
   endfunction
 
+  // ---- verdict cycles --------------------------------------------
+  // A session's first INGRESS_DEPTH credits grant the empty buffer, and
+  // each later one answers the next flit to leave it. Past the grant a
+  // flit's credit is on the port in the cycle after the flit's DEC cycle,
+  // which is the cycle in which its verdict reaches the tracker.
+  function automatic longint verdict_cycle(longint sampled);
+    for (int n = session_sample.size() - 1; n >= 0; n--) begin
+      if (session_sample[n] == sampled) begin
+        return (n + INGRESS_DEPTH < session_credit.size()) ? session_credit[n + INGRESS_DEPTH] : -1;
+      end
+    end
+    return -1;
+  endfunction
+
   // ---- link, credits and sending ---------------------------------
   always @(posedge clk) begin
     link_up = tx_ready && rx_seen;
     if (!link_up) begin
       credits = 0;
+      session_credit.delete();
+      session_sample.delete();
     end else if (credit) begin
       credits++;
+      session_credit.push_back(edge_count - 1);
     end
     if (credits > INGRESS_DEPTH) begin
       fail($sformatf("granted %0d credits, more than the %0d-flit ingress buffer",
@@ -95,6 +115,7 @@ module rse_tb_ring_source
       void'(queue_earliest.pop_front());
       void'(queue_gap.pop_front());
       last_sent = edge_count + 1;
+      session_sample.push_back(edge_count + 1);
       credits--;
       sent++;
     end else begin

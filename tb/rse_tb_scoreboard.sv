@@ -44,12 +44,27 @@ module rse_tb_scoreboard
   // ---- chunk records ---------------------------------------------
   int     fill_order  [LANES][$];
   int     fill_number [LANES][$];
+  int     fill_length [LANES][$];
   bit     fill_open   [LANES];
   longint first_beat  [int];
   longint staged_at   [int];
   int     arrived     [longint];
   longint arrival_of  [longint];
   longint egress_of   [longint];
+
+  // ---- fill holds --------------------------------------------------
+  // A staged chunk keeps its bank at least until the third cycle after
+  // the edge that samples its last RS flit, because the flit reaches DEC
+  // a cycle after that edge at the soonest and the bank frees two cycles
+  // after its last read. While two staged chunks keep their banks so,
+  // every beat taken after the second of them waits inside the lane.
+  int     chunk_flits   [int];
+  longint rs_last       [int];
+  int     beats_after   [int];
+  int     staged_held   [LANES][$];
+  int     beats_taken   [LANES];
+  int     hold_one      [LANES];
+  int     hold_two      [LANES];
 
   // ---- results ---------------------------------------------------
   longint egress_at   [LANES][$];
@@ -61,7 +76,10 @@ module rse_tb_scoreboard
 
   initial begin
     for (int l = 0; l < LANES; l++) begin
-      fill_open[l] = 1'b0;
+      fill_open[l]   = 1'b0;
+      beats_taken[l] = 0;
+      hold_one[l]    = 0;
+      hold_two[l]    = 0;
     end
   end
 
@@ -100,9 +118,10 @@ module rse_tb_scoreboard
     by_in[key(lane, hdr_in)].push_back(id);
   endfunction
 
-  function automatic void expect_fill(int lane, int chunk_id, int number);
+  function automatic void expect_fill(int lane, int chunk_id, int number, int length);
     fill_order[lane].push_back(chunk_id);
     fill_number[lane].push_back(number);
+    fill_length[lane].push_back(length);
   endfunction
 
   function automatic int outstanding();
@@ -147,6 +166,10 @@ module rse_tb_scoreboard
     return egress_at[lane][number];
   endfunction
 
+  function automatic int hold_cycles(int lane, int beats);
+    return (beats >= 2) ? hold_two[lane] : hold_one[lane];
+  endfunction
+
   // core reset
   function automatic void flush();
     by_out.delete();
@@ -163,6 +186,8 @@ module rse_tb_scoreboard
     for (int l = 0; l < LANES; l++) begin
       fill_order[l].delete();
       fill_number[l].delete();
+      fill_length[l].delete();
+      staged_held[l].delete();
       fill_open[l] = 1'b0;
     end
   endfunction
@@ -248,6 +273,7 @@ module rse_tb_scoreboard
       for (int l = 0; l < LANES; l++) begin
         watch_ingress(l);
         watch_fill(l);
+        watch_hold(l);
         watch_egress(l);
       end
       if (expected_hdr_out.num() == 0) begin
@@ -277,6 +303,9 @@ module rse_tb_scoreboard
     if (expected_arrival.exists(id)) begin
       expected_arrival[id] = edge_count;
       arrived[phase_key(expected_chunk[id], in_hdr[lane][HDR_PHASE_BIT])]++;
+      if (in_hdr[lane][HDR_PHASE_BIT] == PHASE_RS) begin
+        rs_last[expected_chunk[id]] = edge_count;
+      end
       arrival_of[flit_key(expected_chunk[id], int'(in_hdr[lane][HDR_INDEX_LSB +: INDEX_W]),
                           in_hdr[lane][HDR_PHASE_BIT])] = edge_count;
     end
@@ -293,6 +322,7 @@ module rse_tb_scoreboard
       return;
     end
     id = fill_order[lane][0];
+    beats_taken[lane]++;
     if (!fill_open[lane]) begin
       first_beat[id] = edge_count;
       fill_open[lane] = 1'b1;
@@ -303,9 +333,38 @@ module rse_tb_scoreboard
                        fill_number[lane][0], fill_chunk[lane]));
       end
       staged_at[id] = edge_count;
+      chunk_flits[id] = fill_length[lane][0];
+      beats_after[id] = beats_taken[lane];
+      staged_held[lane].push_back(id);
       fill_open[lane] = 1'b0;
       void'(fill_order[lane].pop_front());
       void'(fill_number[lane].pop_front());
+      void'(fill_length[lane].pop_front());
+    end
+  endfunction
+
+  function automatic void watch_hold(int lane);
+    int held;
+    int n;
+    n = 0;
+    while (n < staged_held[lane].size()) begin
+      int id;
+      id = staged_held[lane][n];
+      if (arrivals(id, PHASE_RS) >= chunk_flits[id] && edge_count >= rs_last[id] + 3) begin
+        staged_held[lane].delete(n);
+      end else begin
+        n++;
+      end
+    end
+    if (staged_held[lane].size() < 2) begin
+      return;
+    end
+    held = beats_taken[lane] - beats_after[staged_held[lane][1]];
+    if (held >= 1) begin
+      hold_one[lane]++;
+    end
+    if (held >= 2) begin
+      hold_two[lane]++;
     end
   endfunction
 

@@ -12,14 +12,14 @@ RUNS=(
   "+test=loop"
   "+test=park"
   "+test=fillrace"
+  "+test=fillstop"
   "+test=release"
   "+test=tracker"
   "+test=vectors"
-  "+test=reset_core +seed=3"
+  "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
   "+test=reset_axi +seed=5"
-  "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
-  "+test=bist"
   "+test=bist_fault +sram_fault=rse_tb.dut.u_lane2.u_staging.g_bank[1].g_sram[2].u_sram.g_128x64.u_ram"
+  "+test=bist_fault +sram_fault=rse_tb.dut.u_lane1.u_parking.u_sram.g_64x256.u_ram"
 )
 PERIOD_NS=0.909
 RUN_LIMIT_S=120

@@ -28,8 +28,11 @@ set bump_y0 [expr {($die_height - $bump_pitch * floor($die_height / $bump_pitch 
 
 # VDD straps run 2.5 um before each bump centre line, VSS 2.5 um after.
 # Offsets count from the core edge to the first VDD strap's centre.
+# Straps of 1.6 um left the top's own drop over lane 0 at 17.5 mV at
+# 1.25 times peak, above its share, so they take the layers' widest
+# wire of 2.0 um.
 set mesh_pitch 10.0
-set mesh_width 1.6
+set mesh_width 2.0
 proc mesh_offset {bump_origin core_origin pitch width} {
   set centre [expr {$bump_origin - 2.5 - $core_origin}]
   return [expr {$centre - $pitch * floor(($centre - $width / 2) / $pitch)}]
