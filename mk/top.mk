@@ -63,19 +63,20 @@ define top_lane_view
 
 endef
 
-# $(1) views folder, $(2) lane database
+# $(1) views folder, $(2) lane database, $(3) its SPEF (none before
+# routing)
 define top_lane_views
 	@mkdir -p $(1)
 	$(TOP_STAGE) $(1)/views.stamp \
-	  $(call TOP_FILES,$(2) $(TOP_LANE_SDC) $(TOP_LANE_SPEF) flow/common/block_views.tcl) \
+	  $(call TOP_FILES,$(2) $(TOP_LANE_SDC) $(3) flow/common/block_views.tcl) \
 	  --out $(1)/rse_lane.lef --out $(1)/rse_lane_slow.lib \
 	  --out $(1)/rse_lane_fast.lib --out $(1)/rse_lane_typical.lib \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-lane-views-run \
-	     TOP_LANE_VIEWS=$(1) TOP_LANE_DB=$(2)
+	     TOP_LANE_VIEWS=$(1) TOP_LANE_DB=$(2) TOP_LANE_SPEF=$(3)
 endef
 
 top-lane-views:
-	$(if $(TOP_LANE_DB),$(call top_lane_views,$(TOP_LANE_VIEWS),$(TOP_LANE_DB)),@echo "lane views: $(TOP_LANE_VIEWS) as it is")
+	$(if $(TOP_LANE_DB),$(call top_lane_views,$(TOP_LANE_VIEWS),$(TOP_LANE_DB),$(TOP_LANE_SPEF)),@echo "lane views: $(TOP_LANE_VIEWS) as it is")
 
 .PHONY: top-lane-views-run
 top-lane-views-run:
@@ -222,7 +223,7 @@ TOP_CI_VIEWS   := $(TOP_BUILD)/ci_lane
 
 top-ci:
 	@mkdir -p $(TOP_BUILD)/ci && date +%s >$(TOP_BUILD)/ci/start
-	$(call top_lane_views,$(TOP_CI_VIEWS),$(TOP_CI_LANE_DB))
+	$(call top_lane_views,$(TOP_CI_VIEWS),$(TOP_CI_LANE_DB),)
 	$(call top_synth,ci,$(TOP_CI_VIEWS))
 	$(call top_floorplan,ci,$(TOP_CI_VIEWS))
 	$(call top_place,ci,$(TOP_CI_VIEWS),$(TOP_GP_STEPS),3_3_place_gp.odb)
