@@ -23,6 +23,11 @@ CHECK_LANE_POWER  ?= build/signoff/rse_lane/power/instances.tsv
 CHECK_TOP_POWER   ?= build/signoff/rse_top/power/instances.tsv
 CHECK_TOP_BUMPS   ?= $(TOP_BUILD)/bumps.toml
 
+# Flat timing reads the netlists and parasitics that each level's
+# sign-off run timed. The lane's is the run of the lane in the top.
+CHECK_TOP_SIGNOFF  ?= build/signoff/rse_top
+CHECK_LANE_SIGNOFF ?= build/signoff/rse_lane
+
 checks: check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-timing \
         check-layout-top check-clock-slew-lane check-clock-slew-top check-ir-map
 
@@ -56,9 +61,8 @@ check-reset-top:
 # ==================================================================
 
 check-flat-timing:
-	python3 scripts/flat_timing.py --top-odb $(CHECK_TOP_DB) --lane-odb $(CHECK_LANE_DB) \
-	  --top-spef $(CHECK_TOP_SPEF) --lane-spef $(CHECK_LANE_SPEF) $(CHECK_FLAT_ARGS) \
-	  --out $(CHECKS)/flat_timing
+	python3 scripts/flat_timing.py --top-signoff $(CHECK_TOP_SIGNOFF) --lane-signoff $(CHECK_LANE_SIGNOFF) \
+	  --top-db $(CHECK_TOP_DB) --lane-db $(CHECK_LANE_DB) $(CHECK_FLAT_ARGS) --out $(CHECKS)/flat_timing
 
 check-clock-slew-lane:
 	python3 scripts/clock_slew.py --level lane --odb $(CHECK_LANE_DB) \

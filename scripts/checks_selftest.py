@@ -61,33 +61,68 @@ endmodule
             "--out", folder / "reset_sim"]
 
 
-def slow_crossing(folder):
-    """A path from a top flop through all four lanes, 40 buffers each,
-    back to a top flop: far longer than the 909 ps clock."""
+SPEF_HEADER = "\n".join(['*SPEF "IEEE 1481-1998"', '*DESIGN "{0}"', '*DATE "none"', '*VENDOR "none"',
+                         '*PROGRAM "none"', '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /",
+                         "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
+                         "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", ""])
+
+
+def spef(design, nets):
+    """SPEF text of nets given as {name: [driver, load, ...]}, where a
+    name with a colon is an instance pin and any other a port."""
+    text = [SPEF_HEADER.format(design)]
+    for name, (driver, *loads) in nets.items():
+        text += [f"*D_NET {name} {len(loads):.1f}", "*CONN"]
+        text += [f"*{'I' if ':' in node else 'P'} {node} {'O' if node == driver else 'I'}" for node in (driver, *loads)]
+        text += ["*CAP"] + [f"{number} {load} 1.0" for number, load in enumerate(loads, 1)]
+        text += ["*RES"] + [f"{number} {driver} {load} 0.1" for number, load in enumerate(loads, 1)]
+        text += ["*END", ""]
+    return "\n".join(text)
+
+
+def flat_design(folder, stages, dropped=()):
+    """Sign-off folders of a top whose flop sends a path through all
+    four lanes, a chain of buffers each, back to a second flop. The
+    lane nets named in dropped have no parasitics."""
     lane = ["module rse_lane (a, y);", " input a;", " output y;"]
-    for stage in range(40):
+    lane_nets = {"a": ["a", "b0:A"], "y": [f"b{stages - 1}:Y", "y"]}
+    for stage in range(stages):
         lane.append(f" BUFx2_ASAP7_75t_L b{stage} (.A({'a' if stage == 0 else f'n{stage - 1}'}), "
-                    f".Y({'y' if stage == 39 else f'n{stage}'}));")
-    (folder / "slow_lane.v").write_text("\n".join(lane + ["endmodule"]) + "\n")
+                    f".Y({'y' if stage == stages - 1 else f'n{stage}'}));")
+        if stage < stages - 1:
+            lane_nets[f"n{stage}"] = [f"b{stage}:Y", f"b{stage + 1}:A"]
     top = ["module rse_top (clk, scan_enable);", " input clk;", " input scan_enable;",
            " SDFHx1_ASAP7_75t_L launch (.CLK(clk), .D(back), .QN(l0), .SE(scan_enable), .SI(back));"]
+    top_nets = {"clk": ["clk", "launch:CLK", "capture:CLK"], "scan_enable": ["scan_enable", "launch:SE", "capture:SE"],
+                "back": ["capture:QN", "launch:D", "launch:SI"], "l4": ["u_lane3:y", "capture:D", "capture:SI"]}
     for number in range(4):
         top.append(f" rse_lane u_lane{number} (.a(l{number}), .y(l{number + 1}));")
+        top_nets[f"l{number}"] = ["launch:QN" if number == 0 else f"u_lane{number - 1}:y", f"u_lane{number}:a"]
     top.append(" SDFHx1_ASAP7_75t_L capture (.CLK(clk), .D(l4), .QN(back), .SE(scan_enable), .SI(l4));")
-    (folder / "slow_top.v").write_text("\n".join(top + ["endmodule"]) + "\n")
+
+    for level, netlist, design, nets in (("top", top, "rse_top", top_nets), ("lane", lane, "rse_lane", lane_nets)):
+        (folder / level / "layout").mkdir(parents=True, exist_ok=True)
+        (folder / level / "parasitics").mkdir(exist_ok=True)
+        (folder / level / "layout" / "final.v").write_text("\n".join(netlist + ["endmodule"]) + "\n")
+        kept = {name: pins for name, pins in nets.items() if level == "top" or name not in dropped}
+        (folder / level / "parasitics" / "SS.spef").write_text(spef(design, kept))
     (folder / "sdc").mkdir(exist_ok=True)
     (folder / "sdc" / "func.sdc").write_text("create_clock -name clk -period 909 [get_ports clk]\n"
                                              "set_case_analysis 0 [get_ports scan_enable]\n")
-    header = "\n".join(['*SPEF "IEEE 1481-1998"', '*DESIGN "{0}"', '*DATE "none"', '*VENDOR "none"',
-                        '*PROGRAM "none"', '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /",
-                        "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
-                        "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", ""])
-    net = "*D_NET {0} 1.0\n*CONN\n*I {1} O\n*I {2} I\n*CAP\n1 {2} 1.0\n*RES\n1 {1} {2} 0.1\n*END\n"
-    (folder / "slow_top.spef").write_text(header.format("rse_top") + net.format("l0", "launch:QN", "u_lane0:a"))
-    (folder / "slow_lane.spef").write_text(header.format("rse_lane") + net.format("n0", "b0:Y", "b1:A"))
-    return ["flat_timing.py", "--top-netlist", folder / "slow_top.v", "--lane-netlist", folder / "slow_lane.v",
-            "--top-spef", folder / "slow_top.spef", "--lane-spef", folder / "slow_lane.spef",
+    return ["flat_timing.py", "--top-signoff", folder / "top", "--lane-signoff", folder / "lane",
             "--sdc-dir", folder / "sdc", "--modes", "func", "--corners", "slow", "--out", folder / "flat_timing"]
+
+
+def slow_crossing(folder):
+    """A path from a top flop through all four lanes, 40 buffers each,
+    back to a top flop: far longer than the 909 ps clock."""
+    return flat_design(folder, 40)
+
+
+def unannotated_lane_net(folder):
+    """The same path through 2 buffers a lane, which meets the clock,
+    with one lane net missing from the lane's parasitics."""
+    return flat_design(folder, 2, dropped=["n0"])
 
 
 def stray_stage_cell(folder):
@@ -149,7 +184,8 @@ def stacked_drop(folder):
 CASES = [
     ("scan_shift", short_chains, "flops shifted, report gives"),
     ("reset_sim", unreset_output, "control outputs X or Z after reset"),
-    ("flat_timing", slow_crossing, "setup WNS"),
+    ("flat_timing", slow_crossing, "FAIL  func slow: setup WNS"),
+    ("flat_timing_rc", unannotated_lane_net, "FAIL  func slow: 4 loaded nets unannotated"),
     ("check_layout", stray_stage_cell, "outside the channel"),
     ("clock_slew", no_clock_tree, "sinks over"),
     ("ir_map", stacked_drop, "over the limit of"),
