@@ -258,7 +258,7 @@ TOP_FINAL    = $(call TOP_RESULTS,$(TOP_WORK))/6_final
 define top_handoff_view
 	VIEW_CORNER=$(1) VIEW_LIBS="$(call TOP_PRINT,$(2))" VIEW_BLOCK_LIBS=$(TOP_LANE_VIEWS)/rse_lane_$(1).lib \
 	  VIEW_NAME=rse_top VIEW_DIR=$(HANDOFF) VIEW_DB=$(TOP_FINAL).odb VIEW_SDC=flow/rse_top/flow.sdc \
-	  VIEW_SPEF=$(TOP_FINAL).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  VIEW_SPEF=$(TOP_FINAL).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_FLOW_DIR=$(CURDIR)/flow/rse_top \
 	  openroad -exit -no_init -no_splash -threads 4 flow/common/block_views.tcl \
 	  -log $(HANDOFF)/$(1).log
 
