@@ -28,3 +28,16 @@ function:
 # ---- continuous integration ---------------------------------------
 ci:
 	scripts/ci.sh
+
+# ---- run record pictures ------------------------------------------
+# The flow's final report draws each routed level. The record keeps
+# them scaled down, so the committed pictures are remade from here.
+RECORD_IMAGES := runs/images
+LANE_IMAGES    = build/rse_lane/$(LANE_WORK)/reports/asap7/rse_lane/base
+TOP_IMAGES     = build/rse_top/$(TOP_WORK)/reports/asap7/rse_top/base
+
+.PHONY: record-images
+record-images:
+	convert $(LANE_IMAGES)/final_all.webp.png -resize 1600x -colors 128 $(RECORD_IMAGES)/rse_lane_route.png
+	convert $(LANE_IMAGES)/final_ir_drop.webp.png -resize 1600x -colors 64 $(RECORD_IMAGES)/rse_lane_ir.png
+	convert $(TOP_IMAGES)/final_all.webp.png -resize 1000x -colors 128 $(RECORD_IMAGES)/rse_top_route.png

@@ -174,3 +174,60 @@ Clock slew           76.6 ps at TT on 103 sinks (at most 60), 104.9 ps at   fail
 ==================== ====================================================== =======
 
 Flat timing and the top's layout targets need the routed top and were not run.
+
+9. Second pass
+==============
+
+The lane was built again from synthesis in ``build/rse_lane/pass2``
+(``make lane-final LANE_WORK=pass2``, commit 5f07e9a) with three changes, each
+aimed at one open check of ``lane_signoff_3``.
+
+- IR drop. The worst VDD point sat at a row end beside an SRAM halo, whose
+  nearest M5 strap with vias down to the rails was 4.8 um away. The M5 straps
+  now repeat every 2.7 um instead of 5.4 um.
+- Clock slew. Leaves of 20 sinks over 25 um gave a BUFx8 leaf up to 76.6 ps at
+  TT. Leaves are now 14 sinks over at most 18 um.
+- Scan-enable slew. Placement repair had left a BUFx10 driving 133 scan-enable
+  pins of the parking unit. The flow SDC now limits fanout to 40.
+
+The table compares the two passes as sign-off measured them (runs
+``lane_signoff_3`` and ``lane_signoff_5``, the latter recorded in
+``runs/signoff.csv``). Timing figures are estimates, as they pass through the
+typical-only SRAM views.
+
+============================ ========================== ==========================
+Figure                       First pass                 Second pass
+============================ ========================== ==========================
+Placed cells                 56,721                     57,578
+Hold buffers after the tree  71                         803
+Detailed route               0 markers, 27 min          0 markers, 38 min
+Wire length                  560,825 um                 576,589 um
+Setup WNS at SS              -23.6 ps (32 endpoints)    -63.6 ps (373 endpoints)
+Hold WNS at FF               -5.5 ps (2 endpoints)      -12.4 ps (8 endpoints)
+Slew over 0.32 ns at SS      176 pins, up to 0.54 ns    112 pins, up to 0.54 ns
+Port skew at SS              78.1 ps (at most 45.5)     64.7 ps
+Clock slew at TT             76.6 ps on 103 pins        80.0 ps on 9 pins
+Static drop, VDD / VSS       0.68% / 0.48%              0.42% / 0.29%
+Power at TT                  56.85 mW                   57.63 mW
+============================ ========================== ==========================
+
+The IR drop now meets the lane's 0.6% share, and its pending row was removed
+once sign-off reported that nothing failed under it. The clock slew misses
+fell from 103 pins to 9, and port skew improved by 13 ps. Setup became worse.
+Global routing had repaired it to +18 ps, and the extracted layout misses by
+63.6 ps on paths from the egress credit register into the parking unit's
+release queue. The slew misses moved from the parking unit's scan enable to
+scan inputs and repair-buffer inputs of the ingress unit, whose routed wires
+are slower than global routing estimated (``u_ingress/place8027/A`` at
+0.53 ns). Both call for repair on the extracted database, the ECO of
+section 10, which has not been applied to this layout.
+
+The own checks on the second pass give these results.
+
+==================== ====================================================== =======
+Check                Result                                                 Verdict
+==================== ====================================================== =======
+Scan shift           17 chains through 11,354 flops, as stitched            pass
+Reset (netlist)      13 control outputs known for 64 cycles after reset     pass
+Clock slew           80.0 ps at TT on 9 sinks (at most 60)                  fail
+==================== ====================================================== =======

@@ -23,3 +23,15 @@ top_route_1,rse_top,detailed route (trial-tree views),not timed,not timed,not ti
 top_place_3,rse_top,detailed placement (routed lane views),10.9 (after repair),0.0,not repaired,n/a,not routed,block 391.5 x 313.2,d6a64b3,top_route.rst
 top_cts_6,rse_top,clock tree (routed lane views),-271.1 (shift path in the flow's view),n/a,-43.8,n/a,not routed,block 391.5 x 313.2,d6a64b3,top_route.rst
 top_grt_2,rse_top,global route (routed lane views),-31.6 (scan_enable 0),n/a,-53.5 (scan_enable 0),0,not routed,block 391.5 x 313.2,d6a64b3,top_route.rst
+lane_place_4,rse_lane,detailed placement (second pass),7.3 (after repair),0.0,-9.7 (ideal clocks),n/a,not routed,core 332.7 x 67.0 (52351 cells),5f07e9a,lane_route.rst
+lane_cts_2,rse_lane,clock tree (second pass),0.1 (after repair),0.0,10.0 (803 hold buffers),n/a,not routed,core 332.7 x 67.0,5f07e9a,lane_route.rst
+lane_grt_2,rse_lane,global route (second pass),18.0 (after repair),0.0,5.9 (RSZ-0064),0,not routed,core 332.7 x 67.0,5f07e9a,lane_route.rst
+lane_route_2,rse_lane,detailed route and GDS (second pass),-63.6 (sign-off),-7266,-12.4 (FF),0 (global route),0,cell 8934.9 (57578 cells),5f07e9a,lane_route.rst
+lane_signoff_4,rse_lane,full sign-off (second pass),-63.6,-7266,-12.4,n/a,0,cell 8934.9,5f07e9a,lane_route.rst
+lane_signoff_5,rse_lane,full sign-off recorded (second pass),-63.6,-7266,-12.4,n/a,0,cell 8934.9,29a2251,lane_route.rst
+top_route_2,rse_top,detailed route and GDS (routed lane views),-54.7 (sign-off),-3158,-28.8 (FF),0 (global route),0,block 391.5 x 313.2,d6a64b3,top_route.rst
+top_signoff_1,rse_top,full sign-off (second pass),-54.7,-3158,-131.3 (shift),n/a,0,block 391.5 x 313.2,3441d5a,top_route.rst
+top_place_4,rse_top,detailed placement (third pass),n/a,n/a,n/a,n/a,not routed,block 391.5 x 313.2 (29017 cells),f6d77d5,top_route.rst
+top_cts_7,rse_top,clock tree (third pass),n/a,n/a,n/a (1542 hold buffers),n/a,not routed,block 391.5 x 313.2,f6d77d5,top_route.rst
+top_grt_3,rse_top,global route (third pass),-230.3 (flow view),-4722,-41.7 (FF),0,not routed,block 391.5 x 313.2,f6d77d5,top_route.rst
+top_route_3,rse_top,detailed route and GDS (third pass),-68.9 (sign-off),-3641,-85.7 (shift),0 (global route),0,block 391.5 x 313.2,f6d77d5,top_route.rst

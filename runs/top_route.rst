@@ -204,8 +204,65 @@ The shift path from the lockup latch into ``u_axi_slave.irq`` reads -291 ps in
 the flow's view, where ``clk_axi`` runs at its functional period. Sign-off's
 shift mode clocks both at 10 ns.
 
-Detailed routing had passed its second iteration, at 1,767 markers (9,206
-after the first), when this record was written; it did not finish in this
-pass.
-Sign-off's whole run on the top, its IR analysis on the bumps and the own
-checks of the top were not run.
+Detailed routing resumed from the saved global route and reached no marker
+after its sixth iteration, in 48 min at 8 threads (487,955 um of wire), and
+the GDS followed (``top_route_2``).
+
+7. First full sign-off of the top
+=================================
+
+``signoff run signoff/rse_top.toml`` ran every check on ``top_route_2`` (run
+``top_signoff_1``, configuration of commit 3441d5a and before). The bench of
+that run held a draft run that was later changed (``runs/bench.rst``,
+section 4.2), so its bench, coverage, mutants and gate simulation results do
+not stand. The configuration also lacked the top's scan, lockup, address-bit
+and reset-synchronizer entries, which commit 5f07e9a added. The layout checks
+stand and are listed below.
+
+============ ========================================================== ======
+Check        Figure                                                     Result
+============ ========================================================== ======
+drc          no marker of the kit's deck, in 50 min                     pass
+lvs          traced                                                     pass
+routing      0 violations                                               pass
+ir           33.8 mV (4.83%) on VDD and 45.6 mV (6.51%) on VSS at the   fail
+             middle of the lanes, against 1.8%
+slack        setup -54.7 ps at SS (lane 0 tracker request into the      fail
+             tracker), hold -28.8 ps at FF (``pass_in``), -131.3 ps in
+             shift (``rst_n`` into the core reset synchronizer)
+clocks       port skew 88.7 ps at SS (at most 45.5), clock slew 63.1 ps  fail
+             on 2 pins at TT
+electrical   slew up to 0.42 ns at SS on 100 pins                       fail
+============ ========================================================== ======
+
+The IR analysis gives each lane its 56.85 mW as one instance. The analysis
+joins all supply pin shapes of a macro in one node and draws that current at
+the middle of each of the lane's M6 straps, which reads two to three times the
+drop of the same current spread over the lane. The project's own combined map
+(``check-ir-map``) cuts each lane's pins off, draws the lane's M6 straps as the
+top's wires and hangs on each of the lane's 806 V5 vias the current that the
+lane's own analysis found there. On this layout it read the top's drop over
+lane 0 at 17.55 mV and the combined drop at 21.67 mV (3.10%) at 1.25 times
+peak, just over the 3% target. The M8 and M9 straps were therefore widened
+from 1.6 um to 2.0 um, the layers' widest wire, for the third pass.
+
+8. Third pass on the second-pass lane
+=====================================
+
+The top was built again in ``build/rse_top/pass3`` (``make top-final
+TOP_WORK=pass3 LANE_WORK=pass2``, commit f6d77d5) on the views of the
+second-pass lane, with the SRAM keep-out of 1.08 um on every side and the
+wider M8 and M9 straps.
+
+========================== ============================================ ==========
+Stage                      Figure                                       Run
+========================== ============================================ ==========
+Placement                  29,017 cells, SLVT 16.9%                     top_place_4
+Clock tree                 1,542 hold buffers; lane pins 3 to 8 delay   top_cts_7
+                           buffers each; top registers at 829 ps mean
+                           (SS, late)
+Global route               no overflow, 531,690 um; 349 hold buffers    top_grt_3
+Detailed route             0 markers after 7 iterations, 44 min,        top_route_3
+                           477,420 um
+========================== ============================================ ==========
+
