@@ -24,6 +24,9 @@ dependency tracker, the chunk scheduler, the AXI4-Lite control, memory test,
 the pass-through stages and the two top memories. Ports and registers are
 specified in the interface document (Afognak-RSE interface, sections 2 and 3).
 
+The RTL is frozen at commit 81f4fa6. A later change under ``rtl/`` needs a
+reason from a report, a review or a failing test, given in its commit.
+
 1.1 Figures
 -----------
 
@@ -502,8 +505,10 @@ first synthesis in the run records.
 The package bumps lie on a 50 um grid over the block, VDD and VSS in a
 checkerboard, and are the only feed points of the top's IR analysis. The top
 grid has M9 vertical and M8 horizontal meshes aligned to the bumps and M7
-straps that land on the lanes' M6 straps. A lane has M1 and M2 followpins, M5
-vertical and M6 horizontal straps, and its supply pins on M6. The IR limit of
+straps that land on the lanes' M6 straps. The M8 and M9 straps are 2.0 um
+wide, one strap of each net every 10 um. A lane has M1 and M2 followpins, M5
+vertical straps every 2.7 um, M6 horizontal straps every 5.4 um, and its
+supply pins on M6. The IR limit of
 3% at 1.25 times peak power is 2.4% at the peak workload, shared as 1.8% for
 the top and 0.6% for a lane.
 

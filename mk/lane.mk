@@ -135,7 +135,7 @@ define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
 	$(LANE_STAGE) $(LANE_BUILD)/$(1)/eco.stamp \
 	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/6_final.odb $(call LANE_RESULTS,$(1))/6_final.sdc) \
-	  $(call LANE_FILES,flow/common/eco.tcl flow/common/extract.tcl) \
+	  $(call LANE_FILES,flow/common/eco.tcl flow/common/extract.tcl flow/rse_lane/func.sdc) \
 	  $(call LANE_SETTINGS,design corners routing,finishing) \
 	  --out $(call LANE_ECO_RESULTS,$(1))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1))/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1)
@@ -192,6 +192,7 @@ lane-eco-run:
 	  openroad -exit -no_init -threads 3 flow/common/extract.tcl
 	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),3) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	  ECO_SPEF=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))/6_eco_base.spef \
+	  ECO_SDC=$(CURDIR)/flow/rse_lane/func.sdc \
 	  ECO_RESULTS=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK)) RUN_LOG_NAME_STEM=6_eco
 	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),3) FLOW_VARIANT=eco \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -1,73 +1,235 @@
 # ------------------------------------------------------------------
-# eco.tcl    last repairs on the routed database
+# eco.tcl    last repairs on the routed lane, wires kept
 # ------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
 
-# ---- parasitics --------------------------------------------------
-# Extracted as sign-off extracts them, with the cut resistances in
-# ohms, and read into each corner.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# Registers, latches and clock gates keep their masters and sites, so
+# that no clock net loses its wire. Rerouted clock leaves had moved the
+# mean register arrival, and every port budget with it.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {SDF* *DFF* DHL* DLL* ICG*}
+
+proc read_parasitics {} {
+  sta::set_path_divider |
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  sta::set_path_divider /
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(ECO_RESULTS)/6_eco_before.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+
+proc report_eco {stage} {
+  set setup [sta::format_time [sta::worst_slack_cmd max] 1]
+  set hold  [sta::format_time [sta::worst_slack_cmd min] 1]
+  utl::info FLW 931 "ECO $stage: setup $setup ps, hold $hold ps,\
+    [sta::max_slew_violation_count] slew violations"
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+
+# ---- parasitics and constraints ------------------------------------
+# The SPEF from extract.tcl names the tree builder's cells in the plain
+# form that sign-off uses.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+  }
+}
+read_parasitics
+
+# 6_final.sdc keeps the port budgets of the clock tree stage. Sign-off
+# measures the mean register arrival on the extracted layout, so the
+# lane is timed with the function-mode SDC (ECO_SDC), in which shift
+# paths keep their hold checks. The flow's SDC would bring its fanout
+# limit, which buffered 307 nets in one trial. Loads set after a SPEF
+# are timed wrongly until it is read once more.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# Untouched nets keep their extracted parasitics, and each net that a
+# repair changes is estimated from its incremental global route. The
+# guides must be read back first, or repair_design's buffering crashes
+# in getPinGridPositions.
+if {![grt::have_routes]} {
+  utl::error FLW 933 "6_final.odb holds no route guides"
+}
+est::set_parasitics_src global_routing
+report_eco "before the repairs"
 
 # ---- state before the edits ----------------------------------------
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
 
-# ---- edits ---------------------------------------------------------
-remove_fillers
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+# A change of threshold voltage keeps every pin shape, so it needs no
+# new wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}
+}
 
-# Legalization moves what it must. With every old cell locked, 137 new
-# cells found no site within reach (DPL-0036).
-set changed {}
+# check_placement, run while the placement is still legal, sets up the
+# legalizer's grid, without which insert_buffer crashes in legalCellPos.
+remove_fillers
+check_placement
+
+# cells and nets
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] \
+    [list [footprint [$inst getMaster]] [$inst getOrient] {*}[$inst getLocation]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [net_pins $net]
+  }
+}
+
+# ---- repairs -----------------------------------------------------
+# The margins cover nets routed anew, which came out slower than their
+# global routes. At 10% of slew, scan-enable buffers reached 0.41 ns
+# against 0.32, and setup lost up to 17 ps. repair_design passes over a
+# net held constant, so scan_enable is free while it runs.
+unset_case_analysis [get_ports scan_enable]
+repair_design -slew_margin 20 -verbose
+set_case_analysis 0 [get_ports scan_enable]
+
+# Setup repair removes no buffer. It had taken 39 out, most of them
+# hold buffers behind the input ports, and the hold repair that
+# followed put in new ones on long wires that missed setup once routed.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+
+# Hold repair can stop short of zero on a few endpoints (RSZ-0064).
+# Each of them gets a delay cell of its own in front of the pin.
+set mended 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100] {
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [$path_end pin] \
+    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  incr mended
+}
+report_eco "after the repairs, $mended delay cells added by hand"
+
+# ---- legalization --------------------------------------------------
+# Only new and resized cells and the old cells in the same square
+# micron may move. With every old cell locked, 137 new cells had found
+# no site (DPL-0036). Cells on a clock net are always locked.
+proc bins {box size} {
+  set found {}
+  for {set x [expr {[$box xMin] / $size}]} {$x <= [$box xMax] / $size} {incr x} {
+    for {set y [expr {[$box yMin] / $size}]} {$y <= [$box yMax] / $size} {incr y} {
+      lappend found $x,$y
+    }
+  }
+  return $found
+}
+
+# squares of the repaired cells
+set changed 0
+set open [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name]
-       || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
-  }
-}
-detailed_placement
-
-# ---- rerouting -----------------------------------------------------
-# Every wire goes, and global and detailed routing start again on the
-# repaired placement. With only the touched nets ripped up after an
-# incremental global route, the stock router met the old wires with
-# over a million markers in its first pass.
-set ripped 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
+  if {[dict exists $placed $name]
+      && [lindex [dict get $placed $name] 0] eq [footprint [$inst getMaster]]} {
     continue
   }
+  incr changed
+  foreach bin [bins [$inst getBBox] $dbu] {
+    dict set open $bin 1
+  }
+}
+
+# locks
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set free 0
+  foreach bin [bins [$inst getBBox] $dbu] {
+    if {[dict exists $open $bin]} {
+      set free 1
+      break
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $placed [$inst getName]]} {
+      set free 0
+    }
+  }
+  if {!$free} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- wires to route again ------------------------------------------
+# A net loses its wire when a cell on it is new, resized or moved, or
+# when its pins changed. Every other wire stays as routed.
+set dirty [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    lassign [dict get $placed $name] old_footprint old_orient x y
+    lassign [$inst getLocation] new_x new_y
+    if {$old_footprint eq [footprint [$inst getMaster]]
+        && $old_orient eq [$inst getOrient] && $x == $new_x && $y == $new_y} {
+      continue
+    }
+    if {$x != $new_x || $y != $new_y} {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial]
+      && (![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net])} {
+    dict set dirty $name $net
+  }
+}
+
+# removal
+set ripped 0
+dict for {name net} $dirty {
   set wire [$net getWire]
-  if { $wire ne "NULL" } {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr ripped
   }
 }
-utl::info FLW 931 "ECO: [llength $changed] new or resized cells, $ripped nets to route again"
+utl::info FLW 932 "ECO: $changed new or resized cells, $moved moved, $ripped wires removed"
 
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 50 -verbose
+global_route -end_incremental -verbose
+report_eco "after global routing"
 
-# Detailed routing, fill and the final report follow in the stock
-# steps of the eco variant.
+# Detailed routing and the rest follow in the eco variant.
 orfs_write_db $::env(ECO_RESULTS)/5_1_grt.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/5_1_grt.sdc

@@ -81,7 +81,7 @@ Verilog and Python 3. `make model` also needs the Debian package `rumur`.
 | `tb/run.sh` | builds the top-level testbench once and runs all twelve runs |
 | `make model` | the reference model's self-test and both protocol models (about 9 minutes) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
-| `make lane-final`, `make lane-eco`, `make top-final` | each level to GDS; the lane's ECO repairs the routed database and routes it again |
+| `make lane-final`, `make lane-eco`, `make top-final` | each level to GDS; the lane's ECO repairs the routed database and routes only the nets it touched |
 | `make signoff` | both levels to GDS, a full sign-off run of each, then the own checks; fails where any of them fails |
 | `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the top's layout targets, clock slew and the static IR drop of both levels added at every lane (results in `build/checks/`) |
 | `make checks-selftest` | feeds each of those checks one bad input, which it must fail |
