@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: checks check-scan-lane check-scan-top check-reset-lane check-reset-top \
-        check-flat-timing check-layout-top check-clock-slew-lane check-clock-slew-top \
+        check-flat-timing check-layout-top check-layout-lane check-clock-slew-lane check-clock-slew-top \
         check-ir-map checks-placed-spef checks-selftest
 
 CHECKS         := $(CURDIR)/build/checks
@@ -29,7 +29,7 @@ CHECK_TOP_SIGNOFF  ?= build/signoff/rse_top
 CHECK_LANE_SIGNOFF ?= build/signoff/rse_lane
 
 checks: check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-timing \
-        check-layout-top check-clock-slew-lane check-clock-slew-top check-ir-map
+        check-layout-top check-layout-lane check-clock-slew-lane check-clock-slew-top check-ir-map
 
 # ==================================================================
 # scan and reset
@@ -88,6 +88,11 @@ checks-placed-spef:
 check-layout-top:
 	python3 scripts/check_layout.py --level top --odb $(CHECK_TOP_DB) \
 	  --config $(TOP_CONFIG) --targets scripts/check_layout_top.toml --report $(CHECKS)/layout_top/summary.txt
+
+check-layout-lane:
+	python3 scripts/check_layout.py --level lane --odb $(CHECK_LANE_DB) \
+	  --synth $(call LANE_REPORTS,$(LANE_WORK))/synth_stat.txt --config $(LANE_CONFIG) \
+	  --report $(CHECKS)/layout_lane/summary.txt
 
 # ==================================================================
 # power grid

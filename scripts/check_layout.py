@@ -211,7 +211,8 @@ foreach inst [$block getInsts] {
 }
 puts "SCANFLOPS $flops"
 
-# Scan enable reaches each SE pin through buffers only.
+# Scan enable reaches each SE pin through buffers only. Hold repair
+# after the tree may put HB delay cells, which are buffers too, on it.
 set todo [list $enable_net]
 set enabled 0
 set seen {}
@@ -225,7 +226,7 @@ while {[llength $todo]} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SE" && [regexp {^SDF} [[$inst getMaster] getName]]} {
       incr enabled
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set out [$inst getFirstOutput]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
     }
