@@ -231,3 +231,30 @@ Scan shift           17 chains through 11,354 flops, as stitched            pass
 Reset (netlist)      13 control outputs known for 64 cycles after reset     pass
 Clock slew           80.0 ps at TT on 9 sinks (at most 60)                  fail
 ==================== ====================================================== =======
+
+10. ECO with the wires kept
+===========================
+
+``flow/common/eco.tcl`` was rewritten so that the ECO keeps the routed wires
+(commit 619817c). It extracts the routed lane as sign-off does
+(``flow/common/extract.tcl``), repairs slew, setup and hold on those
+parasitics with registers, latches and clock gates held, legalizes only the
+new and resized cells, and rips up only the nets whose pins changed or moved
+before the stock detailed route of the ``eco`` variant. On the first-pass
+lane (``lane_route_1``) sign-off's slack, electrical and routing checks then
+read the figures below (run ``lane_eco_2``).
+
+============================ ==================== ====================
+Figure                       lane_route_1         lane_eco_2
+============================ ==================== ====================
+Setup WNS at SS              -23.6 ps (32)        -7.9 ps (6)
+Hold WNS at FF               -5.5 ps (2)          +8.0 ps
+Slew over the limit (SS)     176 pins             none
+Routing                      0 violations         0 violations
+Wire length                  560,825 um           561,220 um
+============================ ==================== ====================
+
+The remaining setup misses are fill inputs into the staging unit's beat
+registers (``fill_data[67]`` to ``u_staging/arrive_beat[76]``). The ECO has
+not been applied to the second-pass lane, which the top holds, because the
+top's views and sign-off would then have to follow it.

@@ -35,3 +35,5 @@ top_place_4,rse_top,detailed placement (third pass),n/a,n/a,n/a,n/a,not routed,b
 top_cts_7,rse_top,clock tree (third pass),n/a,n/a,n/a (1542 hold buffers),n/a,not routed,block 391.5 x 313.2,f6d77d5,top_route.rst
 top_grt_3,rse_top,global route (third pass),-230.3 (flow view),-4722,-41.7 (FF),0,not routed,block 391.5 x 313.2,f6d77d5,top_route.rst
 top_route_3,rse_top,detailed route and GDS (third pass),-68.9 (sign-off),-3641,-85.7 (shift),0 (global route),0,block 391.5 x 313.2,f6d77d5,top_route.rst
+lane_eco_2,rse_lane,ECO on lane_route_1 with the wires kept,-7.9 (sign-off),-20.9,8.0 (FF),n/a,0,cell (first pass),619817c,lane_route.rst
+top_signoff_2,rse_top,full sign-off recorded (third pass),-68.9,-3641,-85.7 (shift),n/a,0,block 391.5 x 313.2,29a2251,top_route.rst

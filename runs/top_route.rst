@@ -260,9 +260,75 @@ Stage                      Figure                                       Run
 Placement                  29,017 cells, SLVT 16.9%                     top_place_4
 Clock tree                 1,542 hold buffers; lane pins 3 to 8 delay   top_cts_7
                            buffers each; top registers at 829 ps mean
-                           (SS, late)
+                           (SS, late, read after global routing)
 Global route               no overflow, 531,690 um; 349 hold buffers    top_grt_3
 Detailed route             0 markers after 7 iterations, 44 min,        top_route_3
                            477,420 um
 ========================== ============================================ ==========
 
+
+The top's full sign-off run on this layout (``top_signoff_2``, configuration
+of commit 29a2251, ``-D work=pass3`` with the second-pass lane's GDS and
+views) passed 23 checks and wrote the top's figures to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL rse_top (not signed off): 23 passed; failed: crossings, ir,
+    slack, clocks, electrical, levels; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Among the checks that passed are drc (no marker of the kit's deck, 46 min),
+lvs, routing, equiv, rtl, gate simulation of both netlists with the memory
+test of every SRAM, bench, coverage (99.1% of lines, 99.2% of branches) and
+mutants (28 of 30, 17 of 20 in control). The misses are listed below, with
+the change from ``top_signoff_1`` on the second pass.
+
+============ ============================================ ==================== ======
+Check        Third pass                                   Second pass          Change
+============ ============================================ ==================== ======
+ir (tool)    30.5 mV (4.36%) VDD, 42.7 mV (6.10%) VSS     33.8 mV, 45.6 mV     better
+slack        setup -68.9 ps (SS, ``pass_in``), hold       setup -54.7 ps, hold mixed
+             -4.2 ps (FF), shift hold -85.7 ps            -28.8 ps, -131.3 ps
+clocks       port skew 59.7 ps, slew 61.5 ps on 1 pin     88.7 ps, 63.1 ps     better
+electrical   slew up to 0.41 ns on 146 pins at SS         0.42 ns, 100 pins    worse
+crossings    lockup latch after the core reset            not judged (no       new
+             synchronizer's first stage                   entry yet)
+levels       the lane's run had a stale pending row       not reached          fixed
+============ ============================================ ==================== ======
+
+The levels check took the lane's verdict from a trial run in another folder
+on the same GDS, whose IR row had become stale. With that folder removed it
+reads the recorded lane run, which is OPEN. The setup misses fall into three
+groups: ``pass_in`` into the pass-through flops (19 endpoints), the lanes'
+tracker requests into the tracker (118) and the scheduler's ``judge_chunk``
+fan-out (120). None of them was repaired on extracted parasitics, since the
+ECO stage exists only for the lane so far. The crossing miss comes from the
+stitch, which ended a chain segment on ``u_clock_reset.u_core_sync.stage1``
+and put a lockup latch after it, so that stage feeds two cells. With the
+misses in ``signoff/pending``, the same checks run again with ``--only`` are
+OPEN.
+
+The own checks on this layout and the second-pass lane gave these results.
+
+==================== ==================================================== =======
+Check                Result                                               Verdict
+==================== ==================================================== =======
+Scan shift, top      78 chains through 49,506 flops, 409 to 668 a chain,  pass
+                     10 of the top and 68 through the lanes
+Reset (netlists)     28 control outputs of the top and 13 of the lane     pass
+                     known for 64 cycles after reset
+Layout targets       37 items of the top, 16 of the lane                  pass
+Combined IR map      2.54% at 1.25 times peak (u_lane0, VDD); the top's   pass
+                     part 15.40 mV, 1.76% at peak
+Flat timing          func SS setup -187.0 ps through lane scan ports,     fail
+                     FF hold -12.4 ps inside a lane, shift hold -85.7 ps
+Clock slew, top      99.3 ps at TT on the lanes' clock pins (5 sinks)     fail
+Clock slew, lane     80.0 ps at TT on 9 sinks                             fail
+==================== ==================================================== =======
+
+The worst flat path runs from a lane flop through the lane's ``scan_out``
+port net (about 5 kohm from a BUFx4 inside the lane) and the top's route to
+``scan_out[21]``, whose function-mode budget is 227 ps. The lane alone sees
+this port with a 10 fF load, and the top alone sees it through the lane's
+view, so only the flat run finds it. The lanes' clock pins are driven by the
+top's BUFx4 delay buffers, which the top's own clock check does not count.
+
+``make top-handoff`` wrote the hand-off views of this layout.
