@@ -230,7 +230,13 @@ Check                Result                                                 Verd
 Scan shift           17 chains through 11,354 flops, as stitched            pass
 Reset (netlist)      13 control outputs known for 64 cycles after reset     pass
 Clock slew           80.0 ps at TT on 9 sinks (at most 60)                  fail
+Layout targets       16 items on the routed lane                            pass
+SLVT share           1.04% of 57,538 cells (at most 28%)                    pass
 ==================== ====================================================== =======
+
+The SLVT count was also given a limit of 0.5% once, and failed as it must::
+
+    [ERROR FLW-0922] SLVT holds 1.04% of 57538 cells, above 0.5%
 
 10. ECO with the wires kept
 ===========================
