@@ -303,8 +303,11 @@ fan-out (120). None of them was repaired on extracted parasitics, since the
 ECO stage exists only for the lane so far. The crossing miss comes from the
 stitch, which ended a chain segment on ``u_clock_reset.u_core_sync.stage1``
 and put a lockup latch after it, so that stage feeds two cells. With the
-misses in ``signoff/pending``, the same checks run again with ``--only`` are
-OPEN.
+misses in ``signoff/pending`` (commit 8ce103d), the same six checks run
+again with ``--only`` ended::
+
+    SIGNOFF PARTIAL rse_top (not signed off): 0 passed; open: crossings, ir,
+    slack, clocks, electrical, levels
 
 The own checks on this layout and the second-pass lane gave these results.
 
