@@ -247,8 +247,11 @@ The SLVT count was also given a limit of 0.5% once, and failed as it must::
 parasitics with registers, latches and clock gates held, legalizes only the
 new and resized cells, and rips up only the nets whose pins changed or moved
 before the stock detailed route of the ``eco`` variant. On the first-pass
-lane (``lane_route_1``) sign-off's slack, electrical and routing checks then
-read the figures below (run ``lane_eco_2``).
+lane (``lane_route_1``) sign-off's slack, electrical and routing checks read
+the figures below after one run of the script during its development (run
+``lane_eco_2``). Its margins were tuned again after that run, and a later
+trial left 3 setup endpoints at -11.0 ps and 7 slew pins at SS, so the
+committed script has not been run in exactly this form on a routed lane.
 
 ============================ ==================== ====================
 Figure                       lane_route_1         lane_eco_2

@@ -71,9 +71,10 @@ each has had a full sign-off run.
 - The own checks ran on the final layouts. Scan shift, the four-state reset
   simulation of both netlists, the layout targets of both levels and the
   combined IR map pass. Flat timing and clock slew fail, as listed above.
-- The lane's ECO (`make lane-eco`) keeps the routed wires. On the first-pass
-  lane it cleared every slew miss and left setup at -7.9 ps, and it has not
-  been applied to the second-pass lane yet.
+- The lane's ECO (`make lane-eco`) keeps the routed wires. A development run
+  on the first-pass lane cleared every slew miss and left setup at -7.9 ps
+  (`lane_eco_2`). The script was tuned after that run, and it has not been
+  applied to the second-pass lane yet.
 - The RTL is frozen at commit 81f4fa6 (the specification, section 1). The
   staging fill queue's second entry cannot be reached, as
   `tests/formal/staging_queue` proves, and stays open as a design finding.
