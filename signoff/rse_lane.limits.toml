@@ -35,3 +35,10 @@ uncertainty_ns = [0.008, 0.027]
 [power]
 macro_mw.fakeram7_128x64 = 1.2
 macro_mw.fakeram7_64x256 = 3.0
+
+# ---- outline at RTL freeze ------------------------------------------
+# 334.908 x 71.28 um: the core holds the synthesized lane at 53%
+# starting utilization in a 5:1 rectangle, plus the pin and grid margins.
+[[goal]]
+figure = "die_area_um2"
+max    = 23873

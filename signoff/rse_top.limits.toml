@@ -103,3 +103,10 @@ min    = 281.6
 [[goal]]
 figure = "bench_reduce_latency_cycles"
 max    = 11
+
+# ---- outline at RTL freeze ------------------------------------------
+# Four lanes of 334.908 x 71.28 um at 53% starting utilization, three
+# channels and the west column give 391.5 x 313.2 um, a 5:4 rectangle.
+[[goal]]
+figure = "die_area_um2"
+max    = 122618
