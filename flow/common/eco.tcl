@@ -14,6 +14,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {SDF* *DFF* DHL* DLL* ICG*}
 
+# No repair may use HB1. repair_design had cut an HB4 to HB1 on a
+# 50 um wire whose routed capacitance came out 30% over its global
+# route, and the path missed setup by 8 ps where 10 ps had been left.
+set_dont_use HB1xp67*
+
 proc read_parasitics {} {
   sta::set_path_divider |
   foreach corner {slow fast} {
@@ -31,10 +36,22 @@ proc report_eco {stage} {
 
 # ---- parasitics and constraints ------------------------------------
 # The SPEF from extract.tcl names the tree builder's cells in the plain
-# form that sign-off uses.
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[regsub -all {\\/} [$object getName] / plain]} {
-    $object rename $plain
+# form that sign-off uses. They get their escaped names back before the
+# database is written.
+set escaped_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $inst rename $plain
+    lappend escaped_insts $name
+  }
+}
+set escaped_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $net rename $plain
+    lappend escaped_nets $name
   }
 }
 read_parasitics
@@ -59,6 +76,18 @@ if {![grt::have_routes]} {
 }
 est::set_parasitics_src global_routing
 report_eco "before the repairs"
+
+# Rerouted nets over 8 fF came out of extraction with 7% more
+# capacitance than their global routes had (median), and long ones up
+# to 30% more. Their estimates therefore take the platform's layer
+# capacitance times 1.2.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -layer (M[2-6]) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+    set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {1.2 * $farads}]
+  }
+}
+close $rc_file
 
 # ---- state before the edits ----------------------------------------
 proc net_pins {net} {
@@ -102,21 +131,28 @@ foreach net [$block getNets] {
 # global routes. At 10% of slew, scan-enable buffers reached 0.41 ns
 # against 0.32, and setup lost up to 17 ps. repair_design passes over a
 # net held constant, so scan_enable is free while it runs.
-unset_case_analysis [get_ports scan_enable]
-repair_design -slew_margin 20 -verbose
-set_case_analysis 0 [get_ports scan_enable]
+proc repair_slew {} {
+  unset_case_analysis [get_ports scan_enable]
+  repair_design -slew_margin 20 -verbose
+  set_case_analysis 0 [get_ports scan_enable]
+}
+repair_slew
 
-# Setup repair removes no buffer. It had taken 39 out, most of them
-# hold buffers behind the input ports, and the hold repair that
-# followed put in new ones on long wires that missed setup once routed.
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+# Setup repair removes no buffer. It had taken out 39, among them hold
+# buffers behind the input ports, one of which then missed hold at
+# sign-off.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 12 -verbose
+
+# Timing repair keeps slews under the limit but within no margin, and
+# two such pins came out 7 ps over it once routed.
+repair_slew
 
 # Hold repair can stop short of zero on a few endpoints (RSZ-0064).
 # Each of them gets a delay cell of its own in front of the pin.
 set mended 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100] {
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [$path_end pin] \
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [$path_end pin] \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
   incr mended
 }
@@ -229,6 +265,20 @@ utl::info FLW 932 "ECO: $changed new or resized cells, $moved moved, $ripped wir
 
 global_route -end_incremental -verbose
 report_eco "after global routing"
+
+# names as the tree builder gave them
+foreach name $escaped_insts {
+  set inst [$block findInst [string map {\\/ /} $name]]
+  if {$inst ne "NULL"} {
+    $inst rename $name
+  }
+}
+foreach name $escaped_nets {
+  set net [$block findNet [string map {\\/ /} $name]]
+  if {$net ne "NULL"} {
+    $net rename $name
+  }
+}
 
 # Detailed routing and the rest follow in the eco variant.
 orfs_write_db $::env(ECO_RESULTS)/5_1_grt.odb
