@@ -15,6 +15,8 @@ include mk/model.mk
 include mk/lane.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/formal.mk
+include mk/top_eco.mk
 include mk/signoff.mk
 
 # ---- bench and function checks ------------------------------------
