@@ -14,6 +14,7 @@ patience = 3
 # trial top in its own folder is judged with -D work=FOLDER.
 [vars]
 work       = "main"
+variant    = "base"
 lane_views = "build/rse_top/lane"
 lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds"
 
@@ -55,8 +56,8 @@ reason = "AXI reset port into the AXI domain's two-flop synchronizer"
 # ---- layout ------------------------------------------------------
 [files]
 synth = "build/rse_top/$work/results/asap7/rse_top/base/1_2_yosys.v"
-odb   = "build/rse_top/$work/results/asap7/rse_top/base/6_final.odb"
-gds   = "build/rse_top/$work/results/asap7/rse_top/base/6_final.gds"
+odb   = "build/rse_top/$work/results/asap7/rse_top/$variant/6_final.odb"
+gds   = "build/rse_top/$work/results/asap7/rse_top/$variant/6_final.gds"
 
 # ---- memories ----------------------------------------------------
 [[macro]]
