@@ -83,12 +83,15 @@ module rse_staging
   assign arrive = fill_valid_q & ready_seen_q;
 
   // ---- fill queue ------------------------------------------------
-  // fill_ready is registered and the beats are seen a cycle after they
-  // are taken, so two beats may still arrive after the bank stops. The
-  // two-entry queue holds them, and beats bypass it when it is empty.
-  beat_t      queue_q [2];
-  logic [1:0] queue_count_q;
-  logic [1:0] queue_count_next;
+  // A beat is seen a cycle after it is taken, and fill_ready only showed
+  // that the bank was free in the cycle the beat was taken. The beat can
+  // find its bank staged by then, and the entry holds it. A beat held in
+  // the cycle a beat is taken is written in that cycle, because the bank
+  // is free, so the entry is always empty when a beat arrives and one
+  // entry is enough. Beats bypass the entry when it is empty.
+  beat_t      queue_beat_q;
+  logic       queue_valid_q;
+  logic       queue_valid_next;
   beat_t      beat;
   logic       beat_valid;
   logic       beat_write;
@@ -96,41 +99,23 @@ module rse_staging
   logic       fill_bank;
   logic [1:0] staged_q;
 
-  assign beat       = (queue_count_q != '0) ? queue_q[0] : arrive_beat;
-  assign beat_valid = (queue_count_q != '0) | arrive;
+  assign beat       = queue_valid_q ? queue_beat_q : arrive_beat;
+  assign beat_valid = queue_valid_q | arrive;
   assign beat_write = beat_valid & ~staged_q[fill_bank] & ~bist_en;
 
-  always_comb begin
-    queue_count_next = queue_count_q;
-    if (queue_count_q == '0) begin
-      if (arrive && !beat_write) begin
-        queue_count_next = 2'd1;
-      end
-    end else if (arrive && !beat_write) begin
-      queue_count_next = queue_count_q + 1'b1;
-    end else if (!arrive && beat_write) begin
-      queue_count_next = queue_count_q - 1'b1;
-    end
-  end
+  assign queue_valid_next = beat_valid & ~beat_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      queue_count_q <= '0;
+      queue_valid_q <= 1'b0;
     end else begin
-      queue_count_q <= queue_count_next;
+      queue_valid_q <= queue_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_count_q == 2'd2 && beat_write) begin
-      queue_q[0] <= queue_q[1];
-    end else if (queue_count_q == 2'd1 && beat_write && arrive) begin
-      queue_q[0] <= arrive_beat;
-    end else if (queue_count_q == 2'd0 && arrive && !beat_write) begin
-      queue_q[0] <= arrive_beat;
-    end
-    if (arrive && queue_count_next == 2'd2) begin
-      queue_q[1] <= arrive_beat;
+    if (arrive && !beat_write) begin
+      queue_beat_q <= arrive_beat;
     end
   end
 
@@ -263,7 +248,6 @@ module rse_staging
       fill_ready <= 1'b0;
     end else begin
       fill_ready <= enable & ~bist_en & ~flush
-                  & (2'(queue_count_next) + 2'(fill_ready) <= 2'd1)
                   & ~bank_staged_next[bank_next];
     end
   end
@@ -311,6 +295,6 @@ module rse_staging
   assign bist_rdata  = rdata;
 
   // ---- status ----------------------------------------------------
-  assign busy = arrive | (queue_count_q != '0) | filling_q | (|staged_q);
+  assign busy = arrive | queue_valid_q | filling_q | (|staged_q);
 
 endmodule
