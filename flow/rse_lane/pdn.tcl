@@ -11,14 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---- core grid ---------------------------------------------------
 # M5 runs north-south and M6 east-west over the whole lane, SRAMs
 # included. The M6 straps are the lane's supply pins, on which the top
-# lands its M7 straps. At an M5 pitch of 5.4 um, rows that end at an
-# SRAM's halo reached their nearest M5 via up to 4.8 um away, and a
-# clock buffer there set the lane's worst static drop (0.68% on VDD,
-# run lane_signoff_3). M5 therefore runs at 2.7 um.
+# lands its M7 straps. M5 stays at 5.4 um because it is a main vertical
+# routing layer. Rows that end beside an SRAM halo do not line up with
+# that pitch, and pdn_slots.tcl adds the M5 segments they need.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
