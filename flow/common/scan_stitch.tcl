@@ -180,19 +180,25 @@ for {set k 0} {$k < $chains} {incr k} {
     }
   }
 
-  # A synchronizer's first stage may not end a chain, so the last such
-  # flop trades places with the nearest one before it on the same clock.
+  # A synchronizer's first stage may end neither a chain nor a piece
+  # that a lockup latch follows, so such a flop trades places with the
+  # nearest one before it on the same clock.
   set last [expr {[llength $band] - 1}]
-  foreach pattern $no_end {
-    if {[string match $pattern [[lindex $band $last 0] getName]]} {
-      for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-        if {[lindex $band $i 3] ne [lindex $band $last 3]} break
+  for {set end 0} {$end <= $last} {incr end} {
+    if {$end < $last && [lindex $band $end 3] eq [lindex $band [expr {$end + 1}] 3]} continue
+    foreach pattern $no_end {
+      if {![string match $pattern [[lindex $band $end 0] getName]]} continue
+      for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
+        if {[lindex $band $i 3] ne [lindex $band $end 3]} break
         if {![string match $pattern [[lindex $band $i 0] getName]]} {
           set swap [lindex $band $i]
-          lset band $i [lindex $band $last]
-          lset band $last $swap
+          lset band $i [lindex $band $end]
+          lset band $end $swap
           break
         }
+      }
+      if {[string match $pattern [[lindex $band $end 0] getName]]} {
+        utl::error FLW 919 "[[lindex $band $end 0] getName] ends a piece of chain $k"
       }
     }
   }
@@ -259,6 +265,7 @@ for {set k 0} {$k < $chains} {incr k} {
     $input disconnect
     $input connect $link
     scan::sweep $old
+    set port_buffer [$driver getInst]
   } else {
     if {$driver ne "NULL"} {
       set tie [$driver getInst]
@@ -278,10 +285,15 @@ for {set k 0} {$k < $chains} {incr k} {
     set port_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$k"]
     [$port_buffer getFirstInput] connect $link
     [$port_buffer getFirstOutput] connect $port_net
-    lassign [scan::center [[lindex $band end 0] getBBox]] x y
-    $port_buffer setLocation $x $y
-    $port_buffer setPlacementStatus PLACED
   }
+
+  # The buffer stands at the pin, so that the long route is the
+  # chain's own net, which repair buffers, and not the port's.
+  lassign [scan::center [$out getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
   utl::info FLW 915 "scan chain $k: [llength $band] flops from [$in getName] to [$out getName]"
 }
 
