@@ -17,6 +17,7 @@ include mk/top.mk
 include mk/checks.mk
 include mk/formal.mk
 include mk/top_eco.mk
+include mk/rc.mk
 include mk/signoff.mk
 
 # ---- bench and function checks ------------------------------------
