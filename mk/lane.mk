@@ -75,6 +75,7 @@ define lane_place
 	$(LANE_STAGE) $(LANE_BUILD)/$(1)/place.stamp \
 	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/2_floorplan.odb $(call LANE_RESULTS,$(1))/2_floorplan.sdc) \
 	  $(call LANE_FILES,flow/rse_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl) \
+	  $(call LANE_FILES,flow/rse_lane/layer_rc.tcl) \
 	  $(call LANE_SETTINGS,design corners placement routing repair) \
 	  --out $(call LANE_RESULTS,$(1))/$(3) \
 	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE)) $(2)
@@ -94,6 +95,7 @@ define lane_cts
 	$(LANE_STAGE) $(LANE_BUILD)/$(1)/cts.stamp \
 	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/3_place.odb $(call LANE_RESULTS,$(1))/3_place.sdc) \
 	  $(call LANE_FILES,flow/rse_lane/flow.sdc flow/common/cts_pre.tcl flow/common/cts_post.tcl) \
+	  $(call LANE_FILES,flow/rse_lane/layer_rc.tcl) \
 	  $(call LANE_SETTINGS,design corners routing repair,clock tree) \
 	  --out $(call LANE_RESULTS,$(1))/4_cts.odb \
 	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS)) do-4_1_cts do-4_cts
@@ -102,6 +104,7 @@ endef
 define lane_grt
 	$(LANE_STAGE) $(LANE_BUILD)/$(1)/grt.stamp \
 	  $(call LANE_FILES,$(call LANE_RESULTS,$(1))/4_cts.odb $(call LANE_RESULTS,$(1))/4_cts.sdc) \
+	  $(call LANE_FILES,flow/rse_lane/layer_rc.tcl) \
 	  $(call LANE_SETTINGS,design corners routing repair,global route) \
 	  --out $(call LANE_RESULTS,$(1))/5_1_grt.odb \
 	  -- $(call LANE_ORFS,$(1),$(LANE_DONT_USE_CTS),8) do-5_1_grt

@@ -68,6 +68,122 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# ---- gated and free branches ----------------------------------------
+# The builder puts the clock gates on a macro tree of their own and
+# balances it against the register tree only coarsely. On the lane the
+# gated registers came out 19 ps ahead of the free ones here and 32 ps
+# ahead once routed, which alone broke the port skew. BUFx12 stages in
+# front of the gate tree's root bring the gated mean up to the free
+# mean at the slow corner.
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  $inst getFirstInput
+}
+
+# Nets from a clock pin up to the port, each with the cell it feeds
+proc clock_ancestors {iterm} {
+  set chain {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    lappend chain [list $net [$iterm getInst]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set iterm [clock_input [$driver getInst]]
+  }
+  return $chain
+}
+
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  sta::time_sta_ui [$path arrival]
+}
+
+if {[info exists ::env(CTS_BALANCE_GATED)] && $::env(CTS_BALANCE_GATED)} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+
+  # The gate tree's root is the cell on a gate's clock path just below
+  # the first net that a free register's path shares.
+  set gate ""
+  set register ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$gate eq "" && [string match ICG* $master]} {
+      set gate $inst
+    } elseif {$register eq "" && [string match SDF* $master]} {
+      set gated 0
+      foreach entry [clock_ancestors [$inst findITerm CLK]] {
+        set driver [[lindex $entry 0] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gated 1
+        }
+      }
+      if {!$gated} {
+        set register $inst
+      }
+    }
+  }
+  set free_nets [lmap entry [clock_ancestors [$register findITerm CLK]] {lindex $entry 0}]
+  set gate_root ""
+  set root_net ""
+  foreach entry [clock_ancestors [$gate findITerm CLK]] {
+    lassign $entry net inst
+    if {$net in $free_nets} {
+      set root_net $net
+      break
+    }
+    set gate_root $inst
+  }
+  if {$gate_root eq "" || $root_net eq ""} {
+    utl::error FLW 962 "no clock gate tree found below a shared clock net"
+  }
+  puts "cts_post: gate tree [$gate_root getName] below [$root_net getName]"
+
+  for {set stage 0} {$stage < 8} {incr stage} {
+    set gated {}
+    set free {}
+    foreach pin [all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+      set arrival [late_arrival $pin]
+      if {$arrival eq ""} continue
+      set net [$iterm getNet]
+      set inst [[$net getFirstOutput] getInst]
+      set is_gated 0
+      for {set depth 0} {$depth < 64} {incr depth} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set is_gated 1
+          break
+        }
+        set input [[$inst getFirstInput] getNet]
+        if {$input eq $root_net || [$input getFirstOutput] eq "NULL"} break
+        set inst [[$input getFirstOutput] getInst]
+      }
+      if {$is_gated} {
+        lappend gated $arrival
+      } else {
+        lappend free $arrival
+      }
+    }
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    puts [format "cts_post: gated registers %.1f ps (%d), free registers %.1f ps (%d)" \
+      $gated_mean [llength $gated] $free_mean [llength $free]]
+    if {$gated_mean >= $free_mean - 5.0} break
+    set load [$gate_root getFirstInput]
+    insert_buffer -load_pins [get_pins [$gate_root getName]/[[$load getMTerm] getName]] \
+      -buffer_cell BUFx12_ASAP7_75t_L -buffer_name gate_tree_delay_$stage -net_name gate_tree_delay_net_$stage
+    set gate_root [[[$load getNet] getFirstOutput] getInst]
+    estimate_parasitics -placement
+    report_worst_slack -max
+  }
+}
+
 # ---- repair ------------------------------------------------------
 estimate_parasitics -placement
 repair_timing_helper

@@ -83,7 +83,7 @@ export SCAN_OUT_PORT    = scan_out
 export SCAN_CHAINS      = 17
 export SCAN_FIRST_BIT   = 0
 export SCAN_MAX_FLOPS   = 700
-export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export SCAN_BUFFER_CELL = BUFx8_ASAP7_75t_L
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
 # ==================================================================
@@ -108,6 +108,10 @@ export MAX_ROUTING_LAYER = M6
 # repair
 # ==================================================================
 
+# Placement and repair estimate wires with layer RC fitted to the
+# extraction of the second-pass lane (runs/rc_compare.rst).
+export LAYER_PARASITICS_FILE = $(LANE_FLOW)/layer_rc.tcl
+
 export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 export TNS_END_PERCENT     = 100
@@ -127,9 +131,17 @@ export TNS_END_PERCENT     = 100
 # tree is built without it. With leaves of 20 sinks over 25 um, a
 # BUFx8 leaf gave up to 76.6 ps of clock slew at TT on 103 pins
 # (lane_signoff_3), against 60, so the leaves are smaller again.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+#
+# BUFx12 and BUFx16f in place of BUFx4 and BUFx8 took the mean
+# insertion at placement from 386 to 359 ps at SS, the worst sink slew
+# from 85 to 58 ps and the hold buffers from 803 to 419 (trial on the
+# second-pass placement). cts_post.tcl then brings the gated branches
+# up to the free ones.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -sink_clustering_size 14 -sink_clustering_max_diameter 18 \
-                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+                                -root_buf BUFx16f_ASAP7_75t_L \
+                                -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export CTS_BALANCE_GATED      = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(COMMON_FLOW)/cts_post.tcl
