@@ -121,7 +121,7 @@ define top_place
 	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/2_floorplan.odb $(call TOP_RESULTS,$(1))/2_floorplan.sdc) \
 	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib) \
 	  $(call TOP_FILES,flow/rse_top/global_place.tcl flow/rse_top/stitch.tcl flow/rse_top/resize.tcl \
-	    flow/common/scan_stitch.tcl) \
+	    flow/common/scan_stitch.tcl flow/rse_top/layer_rc.tcl) \
 	  $(call TOP_SETTINGS,design corners placement routing repair) \
 	  --out $(call TOP_RESULTS,$(1))/$(4) \
 	  -- $(call TOP_ORFS,$(1),$(2)) $(3)
@@ -132,7 +132,7 @@ define top_cts
 	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/3_place.odb $(call TOP_RESULTS,$(1))/3_place.sdc) \
 	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib $(TOP_SDC)) \
 	  $(call TOP_FILES,flow/common/cts_pre.tcl flow/common/cts_post.tcl) \
-	  $(call TOP_FILES,flow/rse_top/cts_pre.tcl flow/rse_top/cts_post.tcl) \
+	  $(call TOP_FILES,flow/rse_top/cts_pre.tcl flow/rse_top/cts_post.tcl flow/rse_top/layer_rc.tcl) \
 	  $(call TOP_SETTINGS,design corners routing repair,clock tree) \
 	  --out $(call TOP_RESULTS,$(1))/4_cts.odb \
 	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) do-4_1_cts do-4_cts
@@ -141,7 +141,7 @@ endef
 define top_grt
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/grt.stamp \
 	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/4_cts.odb $(call TOP_RESULTS,$(1))/4_cts.sdc) \
-	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib) \
+	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib flow/rse_top/layer_rc.tcl) \
 	  $(call TOP_SETTINGS,design corners routing repair,global route) \
 	  --out $(call TOP_RESULTS,$(1))/5_1_grt.odb \
 	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) do-5_1_grt

@@ -124,6 +124,10 @@ export FASTROUTE_TCL      = $(TOP_FLOW_DIR)/fastroute.tcl
 # repair
 # ==================================================================
 
+# Placement and repair estimate wires with layer RC fitted to the
+# extraction of the third-pass top (runs/rc_compare.rst).
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
@@ -143,9 +147,10 @@ export TNS_END_PERCENT    = 100
 # The top's registers spread over 195 ps at the slow corner with
 # clusters of 24 sinks within 40 um. The lane's smaller clusters and
 # level balance, which narrowed its spread, are used here too.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
-                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+                                -root_buf BUFx16f_ASAP7_75t_L \
+                                -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl

@@ -5,10 +5,9 @@
 set block [ord::get_db_block]
 
 # ---- SRAMs onto the register tree ------------------------------------
-# The lanes are macro sinks of clk, so the tree builder splits the net
-# into a macro tree and a register tree on clk_regs, whose leaf
-# buffers carry that net's name. Each SRAM is therefore looked up
-# under the register tree's net before the common hook runs.
+# Where the tree builder splits the clock into a macro tree and a
+# register tree on clk_regs, the leaf buffers carry that net's name,
+# so each SRAM is looked up under it before the common hook runs.
 set ::sram_clock_pins [lmap entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   if {[$block findNet ${net_name}_regs] ne "NULL"} {
@@ -18,13 +17,11 @@ set ::sram_clock_pins [lmap entry $::sram_clock_pins {
   }
 }]
 
-# ---- lane clock pins ---------------------------------------------
-# The tree builder balances a lane by the late insertion of its view
-# and leaves the lane's registers ahead of the top's. Buffers go in
-# front of each lane's clock pin until the midpoint of the view's
-# early and late insertion meets the mean arrival at the top's
-# registers, at the slow corner, to within about half a BUFx4 stage
-# (10 ps).
+# ---- lane clock spine --------------------------------------------
+# The four lane pins stand in one column on the west side. A BUFx16f
+# halfway up the column drives one more at the middle of each pair of
+# lanes, and each of those drives two lane pins. The spine starts at
+# the clock port's buffer, beside the register tree's root.
 proc lane_insertion {lib} {
   set file [open $lib]
   set text [read $file]
@@ -44,43 +41,133 @@ proc late_arrival {pin} {
   sta::time_sta_ui [$path arrival]
 }
 
+proc spine_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# The port's own driver (the SDC's BUFx4) would otherwise drive the
+# wire to the register tree's root and the spine, so a BUFx16f at the
+# port takes every load of its net.
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax] - round(2.0 * $dbu))}]
+set y [expr {min(max([$port_box yCenter], [$core yMin]), [$core yMax] - round(1.0 * $dbu))}]
+set port_loads [$port_net getITerms]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_port_buffer]
+set root_net [odb::dbNet_create $block clock_port_net]
+$root_net setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+set lanes {}
+foreach entry $::lane_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lappend lanes [list $inst $x $y]
+}
+set lanes [lsort -integer -index 2 $lanes]
+if {[llength $lanes] != 4} {
+  utl::error FLW 961 "expected four lane clock pins, found [llength $lanes]"
+}
+set column [expr {[lindex $lanes 0 1] - round(3.0 * $dbu)}]
+set middle [expr {([lindex $lanes 1 2] + [lindex $lanes 2 2]) / 2}]
+set trunk [spine_buffer lane_clock_spine $root_net $column $middle]
+foreach {pair first second} {south 0 1 north 2 3} {
+  set y [expr {([lindex $lanes $first 2] + [lindex $lanes $second 2]) / 2}]
+  set branch [spine_buffer lane_clock_spine_$pair $trunk $column $y]
+  foreach index [list $first $second] {
+    [[lindex $lanes $index 0] findITerm clk] connect $branch
+  }
+}
+
+# ---- lane and top balance ----------------------------------------
+# A lane's registers sit at its pin's arrival plus the midpoint of the
+# view's early and late insertion. The spine and the register tree
+# are compared at the slow corner, and the earlier side gets BUFx12
+# stages at its root, which every register of that side shares.
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 report_worst_slack -max
 set insertion [lane_insertion $::env(LANE_LIB_SLOW)]
-set registers {}
-set lane_pins {}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {$cell eq "rse_lane"} {
-    lappend lane_pins $pin
-  } elseif {![string match fakeram* $cell]} {
-    lappend registers $pin
-  }
-}
-if {[llength $lane_pins] == 0} {
-  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == rse_lane"] -filter "name == clk"]
-}
-set arrivals [lsearch -all -inline -not -exact [lmap pin $registers {late_arrival $pin}] ""]
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == rse_lane"] -filter "name == clk"]
 
-set dbu [$block getDbUnitsPerMicron]
-foreach pin $lane_pins {
-  set lane [get_full_name [get_cells -of_objects $pin]]
-  set iterm [[$block findInst $lane] findITerm clk]
-  lassign [$iterm getAvgXY] found x y
-  set location [list [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]]
-  set count 0
-  while {[late_arrival $pin] + $insertion < $target - 10.0 && $count < 24} {
-    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-      -buffer_name lane_clock_delay_${count}_[string map {u_ ""} $lane] \
-      -net_name lane_clock_net_${count}_[string map {u_ ""} $lane]
-    estimate_parasitics -placement
-    report_worst_slack -max
-    incr count
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell eq "rse_lane" || [string match fakeram* $cell]} continue
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
   }
-  puts [format "cts_post: %s clock pin %.1f ps, registers %.1f ps, top mean %.1f ps, %d delay buffers" \
-    $lane [late_arrival $pin] [expr {[late_arrival $pin] + $insertion}] $target $count]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc lane_mean {pins insertion} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin] + $insertion}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc pin_names {iterms} {
+  lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}
+}
+
+set spine_root [$block findInst lane_clock_spine]
+set register_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getInst] ne $spine_root && [$iterm isInputSignal]} {
+    lappend register_loads $iterm
+  }
+}
+set lane_loads [list [$spine_root findITerm A]]
+set stages 0
+while {$stages < 16} {
+  report_worst_slack -max
+  set top_mean [register_mean]
+  set lane_mean [lane_mean $lane_pins $insertion]
+  puts [format "cts_post: top registers %.1f ps, lane registers %.1f ps at SS" $top_mean $lane_mean]
+  if {abs($top_mean - $lane_mean) <= 12.0} break
+  if {$lane_mean < $top_mean} {
+    set name lane_clock_delay_$stages
+    set loads $lane_loads
+  } else {
+    set name register_clock_delay_$stages
+    set loads $register_loads
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  insert_buffer -load_pins [pin_names $loads] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  set delay [[[[[lindex $loads 0] getNet] getFirstOutput] getInst] findITerm A]
+  if {$lane_mean < $top_mean} {
+    set lane_loads [list $delay]
+  } else {
+    set register_loads [list $delay]
+  }
+  estimate_parasitics -placement
+  incr stages
 }
 
 source $::env(COMMON_FLOW_DIR)/cts_post.tcl
