@@ -803,18 +803,18 @@ edge, and bit k of each port is chain k.
      - Meaning
    * - ``scan_in``
      - in
-     - 16
+     - 17
      - ``clk``
      - west
      - 250 ps, 4,000 ps in shift
-     - Inputs of chains 15 to 0.
+     - Inputs of chains 16 to 0.
    * - ``scan_out``
      - out
-     - 16
+     - 17
      - ``clk``
      - east
      - 250 ps, 4,000 ps in shift
-     - Outputs of chains 15 to 0. Before the chains are stitched the RTL
+     - Outputs of chains 16 to 0. Before the chains are stitched the RTL
        drives them to 0.
 
 2.4 Ring link

@@ -51,6 +51,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # Interfaces on clk
 # ==================================================================
 
+# The tester's edges are placed against the block's mean register clock
+# arrival, the reference of the function budgets, which the integration
+# notes publish per corner. Against the clk pin instead, an input that
+# changes at the tester's clock edge would race every register by the
+# whole insertion delay. The few registers clocked well away from the
+# mean get hold buffers rather than a wider window.
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival clk]
 
