@@ -189,6 +189,7 @@ foreach inst [$block getInsts] {
 
 # locks
 set locked {}
+set neighbours {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
@@ -209,6 +210,8 @@ foreach inst [$block getInsts] {
   if {!$free} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    lappend neighbours $inst
   }
 }
 
@@ -249,6 +252,19 @@ foreach net [$block getNets] {
   if {![$net isSpecial]
       && (![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net])} {
     dict set dirty $name $net
+  }
+}
+
+# A cell beside the repairs keeps its place, yet its old wires can
+# leave a pin without an access point once new cells stand next to it
+# (DRT-1231 on the second-pass lane, ten minutes into routing). Every
+# net of a cell that was free to move is therefore routed again.
+foreach inst $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set dirty [$net getName] $net
+    }
   }
 }
 
