@@ -109,18 +109,18 @@ The executable reference of these rules is ``model/rse_model.py``.
 A reduce flit whose contribution is already staged takes the eight stages
 below, one cycle each.
 
-====== ====================================================== =====
-Stage  Work                                                   Cycle
-====== ====================================================== =====
-IN     ingress register at the lane's west edge               1
-DEC    header decode, bank match, verdict, SRAM address       2
+====== ======================================================= =====
+Stage  Work                                                    Cycle
+====== ======================================================= =====
+IN     ingress register at the lane's west edge                1
+DEC    header decode, bank match, verdict, SRAM address        2
 RD     staging SRAM access, bank select, return; parking write 3
-AL     widen, exponent compare, swap, align shift             4
-AD     significand add, leading-zero count                    5
-NR     normalize, round to nearest even, pack                 6
-TX     transport register toward the east edge                7
-OUT    egress register at the lane's east edge                8
-====== ====================================================== =====
+AL     widen, exponent compare, swap, align shift              4
+AD     significand add, leading-zero count                     5
+NR     normalize, round to nearest even, pack                  6
+TX     transport register toward the east edge                 7
+OUT    egress register at the lane's east edge                 8
+====== ======================================================= =====
 
 The latency of a flit is counted from the clock edge that samples it at
 ``ring_in`` to the edge at which the next hop samples it at ``ring_out``. A
@@ -389,13 +389,13 @@ accesses.
 
 The clocks below are the only ones in the block.
 
-========== ======================================= ========= ======
-Clock      Source                                  Period    Mode
-========== ======================================= ========= ======
-``clk``    port ``clk``                            909 ps    func
+=========== ======================================= ========= ======
+Clock       Source                                  Period    Mode
+=========== ======================================= ========= ======
+``clk``     port ``clk``                            909 ps    func
 ``clk_axi`` ICG on the core root, ``clk_axi_en``    1,818 ps  func
-``clk``    port ``clk``, from the tester           10 ns     shift
-========== ======================================= ========= ======
+``clk``     port ``clk``, from the tester           10 ns     shift
+=========== ======================================= ========= ======
 
 ``clk_axi`` is the core root gated by an ICG whose enable is the port
 ``clk_axi_en`` and whose test enable is ``scan_enable``. The parent's clock
@@ -484,9 +484,21 @@ every flop, because SDFH has only QN. The top's ``scan_in`` and
 ``scan_out`` bits 9 to 0 are the top's chains, and bits 10+17L+k are chain k of
 lane L, 78 bits in all.
 
-The chain count of the lane was set from its first synthesis. The lane holds
-11,349 flops after the scan swap, which would make 16 chains of 710 flops, so
-it has 17 chains of at most 668. The top's 10 chains hold its own flops.
+A level with F flops needs at least F / 700 chains, rounded up, because no
+chain may hold more than 700 flops. The counts below follow from that rule.
+
+======== ======================== =========== ======== ====================
+Level    Flops after scan swap    F / 700     Chains   Flops a chain
+======== ======================== =========== ======== ====================
+Lane     11,349 (first synthesis) 16.2        17       667 or 668
+Top      4,090 (``top_route_3``)  5.8         10       409
+======== ======================== =========== ======== ====================
+
+Sixteen lane chains would hold 710 flops each, so the lane has 17. The final
+lane (``lane_signoff_5``) holds 11,354 scan flops in chains of 667 and 668.
+The top keeps the 10 chains of its port map although 6 would do, because its
+chains then stay shorter than the lanes' chains, which set the shift length of
+668 cycles.
 
 8. Floorplan
 ============
@@ -496,8 +508,175 @@ north to south in one orientation, lane 0 northmost, each spanning the block
 from its west column to its east margin, because every lane's data flows west
 to east. The west column holds the tracker, scheduler, control and the two top
 SRAMs. The pass-through stages sit in the channel between lanes 0 and 1 and in
-the channel between lanes 2 and 3, routed on M7. The sizes are derived from the
-first synthesis in the run records.
+the channel between lanes 2 and 3, routed on M7. The sizes below are derived
+from the synthesized netlists, the row height of 0.27 um and the site width of
+0.054 um.
+
+8.1 Cell count
+--------------
+
+The first estimate was 25,000 cells for a lane and 16,000 for the top's own
+logic, 116,000 in the block. Synthesis gives about twice that. The table below
+lists the synthesized cells of each level by unit, with their area by the
+cells' LEF outlines. Logic is every cell that is neither a flop nor a buffer
+or tie, clock gates included. The lane's units are the instances of
+``rse_lane``, and the row ``rse_lane module`` holds the cells of that module
+itself.
+
+The top is synthesized flat, so only its registers keep their unit in their
+names. Each of its logic cells is counted with the unit of the nearest
+register or SRAM that it feeds, except that an inverter on a register's QN is
+counted with that register. Logic that feeds no register is counted with the
+unit that drives it. The top's split between units is therefore approximate,
+while its totals are exact and equal sign-off's ``synth_cells``.
+
+.. generated by scripts/cell_count.py --lane-work pass2 --top-work pass3, from
+.. the synthesized netlists of lane_route_2 and top_route_3
+
+========================= ======= ====== ======= ============= ========
+Unit                      Cells   Flops  Logic   Buffers, ties Area um2
+========================= ======= ====== ======= ============= ========
+rse_lane module                72     15      39            18        9
+u_bist                        886     29     857             0       90
+u_decode                    1,273    312     952             9      162
+u_egress                    1,445    689     756             0      238
+u_ingress                   9,590  5,238   4,352             0    2,038
+u_parking                   8,389  2,737   5,648             4    1,419
+u_reduce                   23,660  1,896  21,740            24    2,774
+u_staging                   3,712    504   3,208             0      467
+rse_lane                   49,027 11,420  37,552            55    7,197
+lane pins and block ports      11      0       0            11        1
+u_axi_slave                   391     91     274            26       51
+u_clock_reset                  14      6       8             0        2
+u_pass_stage0               1,060    530     530             0      178
+u_pass_stage1               1,060    530     530             0      178
+u_regfile                   1,231    109   1,004           118      135
+u_scheduler                 9,745  1,547   7,164         1,034    1,181
+u_top_bist                    264     33     217            14       31
+u_tracker                  11,362  1,244   9,039         1,079    1,372
+rse_top                    25,138  4,090  18,766         2,282    3,130
+block, 4 lanes and top    221,246 49,770 168,974         2,502   31,917
+========================= ======= ====== ======= ============= ========
+
+The comparison below shows where the first estimate was low.
+
+=============================================== ============== ===========
+Item                                            First estimate Synthesized
+=============================================== ============== ===========
+Lane flops                                      10,400         11,420
+Ingress buffer flops (16 flits of 288 bits)     4,608          5,238
+Ingress buffer logic                            none           4,352
+Reduction array logic (8 slots)                 none           21,740
+Lane cells                                      25,000         49,027
+Top cells of its own                            16,000         25,138
+Block cells                                     116,000        221,246
+=============================================== ============== ===========
+
+The flops were estimated within 10%. The logic was not. Reading one of 16
+entries of 288 bits takes 15 two-input selections a bit, 4,320 in all, which
+matches the ingress unit's 4,352 logic cells. The reduction array holds 21,740
+logic cells, about 2,720 a slot, because each slot adds one FP32 pair or two
+BF16 pairs exactly and rounds once (section 2.2). These two items alone hold
+26,092 cells, more than the 24,027 by which a lane exceeds its estimate. In the
+top, the tracker and the scheduler hold 2,113 of the 2,282 buffers and ties.
+
+Placement then adds port, repair, clock tree and hold buffers, lockup latches
+and ties. The table below counts the cells of the final databases by kind.
+Placed cells are every instance except well taps, fillers, decaps and macros,
+which is sign-off's ``placed_cells``. The hold, clock tree and port buffers
+are among the placed cells, and the well taps, fillers and decaps are not.
+
+============================ ================ ================ =========
+Cells                        Lane             Top              Block
+                             (lane_route_2)   (top_route_3)
+============================ ================ ================ =========
+Synthesized                  49,027           25,138           221,246
+Placed                       57,578           31,330           261,642
+Hold buffers                 3,452            1,741            15,549
+Clock tree buffers           926              421              4,125
+Port buffers                 756              4,146            7,170
+Well taps                    2,931            6,246            17,970
+Fillers and decaps           69,978           86,169           366,081
+============================ ================ ================ =========
+
+The planned size is corrected as listed below. The ceilings are the locked
+limits and count synthesized cells without buffers and ties (48,972 in the
+lane and 22,856 in the top).
+
+============ ============== ================== =============== ========
+Level        First estimate Planned, synthesis Planned, placed Ceiling
+============ ============== ================== =============== ========
+Lane         25,000         49,000             58,000          50,000
+Top          16,000         25,000             31,000          32,000
+Block        116,000        221,000            262,000         none
+============ ============== ================== =============== ========
+
+8.2 Lane outline
+----------------
+
+The lane's outline was set from its first synthesis at a starting utilization
+of 53% in a 5:1 rectangle, with margins for the pins and the ends of the power
+grid. The SRAMs' M4 pins stand on the M4 tracks only when a macro's origin is
+a multiple of 2.16 um, so the core starts and ends on that grid. The steps are
+listed below.
+
+========================================= ======================================= ===============
+Step                                      Calculation                             Result
+========================================= ======================================= ===============
+Standard cells, first synthesis           50,925 cells, 11,419 flops              7,363 um2
+SRAMs by their LEF outlines               8 x 16.72 x 21.60 + 33.25 x 46.80       4,445 um2
+Core at 53%                               (7,363 + 4,445) / 0.53                  22,279 um2
+Height at 5:1                             sqrt(22,279 / 5) = 66.75, up to 31 x    66.96 um
+                                          2.16 um                                 (248 rows)
+Width                                     22,279 / 66.96 = 332.72, up to sites    332.748 um
+                                          of 0.054 um                             (6,162 sites)
+Die, 1.08 um east and west, 2.16 um       332.748 + 2.16, 66.96 + 4.32            334.908 x
+north and south                                                                   71.28 um
+Die area                                  334.908 x 71.28                         23,872.2 um2
+========================================= ======================================= ===============
+
+The die area is within the locked limit of 23,873 um2. The second-pass lane
+(``lane_route_2``) synthesized to 7,197 um2 of cells, 52.3% of the core with
+the SRAMs. The scan swap adds 0.073 um2 for each of its 11,354 flops (SDFHx1
+against DFFHQNx1), 828 um2. The final layout holds 8,935 um2 of placed cells,
+and with the SRAMs and the well taps it fills 60.4% of the core
+(``lane_signoff_5``).
+
+8.3 Block outline
+-----------------
+
+The block's outline follows from the lane's, the channels and a 5:4 shape.
+Every lane origin lies on a multiple of 4.32 um north-south and 1.728 um
+east-west, where the rows, M4 and M6 tracks and the sites, M3, M5 and M7
+tracks of the lane and the top coincide, so the lane's pins land on the top's
+tracks. A channel must hold a pass-through stage in the middle third of its
+rows at half density, after the growth of 1.35 that scan flops, port buffers
+and repair give the top's synthesized area. The steps are listed below.
+
+========================================= ======================================= ===============
+Step                                      Calculation                             Result
+========================================= ======================================= ===============
+Stage flops                               530 x 0.2916 um2                        154.5 um2
+Stage height                              154.5 x 1.35 / 0.5 / 334.908            1.25 um
+Lane pitch                                71.28 + 3 x 1.25 + 2 x 1.08 = 77.18,    77.76 um
+                                          up to 18 x 4.32 um
+Channel                                   77.76 - 71.28                           6.48 um
+                                                                                  (24 rows)
+South and north margins                   4.0 um up to 4.32 um                    4.32 um
+Height                                    4.32 + 4 x 71.28 + 3 x 6.48 + 4.32      313.2 um
+Width at 5:4                              1.25 x 313.2                            391.5 um
+West column                               391.5 - 4.0 - 334.908 = 52.59, down to  51.84 um
+                                          30 x 1.728 um
+East margin                               391.5 - 51.84 - 334.908                 4.752 um
+Block area                                391.5 x 313.2                           122,617.8 um2
+========================================= ======================================= ===============
+
+The block area is within the locked limit of 122,618 um2, and the channel is
+within its limit of 12 um. The west column must hold the top's
+3,130 um2 of synthesized cells at 55% after the growth of 1.35, which is
+7,683 um2, and the two SRAMs with their 1.08 um row halos, 1,298 um2. Its
+51.84 x 305.2 um of rows give 15,822 um2, so the 5:4 shape, not the column,
+sets the block's width.
 
 9. Power grid
 =============
@@ -505,12 +684,97 @@ first synthesis in the run records.
 The package bumps lie on a 50 um grid over the block, VDD and VSS in a
 checkerboard, and are the only feed points of the top's IR analysis. The top
 grid has M9 vertical and M8 horizontal meshes aligned to the bumps and M7
-straps that land on the lanes' M6 straps. The M8 and M9 straps are 2.0 um
-wide, one strap of each net every 10 um. A lane has M1 and M2 followpins, M5
-vertical straps every 2.7 um, M6 horizontal straps every 5.4 um, and its
-supply pins on M6. The IR limit of
-3% at 1.25 times peak power is 2.4% at the peak workload, shared as 1.8% for
-the top and 0.6% for a lane.
+straps that land on the lanes' M6 straps. A lane has M1 and M2 followpins, M5
+vertical straps, M6 horizontal straps, and its supply pins on M6.
+
+9.1 IR budget
+-------------
+
+The IR limit is 3% of 0.7 V at 1.25 times peak power. Static drop scales with
+current, so the limit is 2.4% at the peak workload. The path from the bumps
+through M9, M8 and M7 to the lanes' pins carries the whole block's current
+over the longest distance, so the top takes 1.8% and a lane 0.6%, as listed
+below.
+
+=========================== ==================== ====================
+Share                       At peak              At 1.25 times peak
+=========================== ==================== ====================
+Top, bumps to lane pins     1.8%, 12.6 mV        2.25%, 15.75 mV
+Lane, M6 pins to cells      0.6%, 4.2 mV         0.75%, 5.25 mV
+Combined                    2.4%, 16.8 mV        3.0%, 21.0 mV
+=========================== ==================== ====================
+
+The currents at the peak workload are estimates, because the SRAMs count with
+their stated power figures. The block draws 262.6 mW at TT on the workload
+(``top_signoff_2``), 375 mA at 0.7 V. A lane draws 57.6 mW
+(``lane_signoff_5``), 82.3 mA, and the top's own logic and SRAMs 32.1 mW,
+45.9 mA.
+
+9.2 Top straps
+--------------
+
+The top's straps are listed below. Widths and pitches are those of the top's
+power grid script, and the pitch is that of one net.
+
+======== ========== ========= ========= ===================================
+Layer    Direction  Width um  Pitch um  Set by
+======== ========== ========= ========= ===================================
+M9       vertical   2.0       10.0      bump pitch, widest wire
+M8       horizontal 2.0       10.0      bump pitch, widest wire
+M7       vertical   0.544     10.24     pass-through tracks
+M6       horizontal 0.288     5.4       the top's own rows, between lanes
+M5       vertical   0.120     5.4       the top's own rows, between lanes
+======== ========== ========= ========= ===================================
+
+The block holds 8 x 7 bumps, 28 of each net, so a VDD bump carries 13.4 mA at
+peak on average. The mesh pitch of 10 um divides the bump pitch, and the VDD
+straps run 2.5 um before each bump's centre line and the VSS straps 2.5 um
+after it, so every 16 um pad covers two straps of its net on M9, one 2.5 um
+and one 7.5 um from its centre. Each mesh layer is 40% metal (2 x 2.0 / 10).
+
+The mesh width was set by the top's own share. With 1.6 um straps the own
+combined map read the top's drop over lane 0 at 17.55 mV at 1.25 times peak
+(``top_route_2``, on the first-pass lane), above its 15.75 mV. Drop in the
+mesh scales with 1 / width, which gives 14.0 mV at 2.0 um. The map read 15.40 mV on ``top_route_3``
+(1.76% at peak), because the M7 straps and the vias do not scale with the
+mesh. The margin is 0.35 mV. The straps are at the layers' widest wire, so a
+further cut needs a finer mesh pitch.
+
+M7 alternates VDD and VSS every 5.12 um. The pitch of 10.24 um is 160 M7
+tracks of 0.064 um, and a strap of 0.544 um with 0.25 um of clearance on each
+side takes 17 of the 80 tracks of each half pitch. That leaves 4,162 of the
+5,202 tracks over the lanes for the 530 pass-through bits, one bit on every
+seventh or eighth free track. Over each lane 65 straps, 33 VDD and 32 VSS,
+cross the lane's 13 M6 pin straps of their net, so a lane's current enters
+through 429 VDD and 416 VSS via arrays, about 0.2 mA each at peak.
+
+9.3 Lane straps
+---------------
+
+The lane's straps are listed below, from the lane's power grid scripts as
+built for the final layout (``lane_route_2``).
+
+======== ========== ========= ========= ===================================
+Layer    Direction  Width um  Pitch um  Set by
+======== ========== ========= ========= ===================================
+M6       horizontal 0.288     5.4       20 rows, east-west bus tracks
+M6       horizontal 0.288     5.4       second pair over each slot channel
+M5       vertical   0.120     2.7       row ends beside the SRAM halos
+M1, M2   horizontal 0.018     0.54      followpins, one pair of rows
+======== ========== ========= ========= ===================================
+
+The M6 pair takes 0.672 um of each 5.4 um (12% of the layer), which leaves the
+lane's east-west buses their tracks, and gives 13 straps of each net as the
+lane's supply pins. The reduction slots draw most of the lane's power in
+narrow channels, so each channel has a second pair halfway between the grid's
+pairs. At an M5 pitch of 5.4 um a row end at an SRAM halo lay 4.8 um from its
+nearest M5 via, and the lane's drop was 0.68% on VDD (``lane_signoff_3``),
+above its 0.6%. At 2.7 um the lane reads 0.42% on VDD and 0.29% on VSS
+(``lane_signoff_5``), 2.91 mV of its 4.2 mV.
+
+The combined drop of top and lane, added at every lane by the own map
+(``make check-ir-map``, commit 05b8a92), is 17.75 mV at 1.25 times peak
+(2.54%, u_lane0, VDD), against 21.0 mV.
 
 10. Protocol models
 ===================
