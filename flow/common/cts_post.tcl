@@ -4,6 +4,35 @@
 
 set block [ord::get_db_block]
 
+# ---- clock port buffer -------------------------------------------
+# The port's own driver (the SDC's BUFx4) would otherwise drive the
+# wire to the tree's roots, 44 fF on the lane, so a strong buffer at the
+# port takes every load of its net.
+if {[info exists ::env(CTS_PORT_BUFFER)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set port [$block findBTerm $::env(CTS_ROOT_PORT)]
+  set port_net [$port getNet]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set master [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
+  set x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$port_box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block $master clock_port_buffer]
+  set root_net [odb::dbNet_create $block clock_port_net]
+  $root_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $root_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts_post: [llength $loads] clock loads behind $::env(CTS_PORT_BUFFER) at the port"
+}
+
 # ---- SRAM clock pins onto the register tree -------------------------
 # A leaf qualifies when only tree buffers lie between it and the net
 # that clocked the SRAM before CTS. Leaves behind a clock gate never

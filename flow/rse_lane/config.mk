@@ -142,6 +142,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
                                 -root_buf BUFx16f_ASAP7_75t_L \
                                 -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CTS_BALANCE_GATED      = 1
+export CTS_ROOT_PORT          = clk
+export CTS_PORT_BUFFER        = BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(COMMON_FLOW)/cts_post.tcl
