@@ -78,6 +78,29 @@ foreach bterm [$block getBTerms] {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
+# ---- clock --------------------------------------------------------
+# The clock enters on M4 at the west edge, level with the channel
+# between lanes 1 and 2, where the lane clock spine and the register
+# tree's root both sit. From the north-west corner it had taken 200 ps
+# of wire at SS to reach either.
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rse_lane"} {
+    lappend lane_boxes [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set lane_boxes [lsort -integer -index 0 $lane_boxes]
+set channel [expr {([lindex $lane_boxes 1 1] + [lindex $lane_boxes 2 0]) / 2.0 / $dbu}]
+set grid [$block findTrackGrid [$tech findLayer M4]]
+set clock_y ""
+foreach y [$grid getGridY] {
+  set y [expr {$y / double($dbu)}]
+  if {$clock_y eq "" || abs($y - $channel) < abs($clock_y - $channel)} {
+    set clock_y $y
+  }
+}
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.096 0.024} -force_to_die_boundary
+
 # ==================================================================
 # Pass-through bus on M7 over the lanes
 # ==================================================================
@@ -114,10 +137,10 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 # North: clock, resets and AXI4-Lite over the west column
 # ==================================================================
 
-# The clock and its enable lead, nearest the clock gate and the reset
+# The clock enable leads, nearest the clock gate and the reset
 # synchronizers. The AXI slave and register file follow.
 set axi   [lsearch -all -inline -not -exact [ports axi_*] axi_rst_n]
-set north [concat {clk clk_axi_en rst_n axi_rst_n} $axi irq]
+set north [concat {clk_axi_en rst_n axi_rst_n} $axi irq]
 place_row $north M5 $height 2.0 [expr {$lane_west - 2.0}] 6
 
 # ==================================================================
