@@ -18,6 +18,7 @@ include mk/checks.mk
 include mk/formal.mk
 include mk/top_eco.mk
 include mk/rc.mk
+include mk/handoff.mk
 include mk/signoff.mk
 
 # ---- bench and function checks ------------------------------------

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-        top-ci top-bumps top-report top-timing top-handoff
+        top-ci top-bumps top-report top-timing
 
 FLOW_HOME      ?= /opt/orfs/flow
 TOP_CONFIG     := flow/rse_top/config.mk
@@ -244,32 +244,3 @@ top-bumps: top-floorplan
 top-report: top-place
 	TOP_REPORT=$(call TOP_REPORTS,main)/place_timing.rpt \
 	  $(call TOP_ORFS,main,$(TOP_LANE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/report_place.tcl
-
-# ==================================================================
-# hand-off
-# ==================================================================
-
-# The block as chip integration takes it: layout, abstract, netlist,
-# parasitics, both modes' constraints and one Liberty view a corner,
-# each corner written in a session of its own.
-HANDOFF     := $(CURDIR)/build/handoff/rse_top
-TOP_FINAL    = $(call TOP_RESULTS,$(TOP_WORK))/6_final
-
-define top_handoff_view
-	VIEW_CORNER=$(1) VIEW_LIBS="$(call TOP_PRINT,$(2))" VIEW_BLOCK_LIBS=$(TOP_LANE_VIEWS)/rse_lane_$(1).lib \
-	  VIEW_NAME=rse_top VIEW_DIR=$(HANDOFF) VIEW_DB=$(TOP_FINAL).odb VIEW_SDC=flow/rse_top/flow.sdc \
-	  VIEW_SPEF=$(TOP_FINAL).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_FLOW_DIR=$(CURDIR)/flow/rse_top \
-	  openroad -exit -no_init -no_splash -threads 4 flow/common/block_views.tcl \
-	  -log $(HANDOFF)/$(1).log
-
-endef
-
-top-handoff: top-final
-	@mkdir -p $(HANDOFF)
-	$(foreach corner,slow fast typical,$(call top_handoff_view,$(corner),$(TOP_LIBS_$(corner))))
-	cp $(TOP_FINAL).gds $(HANDOFF)/rse_top.gds
-	cp $(TOP_FINAL).v $(HANDOFF)/rse_top.v
-	cp $(TOP_FINAL).spef $(HANDOFF)/rse_top.spef
-	cp flow/rse_top/func.sdc $(HANDOFF)/rse_top_func.sdc
-	cp flow/rse_top/shift.sdc $(HANDOFF)/rse_top_shift.sdc
-	cd $(HANDOFF) && sha256sum rse_top* >manifest.sha256
