@@ -28,7 +28,7 @@ step() {
 # ---- tools ---------------------------------------------------------
 tools_present() {
   local missing=0
-  for tool in signoff verilator iverilog yosys openroad python3 make; do
+  for tool in signoff verilator iverilog yosys sby openroad python3 make; do
     if ! command -v "$tool" >/dev/null; then
       echo "missing tool: $tool"
       missing=1
@@ -38,19 +38,23 @@ tools_present() {
 }
 
 # ---- groups --------------------------------------------------------
-# The function group runs the bench, the reset simulation, mutants and
-# coverage from the RTL. The layout group builds the lane and then the
-# top, from the lane's views, through global placement and runs
-# sign-off's early checks on each.
-function_group() {
+# The function groups run the bench, the reset simulation, mutants and
+# coverage from the RTL, one group a level. The layout group builds the
+# lane and then the top, from the lane's views, through global
+# placement and runs sign-off's early checks on each.
+lane_function_group() {
   step model-self-test python3 -m model.test_model
+  step formal make formal
   step lane-function scripts/run_signoff.sh rse_lane function --only lock,design,bench
-  step top-function scripts/run_signoff.sh rse_top function --only lock,design,bench
   step reset-lane make check-reset-lane
-  step reset-top make check-reset-top
   step lane-mutants scripts/run_signoff.sh rse_lane mutants --only mutants
-  step top-mutants scripts/run_signoff.sh rse_top mutants --only mutants
   step lane-coverage scripts/run_signoff.sh rse_lane coverage --only coverage
+}
+
+top_function_group() {
+  step top-function scripts/run_signoff.sh rse_top function --only lock,design,bench
+  step reset-top make check-reset-top
+  step top-mutants scripts/run_signoff.sh rse_top mutants --only mutants
   step top-coverage scripts/run_signoff.sh rse_top coverage --only coverage
 }
 
@@ -64,7 +68,8 @@ layout_group() {
 }
 
 step tools tools_present
-function_group &
+lane_function_group &
+top_function_group &
 layout_group &
 wait
 
