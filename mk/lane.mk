@@ -130,8 +130,8 @@ endef
 # extracted parasitics and leaves its globally routed 5_1_grt.odb in
 # the eco variant, whose detailed route, fill, final report and GDS
 # follow in the stock steps. Detailed routing keeps every wire that
-# the ECO left and routes only the nets it touched. Every ECO step runs
-# on 3 threads, so that its runs repeat exactly.
+# the ECO left and routes only the nets it touched. The repair runs on
+# 3 threads and the stock steps on 6, so that its runs repeat exactly.
 LANE_ECO_RESULTS = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/eco
 
 define lane_eco
@@ -197,7 +197,7 @@ lane-eco-run:
 	  ECO_SPEF=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))/6_eco_base.spef \
 	  ECO_SDC=$(CURDIR)/flow/rse_lane/func.sdc \
 	  ECO_RESULTS=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK)) RUN_LOG_NAME_STEM=6_eco
-	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),3) FLOW_VARIANT=eco \
+	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),6) FLOW_VARIANT=eco \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 lane-check:
