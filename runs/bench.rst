@@ -20,7 +20,7 @@ All twelve runs pass::
     PASS  bench        15 of 15 items passed, 208 s
     figures: bench_lane_gbps_min=281.63 bench_reduce_latency_cycles=8
 
-The run times together are 3.7 s. The lane level passes the same runs as it
+The run times together are 7.4 s with ``tb/run.sh``. The lane level passes the same runs as it
 stands in the top (``rse_tb.dut.u_lane0`` to ``u_lane3``).
 
 3. Failures on the way
@@ -158,3 +158,286 @@ the RTL as it stands, first ``fillstop``    two beats never waited, the run fail
 later runs with a gap after every flit      0 of 11 runs unbroken on both lanes
 descriptor one flit longer than sent        chunk never done, ``STATUS`` not idle
 =========================================== =============================================
+
+5. Resets
+=========
+
+The reset rules of the specification (section 5.2, with the link start of
+section 3.8) and of the interface description (sections 2.4, 2.8 and 2.9) are
+checked inside the twelve runs. Every run starts with both resets held
+together for exactly 16 cycles, so the checks of power-up run in all twelve.
+The runs ``resets`` (``+seed=7``, random start with Verilator's seed 7) and
+``reset_axi`` (``+seed=5``) carry the other reset stimulus.
+
+5.1 Rules and checks
+--------------------
+
+Each rule is listed below with the run that exercises it and the check that
+fails when the rule is broken.
+
+.. list-table:: Reset rules, runs and checks
+   :header-rows: 1
+   :widths: 26 10 20 44
+
+   * - Rule
+     - Section
+     - Run
+     - Check that catches a violation
+   * - Both resets at their minimum bring every register to its reset value,
+       also from a random start
+     - spec 5.2, interface 3.1
+     - all twelve (power-up), ``resets`` from a random start
+     - ``ID``, ``CTRL``, ``STATUS``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ERR``,
+       ``DONE``, ``BIST_RESULT`` and ``PARKED0`` to ``PARKED3`` are read
+       after power-up and must hold their reset values
+   * - ``rst_n`` alone in mid-traffic: link readies fall and the slave
+       holds its readies at 0
+     - spec 5.2, 3.8
+     - ``resets``, first half
+     - link readies, ``fill_ready``, the AXI readies and ``irq`` must be 0
+       from 8 cycles after assertion until release, and a link ready that
+       falls must stay 0 for 8 cycles
+   * - ``rst_n`` discards buffered flits, and the receiver then grants
+       exactly its free places
+     - spec 5.2, 3.8
+     - ``resets``, both halves
+     - the sinks of lanes 0 to 2 stall 90% of cycles for 100 cycles before
+       the cut, so the ingress buffers hold flits. No flit of the old
+       traffic may leave afterwards (scoreboard), and every source must
+       hold exactly 16 credits before it sends again
+   * - ``rst_n`` discards parked flits
+     - spec 5.2
+     - ``resets``, both halves
+     - ``PARKED3`` reads 4 before the cut and must read 0 after it. Lane
+       3's first chunk after the reset takes the parked chunk's number, so
+       a surviving flit would be released as an unexpected flit
+   * - ``rst_n`` discards staged chunks and the lanes fill again
+     - spec 5.2
+     - ``resets``, both halves
+     - a 4-flit chunk waits with its fill beats on every lane at the
+       release. Each must be taken and its flits reduced against it
+       (scoreboard, done queue)
+   * - ``rst_n`` clears the tracker, the descriptor valid bits, the done
+       queue, the error bits and the register file
+     - spec 5.2, interface 3.1
+     - ``resets``, both halves
+     - before the cut ``IRQ_ENABLE`` is 7, ``CTRL`` 0xB, ``ERR.DESC_BUSY``
+       set and the done queue not empty (``IRQ_STATUS`` 3, ``irq`` at 1).
+       After the release every register must read its reset value with
+       ``STATUS.TRK_IDLE`` at 1, and the old chunk numbers, which are
+       allocated again, must take new descriptors with ``OKAY``
+   * - ``rst_n``: an access accepted before the reset is answered with
+       ``SLVERR``
+     - spec 5.2, interface 2.8
+     - ``resets``, ``rst_n`` sweep
+     - every access must be answered, ``SLVERR`` only for one accepted
+       before the release and read data must be ``ID``. ``IRQ_ENABLE``
+       must read 0 afterwards, or 5 when the write of 5 was accepted after
+       the release. The sweep must see a write and a read answered before
+       the reset, with ``SLVERR`` and accepted after the release
+   * - ``axi_rst_n`` alone: the slave returns to idle and drops any access
+       without a response
+     - spec 5.2
+     - ``reset_axi`` (in traffic and in its sweep), ``resets`` (sweep of
+       both)
+     - from the third AXI edge that samples ``axi_rst_n`` low until
+       release, no AXI ready or valid and no ``irq`` may be 1. No B or R
+       response may come without an accepted access. The sweep must see a
+       write and a read answered and dropped
+   * - ``axi_rst_n`` alone disturbs no traffic, register or tracker, and a
+       performed write stays performed
+     - spec 5.2
+     - ``reset_axi``
+     - every chunk must complete with all its flits, ``CTRL`` and ``ERR``
+       must not change, ``IRQ_ENABLE`` must hold the new value after an
+       ``OKAY`` and the old or new one otherwise. The sweep must see
+       dropped writes both performed and not performed
+   * - ``irq`` is 0 while either reset is in effect
+     - interface 2.9
+     - all twelve, ``resets``, ``reset_axi``
+     - the ``irq`` terms of the two reset checks above
+   * - Every lane leaves reset in the same cycle
+     - spec 5.2
+     - every core reset: power-up, both mid-traffic resets, 48 in each
+       sweep with ``rst_n``
+     - ``fill_ready``, ``ring_in_rx_ready`` and ``ring_out_tx_ready`` must
+       each rise at the same edge in all four lanes
+   * - Each reset is held for at least 16 cycles, and a reset of exactly
+       16 has its full effect, alone and together
+     - spec 5.2
+     - all twelve (both), ``resets`` (``rst_n`` alone and both),
+       ``reset_axi`` (``axi_rst_n`` alone)
+     - every pulse is measured at the port in core edges and must last 16
+       or more. Each kind of reset that a run names must be held exactly
+       16 at least once, and the checks of its effect above follow it
+   * - The first AXI access may be made in the first AXI cycle after both
+       resets end
+     - spec 5.2
+     - every release of every run
+     - a read of ``ID`` presented in the AXI cycle that starts at the
+       release edge must be answered ``OKAY`` with 0x52534501
+   * - A ring flit and a fill beat in the first cycle after ``rst_n`` ends
+     - spec 5.2, 3.8, interface 2.4
+     - ``resets``, both mid-traffic resets
+     - every lane is offered a stray flit in each cycle from the last two
+       or three of the reset to the eighth after the release, whatever its
+       link and credits. No
+       such flit may leave, ``ERR`` must stay 0, the credit count above
+       must hold, and ``ring_in_rx_ready`` must be 0 while they are sent.
+       The fill beats offered from before the release are checked as above
+   * - A reset asserted in each cycle of a register access between
+       ``clk_axi`` and ``clk``
+     - spec 5.1, 5.2
+     - ``resets`` (``rst_n``, both), ``reset_axi`` (``axi_rst_n``)
+     - the assertion is swept over 24 cycles, from 4 before the access is
+       presented, for a write and a read. The first cycle must come before
+       the access is accepted and the last at least 4 cycles after its
+       response, and each outcome is judged as in the rows above
+
+5.2 Results
+-----------
+
+All twelve runs pass with ``tb/run.sh``. The lanes leave a core reset 7 cycles
+after the release edge by ``fill_ready`` and 15 cycles after it by their link
+readies, in every lane at once. The sweeps reach every outcome, as their
+tallies in the logs show::
+
+    rst_n sweep, writes: 17 answered, 5 SLVERR, 2 after release, 0 dropped (0 performed)
+    rst_n sweep, reads: 17 answered, 5 SLVERR, 2 after release, 0 dropped
+    both resets sweep, writes: 10 answered, 0 SLVERR, 0 after release, 14 dropped (0 performed)
+    both resets sweep, reads: 10 answered, 0 SLVERR, 0 after release, 14 dropped
+    axi_rst_n sweep, writes: 10 answered, 0 SLVERR, 0 after release, 14 dropped (8 performed)
+    axi_rst_n sweep, reads: 10 answered, 0 SLVERR, 0 after release, 14 dropped
+
+The run times are given below, before and after the reset checks, on the
+same machine.
+
+=================== ========== ==========
+Run                 Before     After
+=================== ========== ==========
+``resets``          0.52 s     0.84 s
+``reset_axi``       0.29 s     0.49 s
+all twelve          8.0 s      7.4 s
+=================== ========== ==========
+
+The total moves by about half a second between repeats with the load of the
+machine. ``signoff run signoff/rse_top.toml --only bench,coverage`` with an
+output folder of its own passed both checks::
+
+    PASS  bench        15 of 15 items passed, 617 s
+    PASS  coverage     3 of 3 items passed, 712 s
+    figures: bench_lane_gbps_min=281.63 bench_reduce_latency_cycles=8
+
+Coverage is 99.7% of lines (983 of 986) and 99.8% of branches (471 of 472).
+The only code not reached is the default arm of the AXI4-Lite slave's state
+machine. The README gives 99.1% and 99.2% from an earlier run. The sign-off
+times are those of a loaded machine, and the mutant check was not run. Outside the run list, ``resets`` passed from random starts with the
+seeds 1 to 6, 8 and 9 (``+seed`` equal to Verilator's seed), ``reset_axi``
+with the seeds 1 to 4, and each of the eleven other runs of the list with the
+seeds 1 to 3, 45 runs in all.
+
+5.3 Checks on bad inputs
+------------------------
+
+Each new check was made to fail once. The faults were planted in a scratch
+copy of the RTL, each behind a plusarg of its own, so that one build served
+them all. The bench's own bad inputs are the plusargs ``+reset_length`` and
+``+sweep_cycles``, which no run of the list gives. The table gives what each
+input produced.
+
+.. list-table:: Bad inputs and what the bench reported
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Input
+     - Run
+     - Seen
+   * - ``fill_ready`` driven to 1 during reset
+     - ``park``
+     - ``fill_ready 1111 while the core domain is in reset``, 7 times
+   * - the slave's ``irq`` not cleared by ``axi_rst_n``
+     - ``reset_axi``
+     - ``irq at 1 after 3 AXI edges of axi_rst_n``, 34 times
+   * - the slave ignores ``axi_rst_n``
+     - ``reset_axi``
+     - ``AXI ready or valid at 1 after N AXI edges of axi_rst_n``, the
+       ``irq`` failure, and 124 B responses with no write accepted
+   * - a pending access answered ``OKAY`` in place of ``SLVERR`` at a core
+       reset
+     - ``resets``
+     - ``rst_n sweep missed an outcome``, and ``ID`` reads of 0 in cycles 2
+       to 6 of the sweep
+   * - lane 3 one register later out of reset
+     - ``resets``
+     - ``fill_ready``, ingress and egress ready rose one edge later in lane
+       3, from power-up on
+   * - the parking unit ignores ``rst_n``
+     - ``resets``
+     - ``PARKED3`` reads 4 after the reset, and lane 3 sent the parked flits
+       as unexpected flits
+   * - the done queue not reset
+     - ``resets``
+     - ``IRQ_STATUS`` reads 1 and ``DONE`` gives old entries after the reset
+   * - ``ERR`` not reset
+     - ``resets``
+     - ``ERR`` reads 0x08 and ``IRQ_STATUS`` 0x02 after the reset
+   * - the ingress buffer written while its link is down
+     - ``resets``
+     - every lane sent the stray flits as unexpected flits
+   * - the ingress occupancy not reset
+     - ``resets``
+     - lanes 0 to 2 sent unexpected flits after the reset
+   * - link readies raised without the 8-cycle hold
+     - ``resets``
+     - 17 credits granted on every lane and unexpected flits after the
+       reset
+   * - ``IRQ_ENABLE`` not reset
+     - ``park``
+     - passes from a start of zeros. From random starts ``IRQ_ENABLE``
+       reads 5 (seed 1) and 1 (seed 2) after power-up. Seed 3 drew 0 and
+       passed
+   * - ``+reset_length=15``
+     - ``resets``
+     - ``rst_n held for 15 cycles, minimum 16``, and the same for
+       ``axi_rst_n``
+   * - ``+reset_length=17``
+     - ``resets``, ``reset_axi``
+     - ``no reset held for exactly 16 cycles``
+   * - ``+reset_length=2``
+     - ``resets``
+     - the length failures, and the first access after a reset of 2 or 3
+       cycles answered ``SLVERR`` or with ``ID`` 0
+   * - ``+sweep_cycles=12``
+     - ``resets``, ``reset_axi``
+     - ``sweep of write ends before the access is over``, the same for the
+       read, and ``missed an outcome: answered or dropped``
+   * - the first cut, 200 to 500 flits into 512
+     - ``resets``
+     - ``lane 0 has 512 flits left, too few to cut at 491``
+
+The first fault for the ``fill_ready`` check removed the reset term of
+``fill_ready`` alone, and the run passed. The lane's enable is reset as well
+and gates ``fill_ready``, so that term is redundant, and the fault was made to
+drive 1 instead. A reset of 15 cycles fails only the length check, so the
+design keeps margin below the minimum. A reset of 2 or 3 cycles already breaks
+the first access after it.
+
+5.4 Open
+--------
+
+The checks below were not seen to fail on a bad input: ``ring_in_rx_ready``
+at 1 while a stray flit is sent (the early-ready fault was caught by the
+credit and scoreboard checks first), the count of exactly 16 credits after a
+reset, the first sweep cycle coming before acceptance, and the guards of the
+stimulus itself (4 flits parked, ``IRQ_STATUS`` at 3 before the cut, the
+planned release edge).
+
+The run list has one random start, in ``resets``. The run list is also the
+bench plusargs of both design files, so further seeds need a change there.
+Until then the 45 runs of section 5.2 stand in for them. Sign-off's gate simulation
+adds three random starts and one of all ones to every run.
+
+The return to bank A after a core reset and the clearing of the arrival-state
+valid bits cannot be seen at the ports, and are not checked. In the first
+cycles of each sweep the bench's AXI master presents its access while its own
+``axi_rst_n`` is low, and drops it at the next AXI edge.

@@ -36,6 +36,7 @@ module rse_tb
 
   localparam int          RESET_MIN       = 16;
   localparam int          RESET_ACTED     = 10;
+  localparam int          SWEEP_CYCLES    = 24;
   localparam int          DONE_DEPTH      = 16;
   localparam longint      WATCHDOG_EDGES  = 40000;
 
@@ -54,6 +55,9 @@ module rse_tb
   bit     loop_mode   = 1'b0;
 
   longint core_reset_at = 0;
+  longint released_at   = 0;
+  int     reset_length  = RESET_MIN;
+  int     sweep_cycles  = SWEEP_CYCLES;
 
   rse_tb_clock u_clock (
     .clk        (clk),
@@ -537,6 +541,25 @@ module rse_tb
       1:       return g_lane[1].u_source.verdict_cycle(sampled);
       2:       return g_lane[2].u_source.verdict_cycle(sampled);
       default: return g_lane[3].u_source.verdict_cycle(sampled);
+    endcase
+  endfunction
+
+  function automatic int source_credits(int lane);
+    case (lane)
+      0:       return g_lane[0].u_source.credits;
+      1:       return g_lane[1].u_source.credits;
+      2:       return g_lane[2].u_source.credits;
+      default: return g_lane[3].u_source.credits;
+    endcase
+  endfunction
+
+  function automatic void source_stray(int lane, logic [HDR_W-1:0] hdr, logic [FLIT_W-1:0] data,
+                                       longint first, longint last);
+    case (lane)
+      0:       g_lane[0].u_source.stray(hdr, data, first, last);
+      1:       g_lane[1].u_source.stray(hdr, data, first, last);
+      2:       g_lane[2].u_source.stray(hdr, data, first, last);
+      default: g_lane[3].u_source.stray(hdr, data, first, last);
     endcase
   endfunction
 
@@ -1181,10 +1204,12 @@ module rse_tb
         @(posedge clk iff axi_edge);
         if (core) begin
           rst_n <= #(DRIVE_DELAY) 1'b1;
+          lanes_watch();
         end
         if (axi) begin
           axi_rst_n <= #(DRIVE_DELAY) 1'b1;
         end
+        released_at = edge_count;
       end
       begin
         u_axi.read(REG_ID, data, resp, done);
@@ -1202,10 +1227,12 @@ module rse_tb
     edges(RESET_ACTED);
     judge = 1'b1;
     models_run(1'b1);
-    while (edge_count < RESET_MIN - 1) begin
+    while (edge_count < reset_length - 1) begin
       edges(1);
     end
     release_with_access(1'b1, 1'b1);
+    check_reset_state(1'b1);
+    check_lanes_together(1'b0);
     /*verilator unroll_disable*/
     for (int l = 0; l < LANES; l++) begin
       number_next[l] = 0;
@@ -1213,7 +1240,22 @@ module rse_tb
     end
   endtask
 
-  // ready signals during core reset
+  // registers at their reset values
+  task automatic check_reset_state(bit lanes_idle);
+    reg_expect(REG_CTRL, 32'hF);
+    reg_expect(REG_STATUS, 32'h80, lanes_idle ? 32'hFFFF_FFFF : 32'hFFFF_FFF0);
+    reg_expect(REG_IRQ_STATUS, 0);
+    reg_expect(REG_IRQ_ENABLE, 0);
+    reg_expect(REG_ERR, 0);
+    reg_expect(REG_DONE, 0);
+    reg_expect(REG_BIST_RESULT, 0);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      reg_expect(REG_PARKED + 16'(4 * l), 0);
+    end
+  endtask
+
+  // outputs during core reset
   always @(posedge clk) begin
     if (judge && !rst_n && edge_count - core_reset_at >= 8) begin
       if (axi_edge && (seen_awready || seen_wready || seen_arready)) begin
@@ -1223,8 +1265,159 @@ module rse_tb
         fail($sformatf("link ready %b/%b while the core domain is in reset", seen_in_rx_ready,
                        seen_out_tx_ready));
       end
+      if (seen_fill_ready != 0) begin
+        fail($sformatf("fill_ready %b while the core domain is in reset", seen_fill_ready));
+      end
+      if (seen_irq) begin
+        fail("irq at 1 while the core domain is in reset");
+      end
     end
   end
+
+  // outputs during AXI reset
+  // Two AXI edges pass the port through the synchronizer and a third
+  // returns the slave to idle, the first three terms of its minimum.
+  int axi_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (judge && !axi_rst_n && axi_low_edges >= 3) begin
+      if (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid) begin
+        fail($sformatf("AXI ready or valid at 1 after %0d AXI edges of axi_rst_n", axi_low_edges));
+      end
+      if (seen_irq) begin
+        fail($sformatf("irq at 1 after %0d AXI edges of axi_rst_n", axi_low_edges));
+      end
+    end
+    if (axi_edge) begin
+      axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
+    end
+  end
+
+  // reset lengths
+  // A pulse lasts as many core edges as sample the port low. Each kind
+  // of reset that a run names must be held once at exactly the minimum.
+  int core_low      = 0;
+  int axi_low       = 0;
+  bit core_shared   = 1'b0;
+  bit axi_shared    = 1'b0;
+  bit exact_core    = 1'b0;
+  bit exact_axi     = 1'b0;
+  bit exact_both    = 1'b0;
+
+  always @(posedge clk) begin
+    int core_end;
+    int axi_end;
+    core_end = 0;
+    axi_end  = 0;
+    if (!rst_n) begin
+      core_low++;
+      core_shared |= !axi_rst_n;
+    end else if (core_low > 0) begin
+      core_end = core_low;
+      core_low = 0;
+    end
+    if (!axi_rst_n) begin
+      axi_low++;
+      axi_shared |= !rst_n;
+    end else if (axi_low > 0) begin
+      axi_end = axi_low;
+      axi_low = 0;
+    end
+    if (core_end > 0 && core_end < RESET_MIN) begin
+      fail($sformatf("rst_n held for %0d cycles, minimum %0d", core_end, RESET_MIN));
+    end
+    if (axi_end > 0 && axi_end < RESET_MIN) begin
+      fail($sformatf("axi_rst_n held for %0d cycles, minimum %0d", axi_end, RESET_MIN));
+    end
+    if (core_end == RESET_MIN && !core_shared) begin
+      exact_core = 1'b1;
+    end
+    if (axi_end == RESET_MIN && !axi_shared) begin
+      exact_axi = 1'b1;
+    end
+    if (core_end == RESET_MIN && axi_end == RESET_MIN) begin
+      exact_both = 1'b1;
+    end
+    if (core_end > 0) begin
+      core_shared = 1'b0;
+    end
+    if (axi_end > 0) begin
+      axi_shared = 1'b0;
+    end
+  end
+
+  task automatic check_exact(bit core, bit axi, bit both);
+    if ((core && !exact_core) || (axi && !exact_axi) || (both && !exact_both)) begin
+      fail($sformatf("no reset held for exactly %0d cycles: core alone %0d, AXI alone %0d, both %0d",
+                     RESET_MIN, exact_core, exact_axi, exact_both));
+    end
+  endtask
+
+  // lanes leaving reset
+  // Every lane leaves a core reset in the same cycle, so each of its
+  // ready outputs rises at the same edge in all four lanes.
+  longint lane_rise [LANES][3];
+  bit     lanes_open = 1'b0;
+
+  function automatic void lanes_watch();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      lane_rise[l][0] = -1;
+      lane_rise[l][1] = -1;
+      lane_rise[l][2] = -1;
+    end
+    lanes_open = 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (lanes_open) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_rise[l][0] < 0 && seen_fill_ready[l]) begin
+          lane_rise[l][0] = edge_count - 1;
+        end
+        if (lane_rise[l][1] < 0 && seen_in_rx_ready[l]) begin
+          lane_rise[l][1] = edge_count - 1;
+        end
+        if (lane_rise[l][2] < 0 && seen_out_tx_ready[l]) begin
+          lane_rise[l][2] = edge_count - 1;
+        end
+      end
+    end
+  end
+
+  task automatic check_lanes_together(bit show);
+    bit all_risen;
+    int waited;
+    waited = 0;
+    do begin
+      all_risen = 1'b1;
+      /*verilator unroll_disable*/
+      for (int l = 0; l < LANES; l++) begin
+        all_risen &= lane_rise[l][0] >= 0 && lane_rise[l][1] >= 0 && lane_rise[l][2] >= 0;
+      end
+      if (!all_risen) begin
+        edges(1);
+        waited++;
+      end
+    end while (!all_risen && waited < 80);
+    lanes_open = 1'b0;
+    /*verilator unroll_disable*/
+    for (int side = 0; side < 3; side++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_rise[l][side] < 0 || lane_rise[l][side] != lane_rise[0][side]) begin
+          fail($sformatf("%s rose at edge %0d in lane %0d and %0d in lane 0 after the core reset",
+                         (side == 0) ? "fill_ready" : (side == 1) ? "ingress ready" :
+                         "egress ready", lane_rise[l][side], l, lane_rise[0][side]));
+        end
+      end
+    end
+    if (show) begin
+      $display("lanes out of reset: fill_ready %0d, link readies %0d and %0d cycles after release",
+               lane_rise[0][0] - released_at, lane_rise[0][1] - released_at,
+               lane_rise[0][2] - released_at);
+    end
+  endtask
 
   // link ready low time
   int ready_low [LANES][2];
@@ -1313,7 +1506,17 @@ module rse_tb
   endtask
 
   // reset in mid-traffic
-  task automatic reset_mid_traffic(bit both);
+  // Fill beats wait on every lane at the release, and stray flits are
+  // sampled from the last cycles of the reset until 8 cycles after it.
+  // Lane 3's new chunk takes the number of the chunk whose flits were
+  // parked before the reset, so flits that survived would be released.
+  task automatic reset_mid_traffic(bit both, int parked);
+    int     ids[$];
+    int     id;
+    longint release_edge;
+    int     waited;
+    bit     granted;
+
     @(posedge clk);
     rst_n <= #(DRIVE_DELAY) 1'b0;
     if (both) begin
@@ -1333,16 +1536,72 @@ module rse_tb
     /*verilator unroll_disable*/
     for (int l = 0; l < LANES; l++) begin
       number_next[l] = 0;
+      sink_stall(l, 0);
     end
-    while (edge_count < core_reset_at + RESET_MIN - 1) begin
+
+    // fill beats waiting at the release
+    source_hold <= '1;
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      id = new_chunk(l, 4, l[0], 1'b1, 1'b0, 1, (l == LANES - 1) ? parked : -1);
+      number_busy[chunk_number[id]] = 1'b1;
+      fill(id);
+      ids.push_back(id);
+    end
+    models_run(1'b1);
+    while (edge_count < core_reset_at + reset_length - 1) begin
       edges(1);
     end
+
+    // stray flits
+    release_edge = axi_edge ? edge_count + 2 : edge_count + 1;
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      source_stray(l, u_reference.make_hdr(chunk_number[ids[l]], 0, PHASE_RS, l[0], 1,
+                                           (serial[l] + 1024) % 2048),
+                   random_flit(l[0]), core_reset_at + 14, release_edge + 8);
+    end
+
     release_with_access(1'b1, both);
-    models_run(1'b1);
-    reg_expect(REG_CTRL, 32'hF, 32'h10F);
-    reg_expect(REG_IRQ_ENABLE, 0);
-    reg_expect(REG_ERR, 0);
-    reg_expect(REG_DONE, 0);
+    if (released_at != release_edge) begin
+      fail($sformatf("core reset released at edge %0d, stray flits planned for %0d", released_at,
+                     release_edge));
+    end
+    check_reset_state(1'b0);
+    check_lanes_together(1'b1);
+
+    // the waiting beats reduce
+    foreach (ids[n]) begin
+      program_chunk(ids[n]);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        send(ids[n], i, PHASE_RS);
+      end
+    end
+    wait_staged(ids, 400);
+
+    // A lane that was reset grants its whole buffer once.
+    waited = 0;
+    do begin
+      granted = 1'b1;
+      /*verilator unroll_disable*/
+      for (int l = 0; l < LANES; l++) begin
+        granted &= source_credits(l) == INGRESS_DEPTH;
+      end
+      if (!granted) begin
+        edges(1);
+        waited++;
+      end
+    end while (!granted && waited < 100);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      if (source_credits(l) != INGRESS_DEPTH) begin
+        fail($sformatf("lane %0d granted %0d credits after the reset, expected %0d", l,
+                       source_credits(l), INGRESS_DEPTH));
+      end
+    end
+    source_hold <= '0;
+    run_traffic(3000);
   endtask
 
   task automatic background(int length, int count, int lanes_mask);
@@ -2758,82 +3017,207 @@ module rse_tb
     power_up();
     reset_in_traffic(1'b0);
     reset_in_traffic(1'b1);
+    check_exact(1'b1, 1'b0, 1'b1);
   endtask
 
   task automatic reset_in_traffic(bit both);
-    int cut;
+    int          cut;
+    int          park_id;
+    int          polls;
+    logic [31:0] value;
 
-    background(32, 8, 4'b1111);
-    cut = source_sent(0) + 200 + $urandom_range(300);
+    // flits parked on lane 3
+    park_id = new_chunk(3, 8, FORMAT_FP32, 1'b1, 1'b0, 1);
+    program_chunk(park_id);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      send(park_id, i, PHASE_RS);
+    end
+    polls = 0;
+    do begin
+      reg_read(REG_PARKED + 16'd12, value);
+      polls++;
+    end while (value != 4 && polls < 100);
+    if (value != 4) begin
+      fail($sformatf("lane 3 parked %0d flits before the reset, expected 4", value));
+    end
+
+    // The cut leaves at least 200 of lane 0's flits for the time after it.
+    background(32, 8, 4'b0111);
+    cut = source_sent(0) + 100 + $urandom_range(200);
+    if (source_pending(0) < cut - source_sent(0) + 200) begin
+      fail($sformatf("lane 0 has %0d flits left, too few to cut at %0d", source_pending(0), cut));
+      cut = source_sent(0);
+    end
     wait_sent(0, cut);
+
+    // state for the reset to clear
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_write(REG_DESC + 16'(8 * chunk_number[park_id] + 4), 32'h0, SLVERR);
+    reg_write(REG_CTRL, 32'hB);
+    polls = 0;
+    do begin
+      reg_read(REG_IRQ_STATUS, value);
+      polls++;
+    end while (value[1:0] != 2'b11 && polls < 200);
+    if (value[1:0] != 2'b11 || !seen_irq) begin
+      fail($sformatf("before the reset IRQ_STATUS reads %h and irq is %0d, expected 3 and 1",
+                     value, seen_irq));
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 3; l++) begin
+      sink_stall(l, 90);
+    end
+    edges(100);
     if ($urandom_range(1) == 1) begin
       @(posedge clk iff !axi_edge);
     end
-    reset_mid_traffic(both);
+    reset_mid_traffic(both, chunk_number[park_id]);
 
     background(32, 4, 4'b1111);
     run_traffic(12000);
     check_idle();
-    reset_during_access(1'b1, both);
+    reset_sweep(1'b1, both);
     check_idle();
   endtask
 
-  // reset in each cycle of an access
-  task automatic reset_during_access(bit core, bit axi);
-    logic [31:0] data;
-    logic [1:0]  resp;
-    bit          done;
-    logic [31:0] value;
-    longint      asserted;
+  // ---- reset across a register access ----------------------------
+  // The reset is asserted in each cycle from four cycles before a write
+  // or read is presented until after the register file has finished it.
+  // The tallies show that each outcome of the specification was reached.
+  task automatic reset_sweep(bit core, bit axi);
+    string kind;
+    int    answered  [2];
+    int    slverr  [2];
+    int    late   [2];
+    int    dropped [2];
+    int    kept;
+
+    kind = (core && axi) ? "both resets" : core ? "rst_n" : "axi_rst_n";
+    kept = 0;
     /*verilator unroll_disable*/
-    for (int offset = 0; offset < 8; offset++) begin
-      bit is_write;
-      is_write = (offset % 2 == 0) || offset == 7;
+    for (int w = 0; w < 2; w++) begin
+      answered[w]  = 0;
+      slverr[w]  = 0;
+      late[w]   = 0;
+      dropped[w] = 0;
+    end
+
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 2 * sweep_cycles; n++) begin
+      bit          is_write;
+      int          cycle;
+      string       access;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] want;
+      logic [1:0]  resp;
+      bit          done;
+      longint      asserted;
+      longint      accepted;
+      longint      finished;
+
+      is_write = n < sweep_cycles;
+      cycle    = n % sweep_cycles;
+      access   = is_write ? "write" : "read";
+      data     = '0;
       fork
         begin
+          @(posedge clk iff axi_edge);
+          @(posedge clk iff axi_edge);
+          u_axi.accepted_at = -1;
+          u_axi.finished_at = -1;
           if (is_write) begin
             u_axi.write(REG_IRQ_ENABLE, 32'h5, 4'hF, resp, done);
           end else begin
             u_axi.read(REG_ID, data, resp, done);
           end
+          accepted = u_axi.accepted_at;
+          finished = u_axi.finished_at;
         end
         begin
           @(posedge clk iff axi_edge);
-          edges(offset);
+          edges(cycle);
           if (core) begin
             rst_n <= #(DRIVE_DELAY) 1'b0;
+            core_reset_at = edge_count;
           end
           if (axi) begin
             axi_rst_n <= #(DRIVE_DELAY) 1'b0;
           end
-          asserted      = edge_count;
-          core_reset_at = edge_count;
-          while (edge_count < asserted + RESET_MIN - 1) begin
+          asserted = edge_count;
+          while (edge_count < asserted + reset_length - 1) begin
             edges(1);
           end
           release_with_access(core, axi);
+          if (core) begin
+            check_lanes_together(1'b0);
+          end
         end
       join
-      if (axi && done && u_axi.finished_at > asserted + 1) begin
-        fail($sformatf("access dropped by axi_rst_n at offset %0d was answered", offset));
+
+      // outcome
+      want = '0;
+      reg_read(REG_IRQ_ENABLE, value);
+      if (core && !axi) begin
+        if (!done) begin
+          fail($sformatf("%s with %s in cycle %0d was not answered", access, kind, cycle));
+        end else if (resp == SLVERR) begin
+          slverr[is_write]++;
+          if (accepted > released_at) begin
+            fail($sformatf("%s accepted after %s ended got SLVERR", access, kind));
+          end
+        end else if (accepted > released_at) begin
+          late[is_write]++;
+          want = is_write ? 32'h5 : 32'h0;
+        end else begin
+          answered[is_write]++;
+        end
+      end else if (!done) begin
+        dropped[is_write]++;
+        if (!core && is_write && value == 32'h5) begin
+          kept++;
+          want = 32'h5;
+        end
+      end else begin
+        answered[is_write]++;
+        want = (is_write && !core) ? 32'h5 : 32'h0;
       end
-      if (!axi && !done) begin
-        fail($sformatf("access under rst_n at offset %0d was not answered", offset));
-      end
-      if (done && resp != OKAY && resp != SLVERR) begin
-        fail($sformatf("access under reset at offset %0d answered %0d", offset, resp));
+      if (done && resp != OKAY && !(core && !axi && resp == SLVERR)) begin
+        fail($sformatf("%s with %s in cycle %0d answered %0d", access, kind, cycle, resp));
       end
       if (done && !is_write && resp == OKAY && data != ID_VALUE) begin
-        fail($sformatf("ID read under reset at offset %0d gave %h", offset, data));
+        fail($sformatf("ID read with %s in cycle %0d gave %h", kind, cycle, data));
       end
-      reg_read(REG_IRQ_ENABLE, value);
-      if (core && value != 0 && !(done && is_write && resp == OKAY && value == 5)) begin
-        fail($sformatf("IRQ_ENABLE reads %h after a core reset at offset %0d", value, offset));
+      if (value != want) begin
+        fail($sformatf("IRQ_ENABLE reads %h, expected %h, after %s in cycle %0d of a %s", value,
+                       want, kind, cycle, access));
       end
-      if (!core && value != 0 && value != 5) begin
-        fail($sformatf("IRQ_ENABLE reads %h after axi_rst_n at offset %0d", value, offset));
+
+      // sweep ends
+      if (cycle == 0 && accepted >= 0 && accepted <= asserted) begin
+        fail($sformatf("%s sweep of %s starts after the access was accepted", kind, access));
+      end
+      if (cycle == sweep_cycles - 1 && (!done || finished + 4 > asserted)) begin
+        fail($sformatf("%s sweep of %s ends before the access is over", kind, access));
       end
       reg_write(REG_IRQ_ENABLE, 0);
+    end
+
+    $display("%s sweep, writes: %0d answered, %0d SLVERR, %0d after release, %0d dropped (%0d performed)",
+             kind, answered[1], slverr[1], late[1], dropped[1], kept);
+    $display("%s sweep, reads: %0d answered, %0d SLVERR, %0d after release, %0d dropped", kind,
+             answered[0], slverr[0], late[0], dropped[0]);
+    if (core && !axi && (answered[1] == 0 || slverr[1] == 0 || late[1] == 0 || answered[0] == 0
+                         || slverr[0] == 0 || late[0] == 0)) begin
+      fail($sformatf("%s sweep missed an outcome: answered, SLVERR or accepted after release", kind));
+    end
+    if (axi && (answered[1] == 0 || dropped[1] == 0 || answered[0] == 0 || dropped[0] == 0)) begin
+      fail($sformatf("%s sweep missed an outcome: answered or dropped", kind));
+    end
+    if (axi && !core && (kept == 0 || kept == dropped[1])) begin
+      fail($sformatf("%s sweep dropped %0d writes and %0d were performed, expected some of each",
+                     kind, dropped[1], kept));
     end
   endtask
 
@@ -2932,10 +3316,14 @@ module rse_tb
 
     run_traffic(12000);
     check_idle();
+    reg_write(REG_IRQ_ENABLE, 0);
+    reset_sweep(1'b0, 1'b1);
+    check_idle();
+    check_exact(1'b0, 1'b1, 1'b1);
   endtask
 
   task automatic reset_axi_release(longint asserted);
-    while (edge_count < asserted + RESET_MIN - 1) begin
+    while (edge_count < asserted + reset_length - 1) begin
       edges(1);
     end
     release_with_access(1'b0, 1'b1);
@@ -3147,6 +3535,13 @@ module rse_tb
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    // bad inputs for the reset checks, never given in the run list
+    if (!$value$plusargs("reset_length=%d", reset_length)) begin
+      reset_length = RESET_MIN;
+    end
+    if (!$value$plusargs("sweep_cycles=%d", sweep_cycles)) begin
+      sweep_cycles = SWEEP_CYCLES;
     end
     void'($urandom(seed));
     for (int c = 0; c < CHUNKS; c++) begin

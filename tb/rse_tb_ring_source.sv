@@ -30,6 +30,12 @@ module rse_tb_ring_source
   longint session_credit [$];
   longint session_sample [$];
 
+  logic [HDR_W-1:0]  stray_hdr   = '0;
+  logic [FLIT_W-1:0] stray_data  = '0;
+  longint            stray_first = 0;
+  longint            stray_last  = -1;
+  int                stray_taken = 0;
+
   longint last_sent    = 0;
   int     errors       = 0;
   int     credits      = 0;
@@ -72,6 +78,17 @@ module rse_tb_ring_source
     queue_gap.delete();
   endfunction
 
+  // Flits outside the protocol, sampled at edges first to last whatever
+  // the link and the credits. A lane must discard each of them.
+  function automatic void stray(logic [HDR_W-1:0] flit_hdr, logic [FLIT_W-1:0] flit_data,
+                                longint first, longint last);
+    stray_hdr   = flit_hdr;
+    stray_data  = flit_data;
+    stray_first = first;
+    stray_last  = last;
+    stray_taken = 0;
+  endfunction
+
   // ---- verdict cycles --------------------------------------------
   // A session's first INGRESS_DEPTH credits grant the empty buffer, and
   // each later one answers the next flit to leave it. Past the grant a
@@ -106,7 +123,16 @@ module rse_tb_ring_source
       credits_peak = credits;
     end
 
-    if (link_up && run && !hold && credits > 0 && queue_hdr.size() > 0
+    if (edge_count + 1 >= stray_first && edge_count + 1 <= stray_last) begin
+      valid <= #(DRIVE_DELAY) 1'b1;
+      hdr   <= #(DRIVE_DELAY) stray_hdr;
+      data  <= #(DRIVE_DELAY) stray_data;
+      stray_taken++;
+      if (rx_ready) begin
+        fail($sformatf("ingress ready at 1 while a stray flit for edge %0d was sent",
+                       edge_count + 1));
+      end
+    end else if (link_up && run && !hold && credits > 0 && queue_hdr.size() > 0
         && edge_count + 1 >= queue_earliest[0]
         && edge_count + 1 >= last_sent + 1 + queue_gap[0]) begin
       valid <= #(DRIVE_DELAY) 1'b1;
