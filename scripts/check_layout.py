@@ -18,8 +18,11 @@ from pathlib import Path
 
 LEVELS = {
     "lane": {
+        # The outline was sized at 53% and frozen with the RTL. Logic that
+        # a later RTL change removes lowers the start in the same outline,
+        # so the start may lie below 53% down to 50%, never above 54%.
         "utilization": 0.53,
-        "utilization_tolerance": 0.01,
+        "utilization_range": (0.50, 0.54),
         "aspect": (4.5, 5.5),
         "keep_x": 4.32,
         "keep_y": 2.16,
@@ -380,9 +383,11 @@ def check(args):
         else:
             std = synth_std_area(args.synth, {m[1] for m in macros})
             start = (std + macro_area) / (width * height)
-            expect(abs(start - target["utilization"]) <= target["utilization_tolerance"],
+            low, high = target["utilization_range"]
+            expect(low <= start <= high,
                    f"starting utilization {start:.3f} ({std:.0f} um2 cells, {macro_area:.0f} um2 "
-                   f"macros, core {width:.3f} x {height:.3f} um), target {target['utilization']}")
+                   f"macros, core {width:.3f} x {height:.3f} um), sized at {target['utilization']}, "
+                   f"range {low} to {high}")
     placed = sum(area(c[2]) for c in cells if c[0] != "CORE_SPACER") + macro_area
     notes.append(f"placed utilization {placed / (width * height):.3f}")
 

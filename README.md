@@ -104,9 +104,13 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make ci` | the test command: model self-test, sign-off's lock, design, bench, mutants and coverage checks of both levels, the four-state reset simulation of both levels, the lane's and the top's flows through global placement with the lane's layout check, and `signoff --early` on both placed levels |
 | `tb/run.sh` | builds the top-level testbench once and runs all twelve runs |
 | `make model` | the reference model's self-test and both protocol models (about 9 minutes) |
+| `make formal` | the proofs of the staging fill queue (SymbiYosys) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
-| `make lane-final`, `make lane-eco`, `make top-final` | each level to GDS; the lane's ECO repairs the routed database and routes only the nets it touched |
-| `make top-handoff` | the block's hand-off views in `build/handoff/rse_top`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlist, SPEF and the SDC of both modes |
+| `make lane-final`, `make top-final` | each level to GDS |
+| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes), routed wires kept, only the touched nets routed again |
+| `make check-rc LEVEL=lane WORK=...` | the global-route estimate of every net against sign-off's extraction, and the fit of the layer RC (`FIT=1`) |
+| `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
+| `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
 | `make signoff` | both levels to GDS, a full sign-off run of each, then the own checks; fails where any of them fails |
 | `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the layout targets of both levels, clock slew and the static IR drop of both levels added at every lane (results in `build/checks/`) |
 | `make checks-selftest` | feeds each of those checks one bad input, which it must fail |
@@ -114,7 +118,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 
 `LANE_WORK` and `TOP_WORK` name the folder of a run under `build/rse_lane`
 and `build/rse_top` (`main` unless given), and `signoff/*.toml` take the same
-folder with `-D work=...`. The hand-off SDC places port budgets against the
-mean register arrival through the sign-off tool's `sdc.tcl`, which an
-integrator needs beside it. Build products go to `build/`, which is not
-committed.
+folder with `-D work=...` and the ECO's results with `-D variant=eco`. The
+hand-off SDCs name the register whose clock arrival is nearest the mean at
+each corner as the reference of the port budgets, so they need no file of the
+sign-off tool. Build products go to `build/`, which is not committed.
