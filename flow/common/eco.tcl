@@ -148,11 +148,17 @@ repair_timing -hold -hold_margin 10 -setup_margin 12 -verbose
 # two such pins came out 7 ps over it once routed.
 repair_slew
 
-# Hold repair can stop short of zero on a few endpoints (RSZ-0064).
-# Each of them gets a delay cell of its own in front of the pin.
+# Hold repair can stop short of zero on a few endpoints (RSZ-0064),
+# and an input path at +0.3 ps here read -0.8 ps at sign-off. Each
+# endpoint within 5 ps of a hold miss gets a delay cell of its own in
+# front of the pin, where its setup slack can carry one.
 set mended 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100] {
-  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [$path_end pin] \
+foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100] {
+  set pin [$path_end pin]
+  if {[get_property $pin slack_max] < 60} {
+    continue
+  }
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
   incr mended
 }
