@@ -155,7 +155,8 @@ repair_slew
 set mended 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100] {
   set pin [$path_end pin]
-  if {[get_property $pin slack_max] < 60} {
+  set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  if {$setup eq "" || [sta::time_sta_ui [$setup slack]] < 60} {
     continue
   }
   insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
