@@ -152,14 +152,18 @@ repair_slew
 # and an input path at +0.3 ps here read -0.8 ps at sign-off. Each
 # endpoint within 5 ps of a hold miss gets a delay cell of its own in
 # front of the pin, where its setup slack can carry one.
+# The pins are named first: a path end does not outlive the first
+# insertion (the session aborted on the second).
+set candidates [lmap path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100] {
+  get_full_name [$path_end pin]
+}]
 set mended 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100] {
-  set pin [$path_end pin]
-  set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+foreach name [lsort -unique $candidates] {
+  set setup [lindex [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1] 0]
   if {$setup eq "" || [sta::time_sta_ui [$setup slack]] < 60} {
     continue
   }
-  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [get_pins $name] \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
   incr mended
 }
