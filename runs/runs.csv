@@ -37,3 +37,8 @@ top_grt_3,rse_top,global route (third pass),-230.3 (flow view),-4722,-41.7 (FF),
 top_route_3,rse_top,detailed route and GDS (third pass),-68.9 (sign-off),-3641,-85.7 (shift),0 (global route),0,block 391.5 x 313.2,f6d77d5,top_route.rst
 lane_eco_2,rse_lane,ECO on lane_route_1 with the wires kept,-7.9 (sign-off),-20.9,8.0 (FF),n/a,0,cell (first pass),619817c,lane_route.rst
 top_signoff_2,rse_top,full sign-off recorded (third pass),-68.9,-3641,-85.7 (shift),n/a,0,block 391.5 x 313.2,29a2251,top_route.rst
+lane_place_5,rse_lane,detailed placement (closure pass),-1.4 (flow view),-1.4,not repaired,n/a,not routed,core 332.7 x 67.0 (51680 cells),16ef519,closure.rst
+lane_cts_3,rse_lane,clock tree (closure pass),-5.5 (func view),n/a,9.9 (4 hold buffers),n/a,not routed,core 332.7 x 67.0,16ef519,closure.rst
+lane_grt_3,rse_lane,global route (closure pass),-5.5 (flow view),n/a,n/a (3 hold buffers),0,not routed,core 332.7 x 67.0,16ef519,closure.rst
+lane_route_3,rse_lane,detailed route and GDS (closure pass),-34.8 (sign-off),n/a,-11.6 (FF),0 (global route),0,core 332.7 x 67.0,16ef519,closure.rst
+lane_eco_3,rse_lane,ECO on lane_route_3 with the wires kept,2.1 (sign-off),0,-0.8 (FF),n/a,0,core 332.7 x 67.0,16ef519,closure.rst
