@@ -1,0 +1,534 @@
+# ------------------------------------------------------------------
+# eco.tcl    last repairs on the routed top, wires kept
+# ------------------------------------------------------------------
+
+# The timer holds one mode at a time, so each session repairs one mode
+# (ECO_STEP): func repairs slew, setup and hold, shift repairs hold, and
+# check times func again after the shift round, with that round's cells
+# held, and repairs only slew.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ECO_STEP)
+switch $step {
+  func - check { set sdc $::env(ECO_FUNC_SDC) }
+  shift        { set sdc $::env(ECO_SHIFT_SDC) }
+  default      { utl::error FLW 940 "ECO_STEP must be func, shift or check, not $step" }
+}
+
+# ---- database ------------------------------------------------------
+# The database is read without an SDC. 6_final.sdc holds port delays
+# with reference pins, which the mode's SDC can neither replace nor
+# unset (sdc.tcl refuses, because the timer crashes later).
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Registers, latches and clock gates keep their masters and sites, so
+# that no clock net loses its wire. The port budgets follow the mean
+# register arrival, which a rerouted clock leaf would move.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {SDF* *DFF* DHL* DLL* ICG*}
+
+# No repair may use HB1, which the lane's ECO cut to on a long wire
+# whose routed capacitance then came out 30% over its estimate.
+set_dont_use HB1xp67*
+
+# The global router gets the top's layers and adjustments, which the
+# detailed route stage had narrowed to M7 in the database.
+source $::env(FASTROUTE_TCL)
+
+# ---- names ---------------------------------------------------------
+# The SPEF from extract.tcl names the tree builder's cells in the plain
+# form that sign-off uses. They get their escaped names back before the
+# database is written.
+set escaped_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $inst rename $plain
+    lappend escaped_insts $name
+  }
+}
+set escaped_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $net rename $plain
+    lappend escaped_nets $name
+  }
+}
+
+# ---- parasitics ------------------------------------------------------
+# A net that an earlier session changed has lost its wire, and its
+# entry in the base SPEF no longer matches its pins. The timer can
+# estimate every net from its global route or none, and a SPEF read
+# drops every estimate. Such nets therefore take their estimates into a
+# copy of the base SPEF, in place of their old entries.
+proc unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# Estimates come in ps, fF and kohm, the base SPEF in ns, pF and ohm.
+# A net that the global router left without a route (all its pins in
+# one tile) has no estimate and keeps its base entry.
+proc merge_parasitics {names estimates merged} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+
+  # estimates of the wanted nets
+  set blocks [dict create]
+  set estimated [open $estimates]
+  set copy 0
+  set section ""
+  while {[gets $estimated line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      set plain [string map {\\ {}} $name]
+      set copy [dict exists $wanted $plain]
+      if {$copy} {
+        dict set blocks $plain [list "*D_NET $name [expr {$total * 1e-3}]"]
+      }
+      continue
+    }
+    if {!$copy} {
+      continue
+    }
+    if {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+      dict lappend blocks $plain $line
+      set copy [expr {$section ne "END"}]
+      continue
+    }
+    set fields [split [string trim $line]]
+    set value [lindex $fields end]
+    switch $section {
+      CAP { lset fields end [expr {$value * 1e-3}] }
+      RES { lset fields end [expr {$value * 1e3}] }
+    }
+    dict lappend blocks $plain [join $fields]
+  }
+  close $estimated
+
+  # base entries without the estimated nets, then the estimates
+  set base [open $::env(ECO_SPEF)]
+  set out  [open $merged w]
+  set dropped [dict create]
+  set skip 0
+  while {[gets $base line] >= 0} {
+    if {$skip} {
+      set skip [expr {$line ne "*END"}]
+      continue
+    }
+    if {[regexp {^\*D_NET (\*\d+) } $line -> index] && [dict exists $dropped $index]} {
+      set skip 1
+      continue
+    }
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $blocks [string map {\\ {}} $name]]} {
+      dict set dropped $index 1
+    }
+    if {[string match {\*PROGRAM *} $line]} {
+      set line {*PROGRAM "flow/rse_top/eco.tcl"}
+    }
+    puts $out $line
+  }
+  close $base
+  dict for {name lines} $blocks {
+    puts $out ""
+    puts $out [join $lines \n]
+  }
+  close $out
+
+  set missing [dict keys [dict remove $wanted {*}[dict keys $blocks]]]
+  if {[llength $missing]} {
+    utl::warn FLW 941 "ECO: [llength $missing] unrouted nets have no global route and keep\
+      their base entries, among them [lrange $missing 0 4]"
+  }
+  return [dict size $blocks]
+}
+
+# Untouched nets keep their extracted parasitics, and each net that a
+# repair changes is estimated from its incremental global route. The
+# guides must be read back first, or repair_design's buffering crashes
+# in getPinGridPositions.
+if {![grt::have_routes]} {
+  utl::error FLW 933 "[file tail $::env(ECO_DB)] holds no route guides"
+}
+
+# Rerouted nets over 8 fF came out of the lane's extraction with 7%
+# more capacitance than their global routes had (median), and long
+# ones up to 30% more. Their estimates therefore take the platform's
+# layer capacitance times 1.2.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+    set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {1.2 * $farads}]
+  }
+}
+close $rc_file
+
+# ---- constraints -----------------------------------------------------
+# The mode's SDC places the port budgets against the mean register
+# arrival, so the extracted clock nets are read before it. Loads set
+# after a SPEF are timed wrongly until it is read once more. The last
+# three settings are sign-off's own.
+est::set_parasitics_src global_routing
+set unrouted [unrouted_nets]
+set spef $::env(ECO_SPEF)
+if {[llength $unrouted]} {
+  set root [file rootname $::env(ECO_OUT)]
+  estimate_parasitics -global_routing -spef_file ${root}_grt.spef
+  set spef ${root}.spef
+  merge_parasitics $unrouted ${root}_grt_slow.spef $spef
+  file delete ${root}_grt_slow.spef ${root}_grt_fast.spef
+}
+utl::info FLW 930 "ECO $step: [llength $unrouted] nets without a wire take their global route estimates"
+
+proc read_parasitics {spef} {
+  sta::set_path_divider |
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  sta::set_path_divider /
+}
+
+read_parasitics $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics $spef
+
+# With both corners in one session, the timer takes the insertion delay
+# of the generated clk_axi from the other corner. On the base layout it
+# read setup at -163.0 ps (SS) and hold at -35.6 ps (FF) on AXI
+# registers that sign-off, one corner a session, times at +18.1 and
+# +9.8 ps. Paths to and from clk_axi are therefore left out of this
+# session's repairs, and sign-off times them.
+if {$step ne "shift"} {
+  set_false_path -from [get_clocks clk_axi]
+  set_false_path -to [get_clocks clk_axi]
+}
+
+# With scan_enable held at 1, the timer takes the AXI clock gate's
+# output for a constant and disables its clock arc, so in shift mode
+# the AXI registers had no clock and 131 endpoints (irq and axi_rdata
+# among them) no check. Sign-off's view of the cell keeps the arc. The
+# shift session therefore frees the gate's SE pin alone, and then
+# requires irq to be timed.
+if {$step eq "shift"} {
+  foreach cell [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+    if {[string match {u_clock_reset[./]*} [get_full_name $cell]]} {
+      set_logic_dc [get_pins -of_objects $cell -filter "name == SE"]
+    }
+  }
+  if {![llength [find_timing_paths -path_delay min -to [get_ports irq]]]} {
+    utl::error FLW 943 "ECO shift: irq has no hold check, so the AXI registers have no clock"
+  }
+}
+
+# ---- reports ---------------------------------------------------------
+proc slack_figures {} {
+  set figures {}
+  foreach scene {slow fast} {
+    set found [sta::find_scene $scene]
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $found $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found $side]]
+    }
+  }
+  return $figures
+}
+
+proc report_eco {stage} {
+  global step
+  set figures [slack_figures]
+  foreach scene {slow fast} offset {0 4} {
+    lassign [lrange $figures $offset [expr {$offset + 3}]] setup setup_total hold hold_total
+    utl::info FLW 931 [format "ECO %-5s %-4s %-20s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f ps" \
+      $step $scene $stage $setup $setup_total $hold $hold_total]
+  }
+  utl::info FLW 939 "ECO $step $stage: [sta::max_slew_violation_count] slew violations"
+  return $figures
+}
+
+set before [report_eco "before the repairs"]
+
+# ---- state before the edits ----------------------------------------
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A change of threshold voltage keeps every pin shape, so it needs no
+# new wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}
+}
+
+# check_placement, run while the placement is still legal, sets up the
+# legalizer's grid, without which insert_buffer crashes in legalCellPos.
+remove_fillers
+check_placement
+
+# cells and nets
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] \
+    [list [footprint [$inst getMaster]] [$inst getOrient] {*}[$inst getLocation]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [net_pins $net]
+  }
+}
+
+# ---- repairs -------------------------------------------------------
+# The slew margin covers nets routed anew, which came out slower than
+# their global routes. repair_design passes over a net held constant,
+# so scan_enable is free while it runs.
+proc repair_slew {} {
+  unset_case_analysis [get_ports scan_enable]
+  repair_design -slew_margin 20 -verbose
+  set_case_analysis 0 [get_ports scan_enable]
+}
+
+# Hold repair can stop short of zero on a few endpoints (RSZ-0064).
+# Each of them gets a delay cell of its own in front of the pin.
+proc repair_hold {hold_margin setup_margin} {
+  global step
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  set mended 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      utl::warn FLW 934 "ECO $step: hold still missed at port [get_full_name $pin]"
+      continue
+    }
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+      -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
+    incr mended
+  }
+  utl::info FLW 935 "ECO $step: $mended delay cells added by hand"
+}
+
+proc failing {figures} {
+  lassign $figures slow_setup - slow_hold - fast_setup - fast_hold -
+  list [expr {min($slow_setup, $fast_setup) < 0}] [expr {min($slow_hold, $fast_hold) < 0}]
+}
+
+# The shift mode's setup has a 10 ns period, so its hold repair has no
+# setup to keep there. Its margin is half the function mode's, since
+# that mode's hold repair has already covered the paths both modes
+# share, and each hold buffer it adds sits on a path whose function
+# mode setup only the check session sees.
+switch $step {
+  func {
+    repair_slew
+
+    # Setup repair removes no buffer. The lane's ECO had taken out hold
+    # buffers behind input ports, one of which then missed hold.
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_hold 10 12
+    repair_slew
+  }
+  shift {
+    repair_hold 5 0
+  }
+  check {
+    # cells of the shift round
+    set kept 0
+    set listing [open $::env(ECO_KEEP)]
+    foreach name [split [read $listing] \n] {
+      if {$name ne "" && ![string match #* $name]} {
+        set_dont_touch [get_cells $name]
+        incr kept
+      }
+    }
+    close $listing
+    utl::info FLW 936 "ECO check: $kept cells of the shift round held"
+
+    # A setup round here had taken WNS from -45.4 to -37.6 ps and sped
+    # up a pass_in path, whose hold repair then had to buffer a net of a
+    # held cell and stopped (RSZ-3009). Timing misses are therefore only
+    # reported here and left to sign-off.
+    lassign $before setup - - - - - hold -
+    lassign [failing $before] setup_failing hold_failing
+    if {$setup_failing || $hold_failing} {
+      utl::warn FLW 937 [format "ECO check: function mode misses after the shift round\
+        (setup %.1f ps at SS, hold %.1f ps at FF) are left to sign-off" $setup $hold]
+    }
+    if {[sta::max_slew_violation_count] > 0} {
+      repair_slew
+    }
+  }
+}
+report_eco "after the repairs"
+
+# ---- legalization --------------------------------------------------
+# Only new and resized cells and the old cells in the same square
+# micron may move. With every old cell locked, 137 new cells had found
+# no site in the lane (DPL-0036). Cells on a clock net, the lanes and
+# the SRAMs are always locked.
+proc bins {box size} {
+  set found {}
+  for {set x [expr {[$box xMin] / $size}]} {$x <= [$box xMax] / $size} {incr x} {
+    for {set y [expr {[$box yMin] / $size}]} {$y <= [$box yMax] / $size} {incr y} {
+      lappend found $x,$y
+    }
+  }
+  return $found
+}
+
+# squares of the repaired cells
+set changed 0
+set added {}
+set open [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]
+      && [lindex [dict get $placed $name] 0] eq [footprint [$inst getMaster]]} {
+    continue
+  }
+  incr changed
+  if {![dict exists $placed $name]} {
+    lappend added $name
+  }
+  foreach bin [bins [$inst getBBox] $dbu] {
+    dict set open $bin 1
+  }
+}
+
+# locks
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set free [expr {![[$inst getMaster] isBlock]}]
+  if {$free} {
+    set free 0
+    foreach bin [bins [$inst getBBox] $dbu] {
+      if {[dict exists $open $bin]} {
+        set free 1
+        break
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $placed [$inst getName]]} {
+      set free 0
+    }
+  }
+  if {!$free} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- wires to route again ------------------------------------------
+# A net loses its wire when a cell on it is new, resized or moved, or
+# when its pins changed. Every other wire stays as routed.
+set dirty [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    lassign [dict get $placed $name] old_footprint old_orient x y
+    lassign [$inst getLocation] new_x new_y
+    if {$old_footprint eq [footprint [$inst getMaster]]
+        && $old_orient eq [$inst getOrient] && $x == $new_x && $y == $new_y} {
+      continue
+    }
+    if {$x != $new_x || $y != $new_y} {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial]
+      && (![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net])} {
+    dict set dirty $name $net
+  }
+}
+
+# A clock net that lost its wire would move the register arrivals that
+# the port budgets count from.
+set ripped 0
+dict for {name net} $dirty {
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::error FLW 942 "ECO $step: clock net $name changed"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+}
+utl::info FLW 932 "ECO $step: $changed new or resized cells ([llength $added] new), $moved moved,\
+  $ripped wires removed, [llength [unrouted_nets]] nets without a wire in all"
+
+global_route -end_incremental -verbose
+report_eco "after global routing"
+
+# names as the tree builder gave them
+foreach name $escaped_insts {
+  set inst [$block findInst [string map {\\/ /} $name]]
+  if {$inst ne "NULL"} {
+    $inst rename $name
+  }
+}
+foreach name $escaped_nets {
+  set net [$block findNet [string map {\\/ /} $name]]
+  if {$net ne "NULL"} {
+    $net rename $name
+  }
+}
+
+# The check session holds the shift round's new cells.
+if {$step eq "shift"} {
+  set listing [open [file rootname $::env(ECO_OUT)].cells w]
+  puts $listing "# new cells of the shift session, written by flow/rse_top/eco.tcl"
+  puts $listing [join $added \n]
+  close $listing
+}
+
+# The next session, or the detailed route of the eco variant, follows.
+orfs_write_db $::env(ECO_OUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
