@@ -160,3 +160,72 @@ specification before the units concerned were written.
      - The gate's test enable is ``scan_enable``, so capture clocks the AXI
        domain by ``clk_axi_en`` as in function (specification 5.3).
      - ``bist`` capture case
+
+3. Closure findings
+===================
+
+Reading the routed layouts of the first full sign-off runs gave the causes
+below. Each was confirmed with a report before it was fixed, and the closure
+pass (run record of the closure pass) carries every fix.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 5 35 32 28
+
+   * - Row
+     - Cause found
+     - Fix
+     - Covered by
+   * - C1
+     - The top's tree was split at the block's root, its registers sat 829 ps
+       after the clock port and the lanes' clock pins behind up to eight BUFx4
+       delay cells. The 5% derates cost 5 ps for every 100 ps of insertion
+       that launch and capture do not share.
+     - Insertion budget (specification 5.4). BUFx12 and BUFx16f trees, a
+       buffer at each level's clock port, the lane's gate tree brought up to
+       its free registers, a BUFx16f spine to the lane pins balanced against
+       the top's register tree at its root, the clock pin moved beside both.
+     - ``flow/common/ocv_share.tcl``, sign-off ``clocks`` and ``slack``
+   * - C2
+     - Repair at placement and global route worked on an estimate far kinder
+       than extraction.
+     - Layer RC fitted to extraction at both levels, read from placement on.
+       Most of the gap was the clock tree and the flow's last report, not the
+       layer values, so the misses that remain go to the ECO.
+     - ``make check-rc``
+   * - C3
+     - The lane's M5 straps were halved in pitch everywhere to cure one row
+       end beside an SRAM halo.
+     - M5 back at 5.4 um with short segments at the row ends.
+     - sign-off ``ir``, own static analysis per grid
+   * - C4
+     - The lanes' scan-out buffers stood beside each chain's last flop, so
+       the port nets ran 5.3 kohm across the lane.
+     - A BUFx8 at each scan-out pin, the chain's last net buffered inside
+       the lane.
+     - ``make check-layout-lane``, flat timing
+   * - C5
+     - Only the lane had an ECO, and it had not run on the final lane.
+     - ECO stages at both levels (``make lane-eco``, ``make top-eco``), the
+       top's in both modes.
+     - sign-off ``slack`` and ``electrical`` on the ECO results
+   * - C6
+     - The lane's egress credit, release and reduction paths and the top's
+       tracker requests and scheduler held the worst misses.
+     - At the lane the ECO closed them. At the top the insertion of C1 held
+       most of the tracker requests' miss.
+     - sign-off ``slack``
+   * - C7
+     - The staging fill queue's second entry could never be reached.
+     - One entry, with proofs that it drops no beat and equals the old queue.
+     - ``make formal``, bench
+   * - C8
+     - Shift-mode hold missed at ``rst_n`` and at 42 outputs.
+     - The tester's reference stays the mean register arrival, with the
+       reason in the shift SDC, and the top's ECO repairs hold in that mode.
+     - sign-off ``slack`` in the shift mode
+   * - C9
+     - The stitch ended a piece of chain on the core reset synchronizer's
+       first stage, ahead of a lockup latch.
+     - The stitch applies the rule at every piece's end.
+     - sign-off ``crossings``

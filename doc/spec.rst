@@ -456,6 +456,34 @@ gate is open because its test enable is ``scan_enable``. During capture
 in function, so an at-speed capture clocks the AXI domain at its functional
 rate and the functional constraints hold for capture.
 
+5.4 Clock insertion budget
+--------------------------
+
+A lane's clock and the top's clock are split at the buffer on the block's
+clock port, so nearly all insertion on a path between a lane and the top is
+not shared by launch and capture. The 5% early and late derates then cost
+about 5 ps of setup slack for each 100 ps of such insertion on launch and
+capture together (run record of the derate share). The budget below bounds
+that insertion at SS, with clocks propagated on extracted parasitics.
+
+=========================================== ============ ====================================
+Figure                                      Budget       Set by
+=========================================== ============ ====================================
+Lane, clock pin to mean register arrival    420 ps       five tree levels over 333 x 67 um
+Lane, spread of its view's insertion        150 ps       gated and free branches balanced
+Top, clock port to the lane clock pins      200 ps       three BUFx16f over the lane column
+Top, mean register arrival                  620 ps       the lanes' pin arrival plus 420 ps
+Lanes' mean against the top's mean          15 ps        one BUFx12 stage at either root
+Port registers against their mean           45.5 ps      5% of the period (locked limit)
+Clock slew at every sink at TT              60 ps        locked limit, lane clock pins too
+=========================================== ============ ====================================
+
+At 620 ps on both sides the derates take about 62 ps of a path between a lane
+and the top, against 83 ps at the 829 ps of the third-pass top. The top's own
+register tree and the lanes are balanced against each other at their roots:
+the lanes' register arrival is their pin arrival plus the midpoint of the
+view's early and late insertion.
+
 6. Memory test
 ==============
 
@@ -752,14 +780,15 @@ through 429 VDD and 416 VSS via arrays, about 0.2 mA each at peak.
 ---------------
 
 The lane's straps are listed below, from the lane's power grid scripts as
-built for the final layout (``lane_route_2``).
+built for the closure lane (``lane_route_3``).
 
 ======== ========== ========= ========= ===================================
 Layer    Direction  Width um  Pitch um  Set by
 ======== ========== ========= ========= ===================================
 M6       horizontal 0.288     5.4       20 rows, east-west bus tracks
 M6       horizontal 0.288     5.4       second pair over each slot channel
-M5       vertical   0.120     2.7       row ends beside the SRAM halos
+M5       vertical   0.120     5.4       the lane's share of the drop
+M5       vertical   0.120     one pair  each row end beside an SRAM halo
 M1, M2   horizontal 0.018     0.54      followpins, one pair of rows
 ======== ========== ========= ========= ===================================
 
@@ -767,14 +796,15 @@ The M6 pair takes 0.672 um of each 5.4 um (12% of the layer), which leaves the
 lane's east-west buses their tracks, and gives 13 straps of each net as the
 lane's supply pins. The reduction slots draw most of the lane's power in
 narrow channels, so each channel has a second pair halfway between the grid's
-pairs. At an M5 pitch of 5.4 um a row end at an SRAM halo lay 4.8 um from its
-nearest M5 via, and the lane's drop was 0.68% on VDD (``lane_signoff_3``),
-above its 0.6%. At 2.7 um the lane reads 0.42% on VDD and 0.29% on VSS
-(``lane_signoff_5``), 2.91 mV of its 4.2 mV.
-
-The combined drop of top and lane, added at every lane by the own map
-(``make check-ir-map``, commit 05b8a92), is 17.75 mV at 1.25 times peak
-(2.54%, u_lane0, VDD), against 21.0 mV.
+pairs. At an M5 pitch of 5.4 um alone a row end at an SRAM halo lay 4.8 um
+from its nearest M5 via, and the lane's drop was 0.68% on VDD
+(``lane_signoff_3``), above its 0.6%. Halving the pitch everywhere cured it
+(0.42%, ``lane_signoff_5``) but took 930 of the layer's 6,977 tracks. A pair of
+short M5 segments at each row end with no strap of its net within 1.08 um
+(37 on the closure lane, drawn by ``pdn_slots.tcl`` with pdngen's own via
+stacks) does the same at 490 tracks. The closure lane reads 0.48% on VDD and
+0.48% on VSS at SS (run ``lane_p3_ir``), both at a staging SRAM's supply pin,
+3.39 mV of its 4.2 mV.
 
 10. Protocol models
 ===================

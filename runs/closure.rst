@@ -1,0 +1,294 @@
+.. ------------------------------------------------------------------
+.. closure.rst    closure pass of both levels, cause by cause
+.. ------------------------------------------------------------------
+
+===========================
+Closure pass of both levels
+===========================
+
+1. Runs
+=======
+
+The closure pass rebuilds the lane in ``build/rse_lane/pass3`` and the top in
+``build/rse_top/pass4`` on that lane's views. Each cause below was confirmed
+on the second-pass lane (``lane_route_2``, sign-off ``lane_signoff_5``) or the
+third-pass top (``top_route_3``, sign-off ``top_signoff_2``), and its fix went
+into the flow before the pass was started. Timing is at SS in the function
+mode unless stated. The SRAM views are typical only, so every figure that
+passes through an SRAM is an estimate.
+
+The second-pass lane's folder was later overwritten by a rebuild from an
+uncommitted working tree, so its layout no longer exists. Its figures below
+come from the reports and sign-off runs that were taken from it before.
+
+2. Clock insertion and derates
+==============================
+
+2.1 Derate share
+----------------
+
+``flow/common/ocv_share.tcl`` times the 20 worst setup paths of every class
+again with the derates taken off the clock paths, and with no derate at all
+(``runs/ocv_share.rst``). On every path that reconverges, the clock share
+equals 5% of the non-common insertion to 0.1 ps, about 5 ps for each 100 ps
+of non-common insertion on launch and capture together. The tree was split at
+the block's root, so a tracker request from a lane shared only 52 ps of tree
+with the tracker, and its derates cost 51 ps of clock and 54 ps of data.
+
+2.2 Trees as built
+------------------
+
+The tables below give the clock arrivals at SS of the second-pass lane and
+the third-pass top.
+
+========================= ============================ ==================================
+Figure                    Placement estimate           Sign-off extraction
+========================= ============================ ==================================
+Lane, all registers       386 ps mean, 323 to 432      433 ps mean, 355 to 500
+Lane, gated registers     379 ps mean                  421 ps mean
+Lane, free registers      398 ps mean                  453 ps mean
+Lane, port registers      384 to 430 (23 ps from mean) 64.7 ps from mean (123 of 792 over)
+Lane, hold buffers        803                          
+========================= ============================ ==================================
+
+Extraction added 55 ps to the free registers and 43 ps to the gated ones, so
+the gap that the tree builder left between its gate tree and its register
+tree (19 ps) grew to 32 ps once routed, and that gap alone broke the port
+skew. The leaves were BUFx8 cells, and nine sinks had 80 ps of slew at TT.
+
+The top's registers sat 829 ps after the clock port at SS. A trace of the
+paths showed three causes.
+
+- The clock pin was at the north-west corner, about 200 ps of wire at SS from
+  both the lanes and the register tree's root at the middle of the block.
+- The tree builder treated the lanes as macro sinks and delayed the whole
+  register tree by eleven BUFx8 cells (290 ps) to meet their late insertion.
+- ``cts_post.tcl`` then put three to eight BUFx4 cells in front of each lane
+  pin to meet the delayed registers. The lane pin carries 44 fF, so the last
+  of them gave up to 99.3 ps of slew at the pin.
+
+2.3 Changes
+-----------
+
+- Lane tree. BUFx12 and BUFx16f replace BUFx4 and BUFx8 (a BUFx16f root).
+  On the second-pass placement this took the mean insertion from 386 to
+  359 ps, the worst sink slew from 85 to 58 ps at SS and the hold buffers
+  from 803 to 419.
+- Lane gate tree. ``cts_post.tcl`` adds BUFx12 stages at the root of the gate
+  tree until the gated mean meets the free mean (within 5 ps at placement).
+- Clock port buffers. A BUFx16f at the clock port takes every load of the
+  port net at both levels, so the SDC's BUFx4 drives one gate and the lane's
+  clock pin carries a few femtofarads.
+- Top lane pins. The lane pins leave the tree before it is built and are
+  driven by a spine of three BUFx16f cells (one halfway up the lane column,
+  one for each pair of lanes) from the port buffer. The earlier of the two
+  sides, spine or register tree, gets BUFx12 stages at its root until the
+  lanes' mean register arrival (pin arrival plus the midpoint of the view's
+  insertion) meets the top's within 12 ps.
+- Top clock pin. The clock enters at the west edge level with the channel
+  between lanes 1 and 2, beside the spine and the register root.
+
+A trial of the top's tree on the third-pass placement with the clock pin
+moved gave the arrivals below at SS with placement parasitics.
+
+================================== ======== ========
+Figure                             Before   After
+================================== ======== ========
+Lane clock pins                    444 ps   199 ps
+Top registers, mean                806 ps   524 ps
+Lanes' registers, mean             814 ps   533 ps
+Delay cells of the tree builder    27       16
+Delay cells of cts_post.tcl        24       3
+================================== ======== ========
+
+The tree builder's 16 delay cells now stand in front of the AXI clock gate,
+whose short branch they bring up to the register tree. The three of
+``cts_post.tcl`` are BUFx12 cells at the register tree's root.
+
+3. Estimate and extraction
+==========================
+
+``make check-rc`` compares the global-route estimate of every net with
+sign-off's extraction of the same net and fits the layer RC
+(``runs/rc_compare.rst``). With the platform's values the estimate read 16%
+more resistance than extraction at the lane and 16% more capacitance at the
+top. The fitted values, in ``flow/rse_lane/layer_rc.tcl`` and
+``flow/rse_top/layer_rc.tcl``, agree with extraction within 1% in total and
+within 6% on every layer class of more than 1,000 nets. The flow reads them
+from placement on (``LAYER_PARASITICS_FILE``).
+
+The per-layer values were not what made the estimate kind. The lane's
+global-routed netlist with sign-off's parasitics reads -63.6 ps, as at
+sign-off, and its flow report had read -41.8 ps, not the +18 ps that repair
+printed before power recovery and the incremental route. The clock tree is
+most of the rest: extraction adds 43 to 55 ps to the lane's clock arrivals
+(section 2.2), which the tree builder and the repair at placement do not see.
+The remaining misses are for the ECO on the extracted database (section 6).
+
+4. Lane straps
+==============
+
+The M5 straps had gone from 5.4 to 2.7 um to cure one spot, a row end beside
+an SRAM halo 4.8 um from its nearest M5 via. They are back at 5.4 um, and
+``flow/rse_lane/pdn_slots.tcl`` draws a short M5 pair at every row end with
+no strap of its net within 1.08 um, with pdngen's own via stacks at every
+followpin and M6 strap it crosses (37 segments on the closure lane). Drops
+below come from an own static analysis with sign-off's layer resistances,
+feed points and per-cell power, on one placement (the second pass) with each
+grid rebuilt on it. The same analysis reads the second-pass grid at 0.42%, as
+sign-off did.
+
+================================ ========= ============= =========== ===========
+Grid                             M5 pitch  M5 tracks     Worst VDD   Worst VSS
+================================ ========= ============= =========== ===========
+First pass                       5.4 um    434 blocked   0.70%       0.47%
+Second pass                      2.7 um    930 blocked   0.42%       0.29%
+Closure                          5.4 um    490 blocked   0.48%       0.47%
+================================ ========= ============= =========== ===========
+
+About 440 M5 tracks (6.3% of the layer) are free again. The worst point of
+the closure grid is now an SRAM's supply pin, not a cell, so the margin to
+the lane's 0.6% (0.12%) rests on the SRAMs' stated power.
+
+5. Lane scan outputs
+====================
+
+The stitch had put each scan-out buffer (a BUFx4) beside its chain's last
+flop, so the port net ran across the lane, 5.3 kohm and 66.8 fF, and the
+top's route added its own load behind it. The buffer is now a BUFx8 placed
+at the pin, and the chain's last net is the lane's own, which repair buffers.
+On the closure lane all 17 buffers stand within 3.3 um of their pins.
+
+6. Staging fill queue
+=====================
+
+The formal check ``tests/formal/staging_queue`` had proven that the staging
+fill queue never held two beats, so its second entry was dead logic. The
+queue is now one beat register and a valid bit. A beat that is held is
+written in the cycle the next beat is taken, because ``fill_ready`` had shown
+its bank free, so the entry is always empty when a beat arrives. The ready
+term that counted a held beat against ``fill_ready`` was dead as well and is
+gone. ``make formal`` proves three properties of the queue as it is now.
+
+========== ============================================================ =======
+Task       Property                                                     Result
+========== ============================================================ =======
+no_drop    no beat arrives while one is held                            pass
+equiv      outputs and SRAM writes equal those of the two-entry queue   pass
+cover      a held beat is written                                       reached
+========== ============================================================ =======
+
+A copy of the RTL with the bank check taken out of ``fill_ready`` fails both
+proofs, and one that keeps a held beat for one cycle only fails ``equiv``.
+The bench's twelve runs pass with the same figures (281.63 Gb/s, 8 cycles),
+and the lane synthesizes to 48,651 cells, 376 fewer than before.
+
+7. Shift-mode hold
+==================
+
+In the shift mode the tester drives and strobes against the same reference as
+the function budgets, the mean register clock arrival, which the integration
+notes publish for each corner. Against the clock pin instead, an input that
+changes at the tester's clock edge would race every register by the whole
+insertion delay. ``flow/rse_top/shift.sdc`` gives this reason. The misses that
+remain (``rst_n`` into the core reset synchronizer's first stage and 42
+outputs whose registers sit well ahead of the mean) are repaired by hold
+buffers in the top's ECO, which repairs the shift mode after the function
+mode.
+
+8. Scan stitch and synchronizers
+================================
+
+The stitch had kept a synchronizer's first stage from ending a chain, but not
+from ending a piece of chain that a lockup latch follows, and the core reset
+synchronizer's first stage drove such a latch. ``scan_stitch.tcl`` now applies
+the rule at every piece's end and stops with FLW-0919 if it cannot. A first
+stage still drives its second stage and, through its scan output, the next
+flop's scan input, which sign-off's crossing check accepts.
+
+9. Lane
+=======
+
+The closure lane was built by ``make lane-final LANE_WORK=pass3`` (flow of
+commit 16ef519, 4 threads to the tree, 8 from global route on) and repaired
+by ``make lane-eco`` with the ECO of that commit. The tables below compare it
+with the second-pass lane.
+
+============================== ================= ================= =================
+Stage                          Second pass       Closure           Closure, ECO
+============================== ================= ================= =================
+Synthesized cells              49,027            48,651            48,651
+Placed cells (before tree)     52,351            51,680
+Hold buffers at the tree       803               4
+Global route, flow's slack     -41.8 ps          -5.5 ps
+Global route wire length       672,671 um        677,427 um
+Detailed route                 0 markers, 38 min 0 markers, 26 min 0 markers, 22 min
+============================== ================= ================= =================
+
+The ECO added or resized 464 cells, moved 318 and routed 5,639 nets again:
+the nets of every cell that was free to move are routed again since the
+second-pass ECO stopped on DRT-1231 (section 10). Its own estimate read
++12.7 ps of setup and +0.3 ps of hold after the repairs.
+
+Sign-off's figures follow, at SS unless stated (``lane_p3_base`` and
+``lane_p3_eco`` are runs with ``--only``).
+
+================================= ================= ================= =================
+Figure                            lane_signoff_5    lane_p3_base      lane_p3_eco
+================================= ================= ================= =================
+Setup                             -63.6 ps (373)    -34.8 ps (42)     +2.1 ps
+Hold at FF                        -12.4 ps (8)      -11.6 ps (36)     -0.8 ps (1)
+Slew over the limit               112 pins, 0.54 ns 16 pins, 0.37 ns  none
+Mean port-register arrival        406.5 ps          337.6 ps
+Port skew, worst corner           64.7 ps           55.1 ps (FF)
+Clock skew                        138.4 ps          97.4 ps
+Clock slew at TT                  80.0 ps           59.1 ps
+IR drop, VDD and VSS              0.42%, 0.29%      0.48%, 0.48%
+Power at TT on the workload       57.6 mW           59.2 mW
+================================= ================= ================= =================
+
+Port skew passes at SS (at most 45.5 ps) and misses at TT (49.7 ps) and FF
+(55.1 ps). The ingress input registers at the lane's west end hang on leaf
+buffers about 50 um from their parent, and extraction makes them 38 ps later
+than the mean at FF. A trace of ``u_ingress/in_data_q[144]``::
+
+    clkbuf_5_8_0_clk_regs  BUFx16f  (56.5, 48.9)  out 213.1 ps  (FF)
+    clkbuf_leaf_12_clk_regs BUFx16f (7.9, 34.6)   out 293.2 ps
+    u_ingress/in_data_q[144] CLK                      296.6 ps
+
+The tree builder splits no long branch unless ``CTS_BUF_DISTANCE`` asks it to,
+which the next pass sets. The one hold miss is an input path that the ECO's
+estimate read at +0.3 ps. The ECO now gives every endpoint within 5 ps of a
+hold miss a delay cell where its setup slack can carry one; that version
+aborted twice in the session (a path end used after an insertion, and
+``get_property slack_max``) and has not run on this layout.
+
+10. Top
+=======
+
+The closure top is built by ``make top-final TOP_WORK=pass4 LANE_WORK=pass3``
+on the closure lane's views, written from its routed layout before the ECO
+(``build/rse_top/lane_p3``, clock pin 2.5 fF, insertion 276 to 389 ps at SS),
+and with the ECO'd lane's GDS merged. The tables below compare the stages with
+the third-pass top, from the flow's own reports at SS and FF with placement or
+global-route parasitics.
+
+=================================== ================= =================
+Figure                              Third pass        Closure
+=================================== ================= =================
+Top registers, mean at SS           829 ps            488 ps
+Lane clock pins at SS               430 to 444 ps     140 ps
+Hold buffers at the tree            1,542             32
+Global route, setup at SS           -230.3 ps         -9.2 ps (3)
+Global route, hold at FF            -41.7 ps          -124.6 ps (58)
+Global route wire length            531,690 um        542,644 um
+=================================== ================= =================
+
+The flow times both corners in one session, and the AXI clock, generated
+behind the clock gate, then gets the slow corner's latency up to its gate at
+the fast corner as well. The hold misses that the flow reports on the AXI
+registers (-124.6 ps) are of that kind: the same database timed at FF alone
+reads +8.9 ps on them. Timed alone, FF shows -40.0 ps on the pass-through
+input registers (``pass_in`` into ``u_pass_stage0``), which the flow's hold
+repair had left while it worked on the AXI endpoints.
+
