@@ -37,7 +37,7 @@ ci:
 # The flow's final report draws each routed level. The record keeps
 # them scaled down, so the committed pictures are remade from here.
 RECORD_IMAGES := runs/images
-LANE_IMAGES    = build/rse_lane/$(LANE_WORK)/reports/asap7/rse_lane/base
+LANE_IMAGES    = build/rse_lane/$(LANE_WORK)/reports/asap7/rse_lane/$(or $(LANE_VARIANT),base)
 TOP_IMAGES     = build/rse_top/$(TOP_WORK)/reports/asap7/rse_top/base
 
 .PHONY: record-images

@@ -292,3 +292,67 @@ reads +8.9 ps on them. Timed alone, FF shows -40.0 ps on the pass-through
 input registers (``pass_in`` into ``u_pass_stage0``), which the flow's hold
 repair had left while it worked on the AXI endpoints.
 
+Sign-off's checks of the closure top before its ECO (``top_p4``, with
+``--only``, configuration of commit a06137a, the ECO'd lane's views and GDS)
+are compared below with the third-pass top's full run.
+
+=================================== ====================== ======================
+Figure at SS unless stated          top_signoff_2          top_p4
+=================================== ====================== ======================
+Mean port-register arrival          829 ps (flow, GRT)     406.4 ps
+AXI registers' mean arrival         n/a                    536.6 ps
+Clock skew                          n/a                    226.1 ps
+Port skew                           59.7 ps                60.6 ps
+Clock slew at TT                    61.5 ps (1 pin)        303.7 ps (2 pins)
+Setup                               -68.9 ps (268)         -105.9 ps (1,260)
+Output setup                        -27.5 ps               -62.5 ps (7)
+Hold at FF                          -4.2 ps                -0.1 ps (2)
+Shift hold                          -85.7 ps (rst_n)       -186.2 ps (axi_rst_n)
+Slew over the limit                 146 pins, 0.41 ns      381 pins, 0.51 ns
+Crossings                           lockup latch after     pass
+                                    a synchronizer stage
+Routing                             0 markers              0 markers, 48 min
+=================================== ====================== ======================
+
+The spine and the root balance did what they were for: the lanes' clock pins
+arrive at 140 ps and the top's mean at 406 ps instead of 829 ps, and the
+stitch no longer ends a piece of chain on a synchronizer. The top's own
+register tree, however, spreads over 226 ps, and that spread now sets the
+worst paths. The worst setup path ends at a tracker register clocked 363 ps
+after the clock port, 43 ps ahead of the mean, behind a lane whose request
+leaves its pin 504 ps after the lane's clock pin. The AXI registers, behind
+the tree builder's 16 delay cells, sit 130 ps after the core registers, and
+two scheduler registers see 303.7 ps of clock slew. None of these was visible
+at global route, where the flow read -9.2 ps. The ECO was not run on this
+layout, so the slew and the shift-mode hold misses are as routed.
+
+11. Top IR analysis
+===================
+
+Sign-off's IR analysis of the top was run again under version 1.6d
+(``top_ir_retry``, third-pass top) and reads as before: 4.36% on VDD and 6.10%
+on VSS. Its own current file (``VDD.current.csv``) shows where it draws each
+lane's current. The eight M6 segments that carry most current (7.5 to 11.4 mA)
+all lie between x = 218.68 and 219.29 um, the middle of the lanes' M6 straps,
+one at each strap. In lane 0's band the M6 segments between x = 200 and
+220 um carry 93.6 mA in all, against at most 8.0 mA in any other 20 um of the
+band. The tool therefore hangs each lane's current on one point of each strap,
+and the own combined map, which spreads it over the lane's supply vias, stands
+in for it (``runs/ir_map.rst``).
+
+12. Not run and open
+====================
+
+- The top's full sign-off run on the closure top, and the top's ECO on it.
+  The ECO's repair sessions ran on the third-pass top as a development run
+  (setup -68.9 to -45.4 ps at its own global-route check); its routing was
+  stopped to free memory for the closure runs.
+- The lane ECO with the hand-mended hold cells (commits 2b89178 to 4c2114f).
+- Flat timing and the own clock-slew check on the closure layouts, and the
+  scan shift, reset and layout checks of ``make checks`` on them.
+- ``make signoff`` from a clean checkout.
+- The next pass: ``CTS_BUF_DISTANCE`` at the lane, so that no leaf hangs
+  50 um from its parent, and at the top a register tree balanced across the
+  west column and the channel ends, the AXI gate's branch balanced against it
+  at one corner at a time, and hold repair in the flow on one corner at a
+  time (section 10).

@@ -42,3 +42,6 @@ lane_cts_3,rse_lane,clock tree (closure pass),-5.5 (func view),n/a,9.9 (4 hold b
 lane_grt_3,rse_lane,global route (closure pass),-5.5 (flow view),n/a,n/a (3 hold buffers),0,not routed,core 332.7 x 67.0,16ef519,closure.rst
 lane_route_3,rse_lane,detailed route and GDS (closure pass),-34.8 (sign-off),n/a,-11.6 (FF),0 (global route),0,core 332.7 x 67.0,16ef519,closure.rst
 lane_eco_3,rse_lane,ECO on lane_route_3 with the wires kept,2.1 (sign-off),0,-0.8 (FF),n/a,0,core 332.7 x 67.0,16ef519,closure.rst
+top_cts_8,rse_top,clock tree (closure pass),-17.8 (flow view),-447.6,-126.8 (FF; 32 hold buffers),n/a,not routed,block 391.5 x 313.2,16ef519,closure.rst
+top_grt_4,rse_top,global route (closure pass),-9.2 (flow view),-13.7,-124.6 (FF; AXI corner mix),0,not routed,block 391.5 x 313.2,16ef519,closure.rst
+top_route_4,rse_top,detailed route and GDS (closure pass),-105.9 (sign-off),n/a,-186.2 (shift),0 (global route),0,block 391.5 x 313.2,16ef519,closure.rst
