@@ -12,82 +12,81 @@ stages.
 
 ![routed top](runs/images/rse_top_route.png)
 
-The picture shows the routed top of run `top_route_3`: the M8 and M9 supply
-meshes over the four lanes, which are stacked north to south, the top logic
-with its two SRAMs in the west column, and the pins on the west and east edges
-and the pass-through bus on the north and south edges.
+The picture shows the routed closure top (`top_route_4`): the M8 and M9
+supply meshes over the four lanes, which are stacked north to south, the top
+logic with its two SRAMs in the west column, the ring pins on the west and
+east edges and the pass-through bus on the north and south edges.
 
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, the review findings in `doc/design_review.rst` and the
-protocol models in `doc/protocol_models.rst`. Every run that produced a figure
-below is recorded in `runs/`.
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, the
+review findings in `doc/design_review.rst` and the protocol models in
+`doc/protocol_models.rst`. Every run that produced a figure below is recorded
+in `runs/`, the closure pass in `runs/closure.rst`.
+
+The block holds 48,651 synthesized cells in each lane and 25,138 in the top,
+about 220,000 in all, and some 260,000 placed standard cells (four lanes of
+57,093 and the top's own), counting every cell except well taps, fillers,
+decaps and macros. The first estimate of 116,000 placed cells left out the
+reduction array's logic (21,740 cells a lane) and the ingress buffer's 16-way
+read multiplexer (4,352 cells a lane). The counts by unit are in the
+specification, section 8.1, from `scripts/cell_count.py`.
 
 ## Targets and results
 
-The table gives each target with the figure measured on the layouts of this
-pass, the run that measured it and the commit of that run. The lane is the
-second-pass lane (`lane_route_2`, flow of commit 5f07e9a) and the top the
-third-pass top built on it (`top_route_3`, flow of commit f6d77d5). Figures
-that rest on the typical-only SRAM views are estimates.
+The table gives each target with the figure measured on the latest layouts,
+the run that measured it and the configuration's commit. The lane is the
+closure lane after its ECO (`lane_route_3` and `lane_eco_3`, flow of commit
+16ef519), signed off in full in `lane_signoff_6` (commit 4c2114f). The top is
+the closure top built on it (`top_route_4`, flow of commit 16ef519), judged
+before its ECO with `signoff --only` in `top_p4` (commit a06137a). The top's
+last full run is `top_signoff_2` on the third-pass top. Figures that rest on
+the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | bench `workload`, commit f6d77d5 |
-| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | bench `workload`, commit f6d77d5 |
-| Synthesised cells | lane at most 50,000, top at most 32,000 | lane 49,027, top 25,138 | sign-off `size` |
-| Routing | no violation | 0 router and deck markers at both levels | `lane_route_2`, `top_route_3`, sign-off `drc` |
-| Lane slack at every corner | 0 ps | setup -63.6 ps (SS), hold -12.4 ps (FF) (estimate) | `lane_signoff_5`, commit 29a2251 |
-| Top slack at every corner | 0 ps | setup -68.9 ps (SS), hold -4.2 ps (FF), shift hold -85.7 ps (estimate) | `top_signoff_2`, commit 29a2251 |
-| Flat timing across the lanes | 0 ps | setup -187.0 ps at SS through lane scan ports, hold -12.4 ps (FF) inside a lane (estimate) | `make check-flat-timing`, commit 5322aa5 |
-| Lane static IR drop | 0.6% (the lane's share) | 0.42% on VDD, 0.29% on VSS | `lane_signoff_5` |
-| Combined IR drop at 1.25 times peak | 3% at every lane | 2.54% (u_lane0, VDD); the top's part 1.76% at peak against its 1.8% (estimate) | `make check-ir-map`, commit 05b8a92 |
-| Clock slew at TT | 60 ps | lane 80.0 ps on 9 pins, top 61.5 ps on 1 register, 99.3 ps at the lanes' clock pins | sign-off `clocks`, `make check-clock-slew-top` |
-| Port skew | 45.5 ps | lane 64.7 ps, top 59.7 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | lane 1.0% of 57,538, top 18.4% of 31,330 (final layouts) | `flow/common/vt_count.tcl` |
-| Scan chains | at most 700 flops | lane 17 of 667 to 668, top 10 of 409; every chain shifts | `make check-scan-lane`, `check-scan-top` |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 18, top 28 and 17 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | lane 98.9% and 98.7%, top 99.1% and 99.2% | sign-off `coverage` |
-| Memory test on the final netlist | passes | passes at both levels (`bist_fault` runs in sign-off's gate simulation) | sign-off `gatesim` |
-| Power at TT on the workload | none | lane 57.6 mW, block 262.6 mW (estimate: SRAMs from their stated figures) | sign-off `power` |
+| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_6` bench |
+| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_6` bench |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,605 (sign-off's count), top 25,138 | `lane_signoff_6`, `top_signoff_2` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_6` goals, `top_signoff_2` figures |
+| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_6`, `top_p4` routing |
+| Lane slack at every corner | 0 ps | setup +2.1 ps (SS), hold -0.8 ps at FF on one input (estimate) | `lane_signoff_6` |
+| Top slack at every corner | 0 ps | setup -105.9 ps (SS), output setup -62.5 ps, hold -0.1 ps (FF), shift hold -186.2 ps, before the top's ECO (estimate) | `top_p4` |
+| Lane slew | 0.32 ns | no pin over | `lane_signoff_6` electrical |
+| Top slew | 0.32 ns | 381 pins up to 0.51 ns at SS, before the top's ECO | `top_p4` electrical |
+| Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_6` |
+| Combined IR drop at 1.25 times peak | 3% at every lane | 2.54% (u_lane0, VDD) on the second-pass lane and third-pass top; not run on the closure layouts (estimate) | `make check-ir-map`, `runs/ir_map.rst` |
+| Clock slew at TT | 60 ps | lane 59.0 ps; top 303.7 ps on two scheduler registers | `lane_signoff_6`, `top_p4` |
+| Port skew | 45.5 ps | lane 43.3 ps at SS, 49.8 ps at TT, 55.2 ps at FF; top 60.6 ps at SS | `lane_signoff_6`, `top_p4` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.2 ps from its clock pin, top 406.4 ps (829 ps before) | `lane_signoff_6`, `top_p4` |
+| Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409 | layout check of `make lane-ci` (commit 2b89178), top from the third pass |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 28 and 17 | `lane_signoff_6`, `top_signoff_2` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.1% and 99.2% | `lane_signoff_6`, `top_signoff_2` |
+| Memory test on the final netlist | passes | passes at both levels; a fault was injected into 2 of the 38 SRAMs | sign-off `gatesim`, `runs/memory_test.rst` |
+| Power at TT on the workload | none | lane 59.3 mW (estimate: SRAMs from their stated figures) | `lane_signoff_6` power |
 
 ## Status
 
-The block is not signed off. Both levels are routed to GDS at full size, and
-each has had a full sign-off run.
+The block is not signed off.
 
-- The lane's full run (`lane_signoff_5`) ends SIGNOFF OPEN with 24 checks
-  passing. Slack, electrical and clocks are open, with their figures and
-  causes in `signoff/pending` and `runs/lane_route.rst`.
-- The top's full run (`top_signoff_2`) passed 23 checks, among them drc, lvs,
-  routing, equiv, rtl, gate simulation with the memory test on the final
-  netlist, bench, coverage and mutants. It ended SIGNOFF FAIL on crossings,
-  ir, slack, clocks, electrical and levels before its pending list was
-  written. Those checks, run again with the list in place, are OPEN
-  (`runs/top_route.rst`, section 8).
-- Sign-off's IR analysis of the top draws each lane's current at the middle
-  of its M6 straps and reads 4.36% on VDD. That row of `signoff/pending` is a
-  `tool:` row, and the own combined map (`make check-ir-map`), which spreads
-  each lane's current over its supply vias, stands in for it.
-- The own checks ran on the final layouts. Scan shift, the four-state reset
-  simulation of both netlists, the layout targets of both levels and the
-  combined IR map pass. Flat timing and clock slew fail, as listed above.
-- The lane's ECO (`make lane-eco`) keeps the routed wires. A development run
-  on the first-pass lane cleared every slew miss and left setup at -7.9 ps
-  (`lane_eco_2`). The script was tuned after that run, and it has not been
-  applied to the second-pass lane yet.
-- The RTL is frozen at commit 81f4fa6 (the specification, section 1). The
-  staging fill queue's second entry cannot be reached, as
-  `tests/formal/staging_queue` proves, and stays open as a design finding.
-
-The following are open:
-
-- timing closure of both levels, by the ECO on each routed database, and the
-  lane's scan-out drivers, whose 5 kohm nets miss flat timing at the top;
-- the lane's port skew and clock slew, and the top's slew at the lanes'
-  clock pins, which its lane delay buffers drive;
-- the top's scan stitch, which put a lockup latch after the core reset
-  synchronizer's first stage (sign-off `crossings`);
-- the top's shift-mode hold at `rst_n` and at 42 outputs.
+- The closure lane (`lane_signoff_6`) ends SIGNOFF OPEN with 26 checks
+  passing, among them drc, lvs, ir, electrical, mutants, coverage and gate
+  simulation. Two are open: slack, with one input path 0.8 ps short of hold at
+  FF, and clocks, with port skew at TT (49.8 ps) and FF (55.2 ps) against
+  45.5 ps, while SS passes. The ECO closed setup and every slew miss.
+- The closure top was routed on that lane and judged before its ECO. Its clock
+  insertion fell from 829 to 406 ps and its crossings now pass, but its own
+  register tree spreads over 226 ps, and setup (-105.9 ps), slew, port skew
+  and clock slew are open. Its ECO (`make top-eco`) and a full sign-off run on
+  it have not run. Each open row is in `signoff/pending`.
+- Sign-off's IR analysis of the top draws each lane's current at the middle of
+  its M6 straps, as its own current file shows (`runs/closure.rst`, section
+  11). That row of `signoff/pending` is a `tool:` row, and the own combined
+  map (`make check-ir-map`) stands in for it.
+- The own checks (scan shift, reset, flat timing, layout targets, clock slew,
+  combined IR map) last ran on the second-pass lane and third-pass top and
+  have not run on the closure layouts.
+- The staging fill queue is down to the one entry it can use, proven by
+  `make formal`, and the RTL is otherwise as frozen at commit 81f4fa6.
 
 ## Tools
 
