@@ -33,9 +33,8 @@ lane-coverage    588
 Total            1,797   Total            1,944   Total            1,113
 ================ ======= ================ ======= ================ =======
 
-The top's function group sets the time. Its bench build (inside
-``top-function``) and the mutant and coverage runs each build the bench again
-with Verilator, about 9 minutes a build. Sharing one bench build between the
-function, mutant and coverage runs of a level would bring CI near the
-layout group's 19 minutes; sign-off builds in its own folder for each run,
-so that sharing is not done yet.
+The top's function group sets the time. Its function, mutant and coverage
+steps each build the bench with Verilator in a sign-off folder of their own
+and take 9 to 14 minutes each. A bench build shared between them would bring
+CI towards the layout group's 19 minutes; sign-off builds each run in its own
+folder, so that sharing is not done yet, and CI stays above its 20-minute aim.
