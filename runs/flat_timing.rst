@@ -27,11 +27,11 @@ clocks, and without ``clock_tree_built``. ``at_mean_arrival`` then gave
 worst path ended at ``scan_out[28]`` with 0.0 ps of capture clock, where the
 top's sign-off places the budget at ``u_tracker.entry_arr_need[0]$_SDFFE_PP0P_``
 at 698.5 ps. The input hold misses of up to 782.6 ps had the same cause. With
-the clocks propagated, the helper still counted the lanes' registers, which
+the clocks propagated, the procedure still counted the lanes' registers, which
 the top's sign-off leaves out as macros. It then chose
 ``u_lane1/u_parking/g_entry[8].hdr_q[10]$_DFF_P_`` at 726.3 ps, 27.8 ps late,
 and setup at SS read -212.7 ps. The session now reads the parasitics first,
-sets ``clock_tree_built`` and narrows the helper's register list to the top's
+sets ``clock_tree_built`` and narrows the procedure's register list to the top's
 own registers each time the SDC sources it. In every mode and corner it
 chooses the same register as sign-off, at the same arrival to 0.1 ps.
 

@@ -130,7 +130,7 @@ route ends at -41.8 ps on the lane (``5_1_grt.log``, FLW-0009). The +18 ps
 quoted before was the repair's last iteration, ahead of power recovery and
 the incremental re-route.
 
-The SDC's helper places the port budgets at the clock tree's mean arrival when
+The SDC's procedure places the port budgets at the clock tree's mean arrival when
 the SDC is read. Read before the parasitics, the lane's estimate gave
 -76.3 ps, so the script estimates first and reads the SDC after.
 

@@ -91,7 +91,7 @@ foreach name [lrange $loaded 0 9] {
 # The SDC places port budgets against the register nearest the mean
 # clock arrival. Sign-off of the top counts only the top's registers,
 # with lanes and SRAMs as macros. Here the lanes are flat, so the
-# helper's register list is narrowed to the top's own after each time
+# procedure's register list is narrowed to the top's own after each time
 # the SDC sources it.
 set ::clock_tree_built [expr {!$::env(FLAT_IDEAL_CLOCKS)}]
 set macro_cells $::env(FLAT_MACRO_CELLS)

@@ -19,22 +19,22 @@ read_spef $::env(HANDOFF_SPEF)
 # ==================================================================
 
 # The committed SDC places its port budgets through the sign-off
-# tool's helper. Here each call is swapped for reference_of below,
+# tool's procedure. Here each call is swapped for reference_of below,
 # which measures the registers at the same point of the SDC, as the
-# helper does.
+# procedure does.
 set text [read [set file [open $source]]]
 close $file
 
-set helper_lines [regexp -all -line {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $text]
+set source_lines [regexp -all -line {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $text]
 regsub -all -line {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $text {} text
 set clocks [lsort -unique [lmap {match clock} [regexp -all -inline {\[at_mean_arrival\s+(\w+)\]} $text] {set clock}]]
 set template [regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[reference_of \1]}]
-if {$helper_lines != 1 || [llength $clocks] == 0} {
-  error "$source: expected one source of the helper and at least one at_mean_arrival, found $helper_lines and [llength $clocks]"
+if {$source_lines != 1 || [llength $clocks] == 0} {
+  error "$source: expected one source of the procedure file and at least one at_mean_arrival, found $source_lines and [llength $clocks]"
 }
 foreach word {signoff at_mean_arrival mean_clock_arrival clock_arrival} {
   if {[regexp -line "^\[^#\]*$word" $template line]} {
-    error "$source: '[string trim $line]' is left after the helper's calls are resolved"
+    error "$source: '[string trim $line]' is left after the procedure's calls are resolved"
   }
 }
 

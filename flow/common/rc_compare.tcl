@@ -55,7 +55,7 @@ foreach net [$block getNets] {
 close $handle
 
 # ---- estimate and slack ------------------------------------------
-# The SDC's helper places the port budgets at the clock tree's mean
+# The SDC's procedure places the port budgets at the clock tree's mean
 # arrival, so the parasitics must be in place before it is read, as
 # in sign-off.
 estimate_parasitics -global_routing -spef_file $out/base.spef
