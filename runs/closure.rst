@@ -259,9 +259,14 @@ than the mean at FF. A trace of ``u_ingress/in_data_q[144]``::
 The tree builder splits no long branch unless ``CTS_BUF_DISTANCE`` asks it to,
 which the next pass sets. The one hold miss is an input path that the ECO's
 estimate read at +0.3 ps. The ECO now gives every endpoint within 5 ps of a
-hold miss a delay cell where its setup slack can carry one; that version
-aborted twice in the session (a path end used after an insertion, and
-``get_property slack_max``) and has not run on this layout.
+hold miss a delay cell where its setup slack can carry one. That version
+aborted twice (a path end used after an insertion, and ``get_property
+slack_max``) before commit 4c2114f. Its run on the same closure lane, written
+to the variant ``eco2`` with the steps of ``make lane-eco-run``, added 42
+delay cells by hand, changed 485 cells and routed to 0 markers. Sign-off's
+slack and electrical checks (``lane_p3_eco2``, ``--only``) then pass at every
+corner: setup +0.02 ps at SS and hold +0.8 ps at FF. It has had no full run,
+and the views and GDS that the top holds are those of ``lane_eco_3``.
 
 10. Top
 =======

@@ -45,3 +45,4 @@ lane_eco_3,rse_lane,ECO on lane_route_3 with the wires kept,2.1 (sign-off),0,-0.
 top_cts_8,rse_top,clock tree (closure pass),-17.8 (flow view),-447.6,-126.8 (FF; 32 hold buffers),n/a,not routed,block 391.5 x 313.2,16ef519,closure.rst
 top_grt_4,rse_top,global route (closure pass),-9.2 (flow view),-13.7,-124.6 (FF; AXI corner mix),0,not routed,block 391.5 x 313.2,16ef519,closure.rst
 top_route_4,rse_top,detailed route and GDS (closure pass),-105.9 (sign-off),n/a,-186.2 (shift),0 (global route),0,block 391.5 x 313.2,16ef519,closure.rst
+lane_eco_4,rse_lane,ECO with hand-mended hold cells (variant eco2),0.02 (sign-off),0,0.8 (FF),n/a,0 (router),core 332.7 x 67.0,4c2114f,closure.rst

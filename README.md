@@ -72,7 +72,10 @@ The block is not signed off.
   passing, among them drc, lvs, ir, electrical, mutants, coverage and gate
   simulation. Two are open: slack, with one input path 0.8 ps short of hold at
   FF, and clocks, with port skew at TT (49.8 ps) and FF (55.2 ps) against
-  45.5 ps, while SS passes. The ECO closed setup and every slew miss.
+  45.5 ps, while SS passes. The ECO closed setup and every slew miss. The
+  ECO with hand-mended hold cells, run on the same lane as the variant
+  `eco2`, passes slack at every corner (`lane_p3_eco2`, `--only`: setup
+  +0.02 ps, hold +0.8 ps) and has had no full run yet.
 - The closure top was routed on that lane and judged before its ECO. Its clock
   insertion fell from 829 to 406 ps and its crossings now pass, but its own
   register tree spreads over 226 ps, and setup (-105.9 ps), slew, port skew
