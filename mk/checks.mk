@@ -10,14 +10,17 @@ CHECKS         := $(CURDIR)/build/checks
 CHECK_STAGE    ?= 6_final
 
 # ---- inputs --------------------------------------------------------
-# Each defaults to the level's final stage of the main run, and any
-# can be given on make's command line.
-CHECK_LANE_DB     ?= $(call LANE_RESULTS,$(LANE_WORK))/$(CHECK_STAGE).odb
-CHECK_TOP_DB      ?= $(call TOP_RESULTS,$(TOP_WORK))/$(CHECK_STAGE).odb
+# Each defaults to the level's final stage of the main run after its
+# ECO (the eco variant, CHECK_VARIANT), and any can be given on make's
+# command line. The scan chains are the base run's, which the ECOs
+# leave as they are.
+CHECK_VARIANT     ?= eco
+CHECK_LANE_DB     ?= $(CURDIR)/build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(CHECK_VARIANT)/$(CHECK_STAGE).odb
+CHECK_TOP_DB      ?= $(CURDIR)/build/rse_top/$(TOP_WORK)/results/asap7/rse_top/$(CHECK_VARIANT)/$(CHECK_STAGE).odb
 CHECK_LANE_CHAINS ?= $(call LANE_REPORTS,$(LANE_WORK))/scan_chains.rpt
 CHECK_TOP_CHAINS  ?= $(call TOP_REPORTS,$(TOP_WORK))/scan_chains.rpt
-CHECK_LANE_SPEF   ?= $(call LANE_RESULTS,$(LANE_WORK))/$(CHECK_STAGE).spef
-CHECK_TOP_SPEF    ?= $(call TOP_RESULTS,$(TOP_WORK))/$(CHECK_STAGE).spef
+CHECK_LANE_SPEF   ?= $(CHECK_LANE_DB:.odb=.spef)
+CHECK_TOP_SPEF    ?= $(CHECK_TOP_DB:.odb=.spef)
 CHECK_LANE_VIEWS  ?= $(TOP_LANE_VIEWS)
 CHECK_LANE_POWER  ?= build/signoff/rse_lane/power/instances.tsv
 CHECK_TOP_POWER   ?= build/signoff/rse_top/power/instances.tsv

@@ -6,12 +6,15 @@
 
 # A full run writes to the sign-off tool's own folder of each level,
 # where the top's check of its hardened lanes looks for the lane's
-# verdict. Every step runs, and the target fails if any failed.
+# verdict. Each level is signed off after its ECO, which repairs the
+# routed database (the eco variant, which both configurations judge),
+# and the top is built on the lane's views after the lane's ECO. Every
+# step runs, and the target fails if any failed.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory lane-final || status=1; \
+	$(MAKE) --no-print-directory lane-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

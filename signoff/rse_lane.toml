@@ -6,11 +6,12 @@ include = "signoff/rse_lane.limits.toml"
 design  = "designs/rse_lane.json"
 
 # ---- layout ------------------------------------------------------
-# A trial run in its own folder, or the ECO's variant, is judged with
-# -D work=FOLDER or -D variant=eco.
+# The signed-off layout is the one after the ECO (make lane-eco), in
+# the eco variant. A trial run in its own folder, or the layout before
+# its ECO, is judged with -D work=FOLDER or -D variant=base.
 [vars]
 work    = "main"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/rse_lane/$work/results/asap7/rse_lane/base/1_2_yosys.v"

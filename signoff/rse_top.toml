@@ -10,13 +10,16 @@ design   = "designs/rse_top.json"
 patience = 3
 
 # ---- lane views --------------------------------------------------
-# CI points lane_views at its own views with -D lane_views=..., and a
-# trial top in its own folder is judged with -D work=FOLDER.
+# The signed-off layouts of both levels are those after their ECOs
+# (make lane-eco, make top-eco), in the eco variants. CI points
+# lane_views at its own views with -D lane_views=..., a trial top in
+# its own folder is judged with -D work=FOLDER, and a top before its
+# ECO with -D variant=base.
 [vars]
 work       = "main"
-variant    = "base"
+variant    = "eco"
 lane_views = "build/rse_top/lane"
-lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/base/6_final.gds"
+lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/eco/6_final.gds"
 
 # ---- test logic --------------------------------------------------
 [[inserted]]
