@@ -34,7 +34,7 @@ export LANE_VIEWS      ?= $(TOP_ROOT)/build/rse_top/lane
 export LANE_LEF        ?= $(LANE_VIEWS)/rse_lane.lef
 export LANE_LIB_SLOW   ?= $(LANE_VIEWS)/rse_lane_slow.lib
 export LANE_LIB_FAST   ?= $(LANE_VIEWS)/rse_lane_fast.lib
-export LANE_GDS        ?= $(TOP_ROOT)/build/rse_lane/$(or $(LANE_WORK),main)/results/asap7/rse_lane/base/6_final.gds
+export LANE_GDS        ?= $(TOP_ROOT)/build/rse_lane/$(or $(LANE_WORK),main)/results/asap7/rse_lane/eco/6_final.gds
 
 # ---- top SRAMs ---------------------------------------------------
 TOP_RAMS                = fakeram_256x64 fakeram7_256x32
@@ -140,15 +140,18 @@ export TNS_END_PERCENT    = 100
 # off the tree and hang them on register-tree leaves after it, source
 # the SDC again with propagated clocks (the port budgets follow the
 # tree) and repair setup and hold. The top's hooks run around them:
-# clk_axi is left out of the build, the SRAMs hang on clk_regs, and
-# each lane clock pin gets delay buffers until the lane's registers
-# meet the mean arrival at the top's registers.
+# clk_axi is left out of the build, the SRAMs hang on a register leaf,
+# and the lanes' clock spine and the registers' roots get delay stages until
+# the lanes' registers meet the mean arrival at the top's registers.
 #
-# The top's registers spread over 195 ps at the slow corner with
-# clusters of 24 sinks within 40 um. The lane's smaller clusters and
-# level balance, which narrowed its spread, are used here too.
+# cts_pre.tcl splits the registers into the west column and the two
+# channels, each with a tree of its own. On the closure top's placement,
+# with placement parasitics and no repair, one tree over all registers
+# spread them over 144 ps (standard deviation 26 to 38 ps a region);
+# a tree a region with clusters of 20 within 25 um gave 7 to 20 ps, and
+# clusters of 10 within 15 um 6 to 10 ps in every region.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+                                -sink_clustering_size 10 -sink_clustering_max_diameter 15 \
                                 -root_buf BUFx16f_ASAP7_75t_L \
                                 -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -134,6 +134,90 @@ proc pin_names {iterms} {
   lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}
 }
 
+# ---- region balance ----------------------------------------------
+# cts_pre.tcl gave the west column, each channel and the AXI gate a
+# tree of their own. Each group's registers are found below its root,
+# and BUFx12 stages ahead of the earlier groups' roots bring every
+# group's mean to within half a stage of the latest one at SS.
+proc clock_group {iterm roots gate} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {$name eq $gate} {
+      return axi
+    }
+    if {[dict exists $roots $name]} {
+      return [dict get $roots $name]
+    }
+    set iterm [$inst getFirstInput]
+  }
+  return ""
+}
+
+set roots [dict create]
+set heads [dict create]
+foreach {region name} $::clock_region_roots {
+  dict set roots $name $region
+  dict set heads $region [[$block findInst $name] findITerm A]
+}
+dict set heads axi [[$block findInst $::clock_gate_inst] findITerm CLK]
+set members [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set group [clock_group $iterm $roots $::clock_gate_inst]
+  if {$group eq ""} {
+    utl::error FLW 964 "cts_post: [get_full_name $pin] is below no region root"
+  }
+  dict lappend members $group $pin
+}
+
+proc group_mean {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 965 "cts_post: no clock arrival at [llength $pins] registers of a region"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+for {set round 0} {$round < 16} {incr round} {
+  set means [dict create]
+  dict for {group pins} $members {
+    dict set means $group [group_mean $pins]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "cts_post: region means at SS [dict map {group mean} $means {format %.1f $mean}]"
+  set inserted 0
+  dict for {group mean} $means {
+    if {$mean >= $latest - 12.0} continue
+    set head [dict get $heads $group]
+    set inst [$head getInst]
+    lassign [$head getAvgXY] found x y
+    set name region_clock_delay_${group}_$round
+    insert_buffer -load_pins [get_pins [$inst getName]/[[$head getMTerm] getName]] \
+      -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    dict set heads $group [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+    incr inserted
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+  report_worst_slack -max
+}
+
 set spine_root [$block findInst lane_clock_spine]
 set register_loads {}
 foreach iterm [$root_net getITerms] {

@@ -501,6 +501,24 @@ dict for {name net} $dirty {
     incr ripped
   }
 }
+
+# On the third-pass top, routing only the 4,246 changed nets took the
+# detailed router 99 minutes and left 6 shorts at the lanes' west edge:
+# the routed neighbours held the M4 tracks into three lane pins, and the
+# router came down onto them through the lane's M5 and M6 blockage. The
+# last session therefore removes every signal wire, keeps the clock
+# wires, and the detailed router routes the signal nets afresh along
+# the new guides, as in the main flow (48 minutes on the closure top).
+if {$step eq "check"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
+  }
+}
 utl::info FLW 932 "ECO $step: $changed new or resized cells ([llength $added] new), $moved moved,\
   $ripped wires removed, [llength [unrouted_nets]] nets without a wire in all"
 
