@@ -60,8 +60,8 @@ and east, in um from the origin).
 =========================================== ====== ===== ====================== ==============
 Pins                                        Edge   Layer Span um                Spacing
 =========================================== ====== ===== ====================== ==============
-``clk``, ``clk_axi_en``, ``rst_n``,         north  M5    2.02 to 2.90           0.288
-``axi_rst_n``
+``clk``                                     west   M4    156.58 to 156.60       single pin
+``clk_axi_en``, ``rst_n``, ``axi_rst_n``    north  M5    2.02 to 2.62           0.288
 ``axi_*`` (except ``axi_rst_n``), ``irq``   north  M5    3.17 to 36.02          0.288
 ``pass_in[529:0]``                          north  M7    53.06 to 385.57        section 2.2
 ``pass_out[529:0]``                         south  M7    53.06 to 385.57        section 2.2
@@ -86,6 +86,11 @@ y = 237.60 to 308.88 (lane 0), 159.84 to 231.12, 82.08 to 153.36 and 4.32 to
 edge follows the lane's own pin placement, so a neighbour takes the exact
 positions from the abstract. Note that the lane's pins move from one lane
 layout to the next, and the block's west and east pins move with them.
+
+The ``clk`` pin sits on the west edge at the height of the channel between
+lanes 1 and 2, midway up the column of lane clock pins. The block's clock
+tree starts there: a buffer at the pin drives the lanes' clock spine and the
+roots of the top's register trees (section 3.2).
 
 2.2 Pass-through bus
 --------------------

@@ -131,7 +131,7 @@ endef
 define top_cts
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/cts.stamp \
 	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/3_place.odb $(call TOP_RESULTS,$(1))/3_place.sdc) \
-	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib $(TOP_SDC)) \
+	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib $(TOP_SDC) flow/rse_top/tree.sdc) \
 	  $(call TOP_FILES,flow/common/cts_pre.tcl flow/common/cts_post.tcl) \
 	  $(call TOP_FILES,flow/rse_top/cts_pre.tcl flow/rse_top/cts_post.tcl flow/rse_top/layer_rc.tcl) \
 	  $(call TOP_SETTINGS,design corners routing repair,clock tree) \

@@ -157,7 +157,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
-export CTS_SDC_FILE           = $(TOP_FLOW_DIR)/flow.sdc
+export CTS_SDC_FILE           = $(TOP_FLOW_DIR)/tree.sdc
 export CTS_SRAM_MASTERS       = fakeram*
 export CTS_SRAM_CLOCK_PIN     = clk
 

@@ -39,8 +39,8 @@ source $::env(COMMON_FLOW_DIR)/cts_pre.tcl
 # at their roots. The builder's own latency balance, which put eleven
 # delay buffers ahead of the AXI gate and left the AXI registers 130 ps
 # late, is turned off (-delay_buffer_derate 0).
-proc top_clock_region {x y lane_x mid_y} {
-  if {$x < $lane_x} {
+proc top_clock_region {x y west_x mid_y} {
+  if {$x < $west_x} {
     return west
   }
   if {$y < $mid_y} {
@@ -61,6 +61,11 @@ foreach inst [$block getInsts] {
   }
 }
 set mid_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+
+# The channels' first 30 um join the west column's tree. Taken into the
+# channels' trees, their registers hung on leaves 60 to 90 um from the
+# last branch point and came out 25 to 46 ps after the channel's mean.
+set west_x [expr {$lane_x + round(30.0 * $dbu)}]
 set clock_net [[$block findBTerm clk] getNet]
 set groups [dict create]
 set gates {}
@@ -72,7 +77,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  dict lappend groups [top_clock_region $x $y $lane_x $mid_y] [list $iterm $x $y]
+  dict lappend groups [top_clock_region $x $y $west_x $mid_y] [list $iterm $x $y]
 }
 if {[llength $gates] != 1 || [dict size $groups] != 3} {
   utl::error FLW 963 "cts_pre: expected one clock gate and three register regions,\
