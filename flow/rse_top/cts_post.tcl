@@ -138,7 +138,8 @@ proc pin_names {iterms} {
 # cts_pre.tcl gave the west column, each channel and the AXI gate a
 # tree of their own. Each group's registers are found below its root,
 # and BUFx12 stages ahead of the earlier groups' roots bring every
-# group's mean to within half a stage of the latest one at SS.
+# group's mean to within half a stage of the latest group's mean as
+# built, at SS.
 proc clock_group {iterm roots gate} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [[$iterm getNet] getFirstOutput]
@@ -192,12 +193,15 @@ proc group_mean {pins} {
 
 estimate_parasitics -placement
 report_worst_slack -max
+set latest ""
 for {set round 0} {$round < 16} {incr round} {
   set means [dict create]
   dict for {group pins} $members {
     dict set means $group [group_mean $pins]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
   puts "cts_post: region means at SS [dict map {group mean} $means {format %.1f $mean}]"
   set inserted 0
   dict for {group mean} $means {
