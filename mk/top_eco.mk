@@ -9,13 +9,15 @@
 # variant, whose detailed route, fill, final report and GDS follow in
 # the stock steps. The timer holds one mode at a time, so eco.tcl runs
 # in three sessions (func, shift, check), each on the database of the
-# one before. Every step runs on 4 threads, so that its runs repeat
-# exactly.
+# one before. The repair sessions run on 4 threads and the detailed
+# route and the steps after it on 8, as in the main flow, so that the
+# runs repeat exactly.
 TOP_ECO_WORK    ?= $(TOP_WORK)
 TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/eco
 TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/eco
 TOP_ECO_SPEF     = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_base.spef
 TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=eco
+TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),8,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=eco
 
 # $(1) work folder, $(2) lane views
 define top_eco
@@ -55,4 +57,4 @@ top-eco-run: $(TOP_ECO_SPEF)
 	$(call top_eco_session,func,$(call TOP_RESULTS,$(TOP_ECO_WORK))/6_final.odb,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_func.odb)
 	$(call top_eco_session,shift,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_func.odb,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_shift.odb)
 	$(call top_eco_session,check,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_shift.odb,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/5_1_grt.odb)
-	$(TOP_ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(TOP_ECO_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -265,8 +265,19 @@ slack_max``) before commit 4c2114f. Its run on the same closure lane, written
 to the variant ``eco2`` with the steps of ``make lane-eco-run``, added 42
 delay cells by hand, changed 485 cells and routed to 0 markers. Sign-off's
 slack and electrical checks (``lane_p3_eco2``, ``--only``) then pass at every
-corner: setup +0.02 ps at SS and hold +0.8 ps at FF. It has had no full run,
-and the views and GDS that the top holds are those of ``lane_eco_3``.
+corner: setup +0.02 ps at SS and hold +0.8 ps at FF.
+
+Its full run, ``lane_signoff_7`` (configuration of commit f4c8562, recorded in
+``runs/signoff.csv``), reads SIGNOFF OPEN with 27 checks passed and clocks
+open: setup +0.018 ps at SS, hold +0.84 ps at FF, IR 0.48% on VDD and VSS,
+59.26 mW, clock slew 59.0 ps at TT, and port skew 43.3 ps at SS, 50.0 ps at
+TT and 55.4 ps at FF (at most 45.5). The own checks on the same layout
+(``make check-scan-lane check-clock-slew-lane check-layout-lane`` and
+``check-reset-lane`` with ``CHECK_RESET_SOURCE=netlist``) passed: 17 chains
+shift 11,216 flops in 956 cycles, clock slew 12 of 12 (worst 59.3 ps, shift
+mode at TT), layout 16 of 16, and the netlist reset simulation 2 of 2. The
+closure top of section 12 holds this lane's views (written from its layout,
+one corner a session) and its GDS.
 
 10. Top
 =======
@@ -345,7 +356,87 @@ band. The tool therefore hangs each lane's current on one point of each strap,
 and the own combined map, which spreads it over the lane's supply vias, stands
 in for it (``runs/ir_map.rst``).
 
-12. Not run and open
+12. Top register tree by region
+===============================
+
+12.1 Cause
+----------
+
+Timed with sign-off's extraction of the closure top (``top_p4``) by a script
+that walks each register's clock path, the register tree had a clean H-tree
+down to sixteen last branch points (336 to 359 ps at SS), and then leaf
+buffers whose outputs spread from 371 to 507 ps. The builder spreads the last
+branch points evenly over the bounding box of all top registers, which is the
+whole block, and gives each an equal share of leaf clusters (14, the log's
+"Sinks per sub-region"). The registers sit in the west column and in the two
+channels that run east between lanes 0 and 1 and lanes 2 and 3, so branch
+points over the lanes drove leaves up to 210 um away: ``clkbuf_4_10`` at
+(243.9, 154.4) drove 13 leaves along the channel at y = 79.9 from x = 187 to
+380 um, whose inputs arrived 91 to 131 ps after its output. The AXI registers
+sat behind eleven delay buffers that the builder's own latency balance put
+ahead of the AXI gate, 130 ps after the core registers.
+
+12.2 Trees tried at placement
+-----------------------------
+
+The clock tree alone was built on the closure top's placement, with placement
+parasitics and no repair, and each region's arrivals read at SS.
+
+============================================ ========= ========= ========= =========
+Tree                                         West sd   North sd  South sd  All
+============================================ ========= ========= ========= =========
+One tree, clusters of 20 within 25 um         26.0 ps   37.8 ps   34.0 ps  442 to 586 ps
+A tree a region, clusters of 20 within 25 um   6.9 ps   19.6 ps   10.2 ps  191 to 428 ps
+A tree a region, clusters of 10 within 15 um   6.2 ps    6.9 ps   10.0 ps  191 to 410 ps
+============================================ ========= ========= ========= =========
+
+``flow/rse_top/cts_pre.tcl`` now gives the west column and each channel a
+root buffer and a net of their own, and the builder makes a tree for those
+nets and the AXI gate's output only (``-clk_nets``), with clusters of 10
+within 15 um and its latency balance off (``-delay_buffer_derate 0``).
+``flow/rse_top/cts_post.tcl`` then puts BUFx12 stages ahead of the earlier
+regions' roots and of the AXI gate until each region's mean at SS lies within
+half a stage of the latest region's mean as built, before the lanes and the
+top are balanced at the common root as before.
+
+12.3 Two passes to global route
+-------------------------------
+
+``build/rse_top/pass5`` (commit 72d6fc6 with the region balance of ddc9064)
+split the regions at the lanes' west edge. Its north channel's first leaves,
+which drive the pass-through stage 0 registers at x = 52 to 77 um, hung 60 to
+90 um from their branch point and came out 25 to 46 ps after that region's
+mean. ``build/rse_top/pass6`` (commit ddc9064) starts from the same placement
+and gives the channels' first 30 um to the west column's tree. Both passes
+take the flow's repairs off the paths between ``clk`` and ``clk_axi`` after
+the tree (``flow/rse_top/tree.sdc``): with both corners in one session the
+flow had read hold misses on 1,496 endpoints there, at -93.6 ps, and set out
+to buffer them.
+
+=================================== ================= ================= =================
+Figure at SS (flow, two corners)    Closure (pass4)   pass5             pass6
+=================================== ================= ================= =================
+Top registers after the tree        n/a               418.9 to 520.9    442.3 to 487.9
+Top registers at global route       n/a               429.9 to 509.8    430.7 to 484.3
+Mean, lane clock pins at GRT        n/a               126.3 ps          128.5 ps
+Hold buffers, tree and GRT          32 and n/a        5 and 208         1,657 and 78
+Global route, setup                 -9.2 ps (3)       -0.1 ps (1)       -13.3 ps (1)
+Global route, hold at FF            -124.6 ps (58)    -16.5 ps (1)      +10.0 ps
+Global route wire length            542,644 um        548,208 um        536,143 um
+Global route overflow               0                 0                 0
+=================================== ================= ================= =================
+
+The 1,657 hold buffers of pass6 sit on ``pass_in`` into the stage 0
+registers. Timed at FF alone after the tree, the channels' trees arrive 25 to
+30 ps after the west column's (north 308.5 ps, south 312.6 ps, west 283.5
+ps), whose registers hold the reference of the port budgets: the delay stages
+that balance the regions at SS are cells, and the channels' own insertion is
+mostly wire from the clock pin to the channel's root (one repeater there
+takes 74 ps), which shrinks less than cells do at FF. At SS the regions agree.
+pass6 was taken on to detailed routing, and pass5's detailed route was
+stopped to keep the memory for one.
+
+13. Not run and open
 ====================
 
 - The top's full sign-off run on the closure top, and the top's ECO on it.

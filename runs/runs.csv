@@ -46,3 +46,8 @@ top_cts_8,rse_top,clock tree (closure pass),-17.8 (flow view),-447.6,-126.8 (FF;
 top_grt_4,rse_top,global route (closure pass),-9.2 (flow view),-13.7,-124.6 (FF; AXI corner mix),0,not routed,block 391.5 x 313.2,16ef519,closure.rst
 top_route_4,rse_top,detailed route and GDS (closure pass),-105.9 (sign-off),n/a,-186.2 (shift),0 (global route),0,block 391.5 x 313.2,16ef519,closure.rst
 lane_eco_4,rse_lane,ECO with hand-mended hold cells (variant eco2),0.02 (sign-off),0,0.8 (FF),n/a,0 (router),core 332.7 x 67.0,4c2114f,closure.rst
+lane_signoff_7,rse_lane,full sign-off recorded (closure pass after the hand-mended ECO),0.02 (sign-off),0,0.8 (FF),n/a,0,core 332.7 x 67.0,f4c8562,closure.rst
+top_cts_9,rse_top,clock tree (a tree a region; pass5),-51.9 (flow view),-2444.9,7.2 (FF; 5 hold buffers),n/a,not routed,block 391.5 x 313.2,72d6fc6,closure.rst
+top_grt_5,rse_top,global route (a tree a region; pass5),-0.1 (flow view),-0.1,-16.5 (FF; 208 hold buffers),0,not routed,block 391.5 x 313.2,72d6fc6,closure.rst
+top_cts_10,rse_top,clock tree (channels' first 30 um in the west tree; pass6),-51.2 (flow view),-3504.3,9.5 (FF; 1657 hold buffers),n/a,not routed,block 391.5 x 313.2,ddc9064,closure.rst
+top_grt_6,rse_top,global route (channels' first 30 um in the west tree; pass6),-13.3 (flow view),-13.3,10.0 (FF; 78 hold buffers),0,not routed,block 391.5 x 313.2,ddc9064,closure.rst
