@@ -38,7 +38,7 @@ ci:
 # them scaled down, so the committed pictures are remade from here.
 RECORD_IMAGES := runs/images
 LANE_IMAGES    = build/rse_lane/$(LANE_WORK)/reports/asap7/rse_lane/$(or $(LANE_VARIANT),base)
-TOP_IMAGES     = build/rse_top/$(TOP_WORK)/reports/asap7/rse_top/base
+TOP_IMAGES     = build/rse_top/$(TOP_WORK)/reports/asap7/rse_top/$(or $(TOP_VARIANT),base)
 
 .PHONY: record-images
 record-images:

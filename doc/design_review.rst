@@ -185,6 +185,10 @@ pass (run record of the closure pass) carries every fix.
        buffer at each level's clock port, the lane's gate tree brought up to
        its free registers, a BUFx16f spine to the lane pins balanced against
        the top's register tree at its root, the clock pin moved beside both.
+       Then, since one tree over the top's registers spread them over 226 ps,
+       a tree for each region (the west column, each channel and the AXI
+       gate), balanced by delay stages at the regions' roots, with the tree
+       builder's own latency balance off.
      - ``flow/common/ocv_share.tcl``, sign-off ``clocks`` and ``slack``
    * - C2
      - Repair at placement and global route worked on an estimate far kinder

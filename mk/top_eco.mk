@@ -10,14 +10,15 @@
 # the stock steps. The timer holds one mode at a time, so eco.tcl runs
 # in three sessions (func, shift, check), each on the database of the
 # one before. The repair sessions run on 4 threads and the detailed
-# route and the steps after it on 8, as in the main flow, so that the
-# runs repeat exactly.
+# route and the steps after it on 12, since its last session routes
+# every signal net again; each count is fixed, so that the runs repeat
+# exactly.
 TOP_ECO_WORK    ?= $(TOP_WORK)
 TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/eco
 TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/eco
 TOP_ECO_SPEF     = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_base.spef
 TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=eco
-TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),8,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=eco
+TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),12,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=eco
 
 # $(1) work folder, $(2) lane views
 define top_eco
