@@ -436,6 +436,70 @@ takes 74 ps), which shrinks less than cells do at FF. At SS the regions agree.
 pass6 was taken on to detailed routing, and pass5's detailed route was
 stopped to keep the memory for one.
 
+13. Rebuild from an empty build folder
+======================================
+
+The machine that held every build folder was replaced, so both levels were
+built again from the committed flow (commit 0d9e950) in an empty
+``build/``, with the targets that ``make signoff`` runs and their default work
+folders (``build/rse_lane/main``, ``build/rse_top/main``). Each stage keeps
+its thread count, so the rebuild should repeat the closure runs exactly.
+
+``make lane-eco`` took 85 min 48 s from synthesis to the ECO's GDS. Its
+figures match the closure lane's at each stage:
+
+=================================== ========================= =========================
+Figure                              Closure lane (pass3)      Rebuild (main)
+=================================== ========================= =========================
+Cells after placement               51,680                    51,680
+Global route hold buffers           3                         3
+Detailed route markers              0                         0
+ECO: new or resized cells           485                       485
+ECO: delay cells added by hand      42                        42
+Port skew before the ECO, TT / FF   49.8 / 55.2 ps            49.7 / 55.1 ps
+=================================== ========================= =========================
+
+The port skew of the rebuild comes from ``signoff --only clocks`` on its base
+variant (``lane_main_clocks``); the closure lane's from ``lane_signoff_6``,
+which judged the same tree. The rebuilt lane's full sign-off is
+``lane_signoff_8`` (section 14).
+
+14. Lane port registers: a third tree
+=====================================
+
+The lane's port skew has missed in three trees. The last two meet it at SS
+and miss it at TT and FF:
+
+================================================ ============================ =====================
+Tree                                             Port skew (at most 45.5 ps)  Run
+================================================ ============================ =====================
+BUFx4 and BUFx8 (second pass)                    64.7 ps at the worst corner  ``lane_signoff_5``
+BUFx12 and BUFx16f, clusters of 14 within 18 um  50.0 ps TT, 55.4 ps FF       ``lane_signoff_7``
+The same with ``-distance_between_buffers 30``   52.7 ps TT, 57.3 ps FF       ``lane_p4_clocks``
+================================================ ============================ =====================
+
+The third tree (``build/rse_lane/pass4``, the closure lane's flow with only
+the tree builder's buffer distance set, judged on its routed layout before
+the ECO) gained a level on every path of the register tree (depth 6 to 7,
+against 5 to 6 in the builder's report), its mean at FF rose from 219.0 to
+224.3 ps, and the west-end registers still came last: 115 port registers lie
+over the limit at TT (43 in the closure tree) and 159 at FF (79), the worst
+again an ingress input register (``u_ingress/in_data_q[78]``, 57.3 ps after
+the mean at FF), and 5 register clock pins see 75.0 ps of slew at TT (at most
+60). Its global route held the same 0 overflow with 2,847 um more wire. The
+change was not taken.
+
+The last two trees miss where cells speed up more than wires do: the ingress
+input registers sit at the lane's west end, at the far end of the tree's
+longest branches, and the part of their insertion that is wire (80 ps at FF
+from the parent's output to the leaf's output over a 50 um feed, section 9)
+shrinks less from SS to FF than the cell part of the mean, which is why SS
+passes and FF misses by the most. The fix that follows from it is to give the
+port registers of each edge a branch of their own, balanced at FF as well as
+at SS, which the tree builder cannot be asked for; ``rse_lane:clocks`` stands
+in ``signoff/pending`` with the best figure (``lane_signoff_8``) and this
+cause.
+
 13. Not run and open
 ====================
 
