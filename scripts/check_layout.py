@@ -155,13 +155,13 @@ foreach net [$block getNets] {
 # its net, which a top's pins are placed level with.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
+  for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} {
         puts "PINLINK [$bterm getName] [$inst getName] [[$iterm getMTerm] getName] [box [$iterm getBBox]]"
-      } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isInputSignal] == [expr {[$bterm getIoType] eq "INPUT"}]} {
+      } elseif {[regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]] && [$iterm isInputSignal] == [expr {[$bterm getIoType] eq "INPUT"}]} {
         set other [expr {[$iterm isInputSignal] ? [$inst getFirstOutput] : [$inst getFirstInput]}]
         if {$other ne "NULL"} { set next [$other getNet] }
       }

@@ -147,6 +147,43 @@ write_db {folder / 'stray_stage.odb'}
             "--report", folder / "layout_top/summary.txt"]
 
 
+def hold_cell_to_wrong_lane(folder):
+    """The placed top with a hold delay cell on fill0_chunk[2] whose
+    output feeds lane 1's pin instead of lane 0's."""
+    script = folder / "wrong_lane.tcl"
+    script.write_text(f"""read_db {TOP_DB}
+set block [ord::get_db_block]
+set net [[$block findBTerm {{fill0_chunk[2]}}] getNet]
+set pin ""
+while {{$pin eq ""}} {{
+  set next ""
+  foreach iterm [$net getITerms] {{
+    set inst [$iterm getInst]
+    if {{[$inst getName] eq "u_lane0"}} {{
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+    }} elseif {{[$iterm isInputSignal]}} {{
+      set next [[$inst getFirstOutput] getNet]
+    }}
+  }}
+  if {{$pin eq ""}} {{ set net $next }}
+}}
+set hold [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L] stray_hold]
+[$hold findITerm A] connect $net
+set out [odb::dbNet_create $block stray_hold_net]
+[$hold findITerm Y] connect $out
+set other [[$block findInst u_lane1] findITerm $pin]
+$other disconnect
+$other connect $out
+write_db {folder / 'wrong_lane.odb'}
+""")
+    subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4", script],
+                   capture_output=True, timeout=600, check=True)
+    return ["check_layout.py", "--level", "top", "--odb", folder / "wrong_lane.odb",
+            "--config", ROOT / "flow/rse_top/config.mk", "--targets", SCRIPTS / "check_layout_top.toml",
+            "--report", folder / "layout_top/summary.txt"]
+
+
 def no_clock_tree(folder):
     """The placed lane, whose clock net has no tree yet."""
     return ["clock_slew.py", "--level", "lane", "--odb", LANE_DB, "--modes", "func", "--corners", "typical",
@@ -187,6 +224,7 @@ CASES = [
     ("flat_timing", slow_crossing, "FAIL  func slow: setup WNS"),
     ("flat_timing_rc", unannotated_lane_net, "FAIL  func slow: 4 loaded nets unannotated"),
     ("check_layout", stray_stage_cell, "outside the channel"),
+    ("check_layout_link", hold_cell_to_wrong_lane, "with no pin of their lane on the net: ['fill0_chunk[2]'"),
     ("clock_slew", no_clock_tree, "sinks over"),
     ("ir_map", stacked_drop, "over the limit of"),
 ]

@@ -547,6 +547,21 @@ if {$step eq "shift"} {
   close $listing
 }
 
+# The check session held the shift round's cells with set_dont_touch,
+# and the database keeps that mark, so global_connect skipped them:
+# top_signoff_4 found their 420 supply pins on no net. The mark comes
+# off before every session's new cells are tied to the supplies.
+if {$step eq "check"} {
+  set listing [open $::env(ECO_KEEP)]
+  foreach name [split [read $listing] \n] {
+    if {$name ne "" && ![string match #* $name]} {
+      unset_dont_touch [get_cells $name]
+    }
+  }
+  close $listing
+}
+global_connect
+
 # The next session, or the detailed route of the eco variant, follows.
 orfs_write_db $::env(ECO_OUT)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
