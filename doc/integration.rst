@@ -21,10 +21,11 @@ to the parent by its pins, its M9 supply straps and the bumps over it. The
 ports, their protocols and the registers are specified in the interface
 document (Afognak-RSE interface, sections 2 and 3).
 
-The figures in this document come from the current final layouts, the lane of
-run ``lane_route_2`` and the top of run ``top_route_3``, as sign-off measured
-them in runs ``lane_signoff_5`` and ``top_signoff_2``. Clock insertion delays
-and currents will change with the next layouts and will then be given again.
+The figures in this document come from the current final layouts, the lane
+after its ECO (``lane_eco_5``) and the top after its ECO (``top_eco_1``), as
+sign-off measured them in runs ``lane_signoff_9`` and ``top_signoff_4``,
+except where a row names another run. Clock insertion delays and currents
+will change with the next layouts and will then be given again.
 The SRAMs have typical timing views only and their power is taken from their
 stated figures, so every figure that passes through an SRAM is an estimate.
 
@@ -147,21 +148,24 @@ measured from the ``clk`` pin at each corner. Each register's arrival is
 taken midway between its early and late arrival, and the SRAMs are left out.
 A neighbour that exchanges data with the block balances its own registers
 against these figures, because the port budgets count from them (section 5.2).
-The figures are those of sign-off run ``top_signoff_2`` on ``top_route_3``.
+The figures are those of sign-off run ``top_signoff_4`` on the top after its
+ECO (``top_eco_1``).
 
 ============== =============== ============ ============ ============
 Clock          Mode            SS ps        TT ps        FF ps
 ============== =============== ============ ============ ============
-``clk``        func            704.0        534.4        439.0
-``clk_axi``    func            527.8        390.2        312.6
-``clk``        shift           700.0        531.1        436.1
+``clk``        func            419.5        320.1        264.8
+``clk_axi``    func            423.1        317.0        257.9
+``clk``        shift           419.6        320.1        264.7
 ============== =============== ============ ============ ============
 
-The AXI registers are clocked about 176 ps ahead of the core registers at SS,
-because they hang on a small tree of their own behind the AXI clock gate. Within each
-lane the registers sit 406.5 ps (SS), 297.5 ps (TT) and 238.1 ps (FF) after
-the lane's clock pin (``lane_signoff_5``). The top's delay buffers ahead of
-each lane clock pin place the lanes' registers at the mean of the top's own.
+The AXI registers sit within 4 ps of the core registers at SS: the top's
+register tree is built a region at a time (the west column, the two channels
+and the AXI gate's branch), and delay stages at the region roots bring the
+regions' means together. Within each lane the registers sit 338.7 ps (SS),
+261.8 ps (TT) and 219.8 ps (FF) after the lane's clock pin
+(``lane_signoff_9``), and the lanes' clock pins hang on a BUFx16f spine from
+the block's clock pin.
 
 The clock pin's load and the arcs of the timing models include the whole
 tree, since the views were written with propagated clocks.
@@ -265,16 +269,17 @@ IR limit is 3% of 0.7 V at 1.25 times this peak.
 =========================== ============ ============ =====================
 Part                        Power        Current      Run
 =========================== ============ ============ =====================
-Block at peak               262.6 mW     375 mA       ``top_signoff_2``
-Block at 1.25 times peak    328.3 mW     469 mA       ``top_signoff_2``
-One lane at peak            57.6 mW      82.3 mA      ``lane_signoff_5``
-Top's own logic and SRAMs   32.1 mW      45.9 mA      ``top_signoff_2``
-Each VDD bump, mean at peak              13.4 mA      ``top_signoff_2``
+Block at peak               272.8 mW     390 mA       ``lane_signoff_9``, ``top_signoff_4``
+Block at 1.25 times peak    341.0 mW     487 mA       ``lane_signoff_9``, ``top_signoff_4``
+One lane at peak            59.3 mW      84.7 mA      ``lane_signoff_9``
+Top's own logic and SRAMs   35.7 mW      51.1 mA      ``top_signoff_4``
+Each VDD bump, mean at peak              13.9 mA      28 bumps
 =========================== ============ ============ =====================
 
-The own combined IR map reads 17.75 mV (2.54%) at 1.25 times peak at the worst
-point, in lane 0 on VDD, of which the top's grid takes 15.40 mV (``make
-check-ir-map`` on ``top_route_3``).
+The own combined IR map reads 19.24 mV (2.75%) at 1.25 times peak at the worst
+point, in lane 0 on VDD, of which the top's grid takes 14.91 mV (``make
+check-ir-map`` on the final layouts, run record of the combined IR drop,
+section 5).
 
 7. Scan
 =======

@@ -105,7 +105,7 @@ check-layout-lane:
 # for every lane at its place in the top. The power tables are those
 # of the levels' sign-off power checks, and the top's exists only
 # after the top's full sign-off run.
-check-ir-map:
+check-ir-map: top-bumps
 	python3 scripts/ir_map.py --lane-odb $(CHECK_LANE_DB) --top-odb $(CHECK_TOP_DB) \
 	  --lane-power $(CHECK_LANE_POWER) --top-power $(CHECK_TOP_POWER) --bumps $(CHECK_TOP_BUMPS) \
 	  --out $(CHECKS)/ir_map

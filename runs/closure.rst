@@ -461,8 +461,32 @@ Port skew before the ECO, TT / FF   49.8 / 55.2 ps            49.7 / 55.1 ps
 
 The port skew of the rebuild comes from ``signoff --only clocks`` on its base
 variant (``lane_main_clocks``); the closure lane's from ``lane_signoff_6``,
-which judged the same tree. The rebuilt lane's full sign-off is
-``lane_signoff_8`` (section 14).
+which judged the same tree.
+
+The rebuilt lane after its ECO had two full runs with ``--record``. Both wrote
+the same 14 figures as ``lane_signoff_7``, so ``runs/signoff.csv`` did not
+change: setup +0.018 ps at SS, hold +0.84 ps at FF, 48,660 synthesized cells,
+569,029 um of wire and 59.26 mW. Both read port skew 43.4 ps at SS, 50.0 ps at
+TT and 55.4 ps at FF, clock slew 59.3 ps at TT, IR drop 0.48% on VDD and VSS,
+mutants 29 of 30 and 19 of 20, and coverage 100% of lines and branches.
+
+=================== ================================ ==================================
+Run                 Verdict                          Open or failed
+=================== ================================ ==================================
+``lane_signoff_8``  SIGNOFF FAIL, 26 passed          clocks open; rtl failed
+``lane_signoff_9``  SIGNOFF OPEN, 27 passed          clocks open
+=================== ================================ ==================================
+
+In ``lane_signoff_8`` the rtl check's random comparison reported 541
+differences from the RTL, the first on ``u_egress.tx_data_q[100]`` in cycle 0,
+over 34,812 compare points, of which the proof left 6
+(``u_parking.released_count[0]`` to ``[5]``) to the random runs. The same check
+alone on the same netlist and RTL (``lane_rtl_2``, ``--only rtl``) and in the
+full run ``lane_signoff_9`` counted 34,950 compare points, left the same 6 to
+the random runs, and passed, as it did in ``lane_signoff_7`` on the same
+layout. ``lane_signoff_8`` ran beside the top's detailed route and the lane's
+own checks; what made its count of compare points differ was not found, and
+the failure is listed as a miss of that run.
 
 14. Lane port registers: a third tree
 =====================================
@@ -500,19 +524,161 @@ at SS, which the tree builder cannot be asked for; ``rse_lane:clocks`` stands
 in ``signoff/pending`` with the best figure (``lane_signoff_8``) and this
 cause.
 
-13. Not run and open
+15. Top after its ECO
+=====================
+
+15.1 Rebuild and route
+----------------------
+
+``make top-eco`` built the top in ``build/rse_top/main`` on the rebuilt
+lane's views (written from its ECO'd layout, one corner a session) in 159 min
+19 s, from synthesis to the ECO's GDS. Up to global route it repeats pass6 of
+section 12.3 (536,143 um of wire, 78 hold buffers, no overflow). Its detailed
+route took 75 min on 8 threads and left one marker, as pass6 did: a short on
+M6 at (51.84, 300.03) um, where ``net2346``, the input buffer from a south
+``scan_in`` port to ``u_lane0/scan_in[14]``, comes down through the lane's
+M5 and M6 obstruction at its west edge.
+
+15.2 ECO
+--------
+
+The ECO (``flow/rse_top/eco.tcl``) works on the extracted base layout in three
+sessions: the function mode, the shift mode with the function mode's changes
+held, and a check of the function mode after both, which then removes every
+signal wire so that detailed routing starts again from the global route (the
+clock wires are kept). Figures are the ECO's own, at SS for setup and FF for
+hold, with extracted parasitics on untouched nets and global-route estimates
+on the rest.
+
+=============================== ================== =================== ==================
+Session                         Setup at SS        Hold at FF          Slew misses
+=============================== ================== =================== ==================
+Function, before                -100.8 ps          -15.8 ps            908
+Function, after                 -20.4 ps           -1.6 ps             0
+Shift, before                   +4,747.6 ps        -46.3 ps (SS -62.1) 0
+Shift, after                    +4,747.6 ps        +5.0 ps (SS +13.9)  0
+Function, after both            -23.9 ps           +3.7 ps             0
+=============================== ================== =================== ==================
+
+The function session changed 893 cells (739 new, among them 100 delay cells
+placed by hand on hold endpoints) and the shift session added 210; the last
+session left the function mode's setup miss to sign-off. Detailed routing of
+all 30,177 signal nets took 43 min on 12 threads and ended with 0 markers, so
+the lane-edge short of the base route is gone.
+
+15.3 Sign-off
+-------------
+
+``top_signoff_4`` is the full run of the top after its ECO, on the rebuilt
+lane's views and GDS, with ``--record`` (configuration of commit 9a5ea6a).
+``top_signoff_3``, the full run of pass6's layout before its ECO, was cut off
+when the machine was replaced; its timing had finished, and the ECO's own
+figures before its repairs (-100.8 ps, 908 slew misses) equal that layout's,
+so its figures serve as the column before the ECO.
+
+=================================== ===================== =====================
+Figure                              Before the ECO        After the ECO
+                                    (``top_signoff_3``)   (``top_signoff_4``)
+=================================== ===================== =====================
+Setup at SS                         -100.8 ps (1,402)     -37.5 ps (13)
+Output setup at SS                  -30.8 ps              -28.8 ps (1)
+Hold at FF                          -15.2 ps (181)        -1.2 ps (9)
+Hold in shift                       -63.3 ps              -1.3 ps at FF (10)
+Slew over 0.32 ns                   872 pins, 0.49 ns     2 pins, 0.325 ns
+Port skew at SS                     n/a                   51.8 ps (20 of 1,075)
+Routing markers                     1                     0
+=================================== ===================== =====================
+
+The run took 72 min 55 s and reads SIGNOFF FAIL with 23 checks passing
+(among them drc, lvs, equiv, rtl, crossings, power, routing, bench, mutants
+28 of 30 and 17 of 20, coverage 99.7% of lines and 99.8% of branches, and
+gate simulation); grid and levels failed, and ir, slack, clocks and
+electrical are open. Clock slew is 45.5 ps at TT and port skew passes at TT
+and FF; at SS it misses by 6.3 ps (51.8 ps). The levels check
+failed because it read the lane's sign-off folder at the start of the run,
+while ``lane_signoff_9`` was rewriting it; run again alone afterwards
+(``top_levels``, ``--only levels``) it reads OPEN, since the lane is open.
+The mutants that survived (among them ``u_top_bist.busy`` and
+``u_tracker.fin_valid`` stuck at 1) want better tests, which have not been
+written.
+
+The worst setup path starts at lane 0's tracker request
+(``u_lane0/trk_req_chunk[1]``), which leaves the lane pin 508.6 ps after the
+lane's clock pin (146.7 ps), and passes 16 cells, four repair buffers and an
+inverter among them, of the tracker's one-cycle lookup into
+``u_tracker.ready[0]``, whose clock arrives at 389.1 ps: the lookup's depth
+behind the lane's output is the cause, which the ECO could not buy back by
+sizing. The output miss is a lane scan output routed to the south ports, and
+the hold misses are ring inputs into lane 0 that the ECO's estimate read at
++3.7 ps before detailed routing routed every signal net again.
+
+``grid`` failed on 420 supply pins on no net: the 210 hold cells that the
+ECO's shift session added. The check session holds them with
+``set_dont_touch``, the database keeps that mark, and ``global_connect``, run
+in the stock steps after the ECO, skips marked cells (ODB-0383). Commit
+f59ef62 takes the mark off and ties every session's new cells to the
+supplies; its check session, run alone on the same shift-session database,
+left 0 open supply pins. The same fault stopped the IR analysis (``ir``: the
+current of those cells cannot be counted), so the ``tool:`` row of the top's
+IR analysis could not be tried again.
+
+15.4 Own checks on the final layouts
+------------------------------------
+
+==================================== ============================================ ==========
+Check                                Result                                       Verdict
+==================================== ============================================ ==========
+``make check-scan-lane``             17 chains shift 11,216 flops in 956 cycles    pass (3/3)
+``make check-scan-top``              78 chains shift 48,954 flops in 956 cycles    pass (3/3)
+``make check-clock-slew-lane``       worst 59.3 ps at TT, both modes               pass (12/12)
+``make check-clock-slew-top``        worst 49.8 ps at TT on 4,099 top sinks        pass (12/12)
+``make check-layout-lane``           16 targets                                    pass (16/16)
+``make check-layout-top``            37 targets                                    pass (37/37)
+``make check-reset-lane``            RTL 3/3, final netlist 2/2                    pass
+``make check-reset-top``             RTL 3/3, final netlist 2/2                    pass
+``make handoff-check``               2 modes at 3 corners against sign-off         pass
+``make check-flat-timing``           setup -198.6 ps at SS, hold -22.7 ps at FF     fail (43/46)
+``make check-ir-map``                2.75% (u_lane0, VDD) at 1.25 times peak       pass (29/29)
+==================================== ============================================ ==========
+
+The top's layout check first read 36 of 38: its configuration still put
+``clk`` on the north edge, where it stood before commit 473aa76 moved it to
+the west edge, and it followed a port to its lane pin through buffers only,
+not through the ECO's hold delay cells on ring and fill inputs. Commit f59ef62
+puts ``clk`` on the west edge in the check and follows delay cells too; a new
+self-test case (a delay cell that feeds the wrong lane) must fail, and does.
+
+Flat timing, which reads both levels' netlists and sign-off parasitics in one
+session, fails where the views hide what lies inside the lane:
+
+- Setup at SS, -198.6 ps: ``scan_in[22]`` into lane 0's first scan flop
+  (``u_lane0/u_ingress/in_data_q[226]``, SI) in the function mode. The port
+  sits on the south edge and lane 0 is the northmost lane; its BUFx3 drives
+  53 fF, and the slew at the lane's first hold cell inside the pin is 627 ps,
+  which the top's own timing, with the lane as a Liberty view, cannot see.
+  The scan inputs of the upper lanes need a repeater on the top's side, as
+  the scan outputs got in C4.
+- Hold at FF, -22.7 ps (and -22.8 ps in shift): ``ring_in0_data[149]`` into
+  lane 0's ingress register ``in_data_q[149]``, which is clocked 399.5 ps
+  after the pin at FF against the top's reference of 246.6 ps. These are the
+  west-end ingress registers that the lane's port skew row names. The top's
+  own timing through the lane's views read the ring inputs at -1.2 ps at
+  worst, so the views do not carry the whole of these registers' late clock;
+  where the difference enters was not traced.
+
+16. Not run and open
 ====================
 
-- The top's full sign-off run on the closure top, and the top's ECO on it.
-  The ECO's repair sessions ran on the third-pass top as a development run
-  (setup -68.9 to -45.4 ps at its own global-route check); its routing was
-  stopped to free memory for the closure runs.
-- The lane ECO with the hand-mended hold cells (commits 2b89178 to 4c2114f).
-- Flat timing and the own clock-slew check on the closure layouts, and the
-  scan shift, reset and layout checks of ``make checks`` on them.
-- ``make signoff`` from a clean checkout.
-- The next pass: ``CTS_BUF_DISTANCE`` at the lane, so that no leaf hangs
-  50 um from its parent, and at the top a register tree balanced across the
-  west column and the channel ends, the AXI gate's branch balanced against it
-  at one corner at a time, and hold repair in the flow on one corner at a
-  time (section 10).
+- A second top pass with the ECO of commit f59ef62, and its sign-off. The
+  top's open rows are in ``signoff/pending``: slack (setup -37.5 ps on the
+  tracker lookup, output setup -28.8 ps, hold -1.2 ps), electrical (2 pins),
+  clocks (port skew 51.8 ps at SS), grid (fixed in the flow, not rebuilt) and
+  the IR analysis's ``tool:`` row.
+- The tracker's lookup behind the lanes' requests (C6): an RTL change with
+  the timing report as its reason has not been made.
+- At the lane, port skew at TT and FF after three trees (section 14).
+- ``make signoff`` from a clean checkout as one command. Its steps ran from an
+  empty build folder as separate targets, side by side (section 13): the
+  lane's flow and ECO in 86 min, the top's in 159 min, and the full sign-off
+  runs in 83 to 100 min each.
+

@@ -118,3 +118,36 @@ maps that both read.
   known.
 - Sign-off's own IR check of the top, which draws each lane's current at the
   middle of its M6 straps, was not run again here.
+
+5. Final layouts
+================
+
+``make check-ir-map`` (with ``make top-bumps``, which it now runs first) was
+run again on the final layouts after both ECOs: ``build/rse_lane/main`` and
+``build/rse_top/main``, eco variants, with the instance power of
+``lane_signoff_9`` and ``top_signoff_4`` (lane 59.26 mW at peak, the top's own
+cells 35.74 mW). It took 280 s and passed all 29 of its checks, and
+``make ir-pictures`` redrew both pictures from its maps. Figures are at 1.25
+times peak, against 21.0 mV.
+
+======= ====== ================== ============ ============
+Lane    Rail   Worst combined     Top part     Lane part
+======= ====== ================== ============ ============
+u_lane0 VDD    19.24 mV (2.75%)   14.91 mV     4.34 mV
+u_lane1 VDD    18.69 mV (2.67%)   14.36 mV     4.34 mV
+u_lane2 VDD    18.22 mV (2.60%)   13.81 mV     4.42 mV
+u_lane3 VDD    18.17 mV (2.60%)   14.01 mV     4.16 mV
+u_lane0 VSS    17.78 mV (2.54%)   13.31 mV     4.47 mV
+u_lane1 VSS    17.94 mV (2.56%)   13.88 mV     4.07 mV
+u_lane2 VSS    18.07 mV (2.58%)   13.91 mV     4.15 mV
+u_lane3 VSS    18.81 mV (2.69%)   14.66 mV     4.15 mV
+======= ====== ================== ============ ============
+
+The top's worst node is 15.00 mV on VDD and 14.70 mV on VSS (12.0 mV, 1.71%,
+at peak, within the top's 1.8% share), and its own cells' worst 14.97 mV.
+The top's database still holds the 210 hold cells whose supply pins the ECO
+left on no net (section 15 of the closure record). The map's check that every
+instance has a power row passed, and its solve drew the whole of the expected
+power (341.00 against 340.96 mW); how PSM placed those cells' current was not
+looked into. Sign-off's own IR analysis refused them.
+

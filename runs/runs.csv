@@ -51,3 +51,11 @@ top_cts_9,rse_top,clock tree (a tree a region; pass5),-51.9 (flow view),-2444.9,
 top_grt_5,rse_top,global route (a tree a region; pass5),-0.1 (flow view),-0.1,-16.5 (FF; 208 hold buffers),0,not routed,block 391.5 x 313.2,72d6fc6,closure.rst
 top_cts_10,rse_top,clock tree (channels' first 30 um in the west tree; pass6),-51.2 (flow view),-3504.3,9.5 (FF; 1657 hold buffers),n/a,not routed,block 391.5 x 313.2,ddc9064,closure.rst
 top_grt_6,rse_top,global route (channels' first 30 um in the west tree; pass6),-13.3 (flow view),-13.3,10.0 (FF; 78 hold buffers),0,not routed,block 391.5 x 313.2,ddc9064,closure.rst
+lane_route_4,rse_lane,detailed route and GDS (closure pass rebuilt from an empty build folder),n/a (judged after the ECO),n/a,n/a,0 (global route),0,core 332.7 x 67.0 (51680 cells placed),0d9e950,closure.rst
+lane_eco_5,rse_lane,ECO on lane_route_4 (485 cells; 42 delay cells by hand; as lane_eco_4),0.02 (sign-off),0,0.8 (FF),n/a,0 (router),core 332.7 x 67.0,0d9e950,closure.rst
+lane_route_5,rse_lane,trial pass4: tree with a buffer distance of 30 um (port skew 52.7 ps TT and 57.3 ps FF; not taken),5.1 (ECO estimate),n/a,5.5 (ECO estimate),0,0,core 332.7 x 67.0,0d9e950 with CTS_ARGS changed,closure.rst
+lane_signoff_8,rse_lane,full sign-off recorded (rebuilt lane; SIGNOFF FAIL: rtl random comparison; clocks open),0.02 (sign-off),0,0.8 (FF),n/a,0,core 332.7 x 67.0,0d9e950,closure.rst
+lane_signoff_9,rse_lane,full sign-off recorded (rebuilt lane; SIGNOFF OPEN: clocks),0.02 (sign-off),0,0.8 (FF),n/a,0,core 332.7 x 67.0,0d9e950 (pending rows of 9a5ea6a),closure.rst
+top_route_5,rse_top,detailed route and GDS (pass6 flow rebuilt from an empty build folder),-100.8 (ECO's extraction),-51959.7,-15.8 (FF),0 (global route),1 (M6 short at u_lane0),block 391.5 x 313.2,0d9e950,closure.rst
+top_eco_1,rse_top,ECO on top_route_5 in three sessions with every signal net routed again,-23.9 (ECO estimate),-166.8,3.7 (FF),n/a,0 (router),block 391.5 x 313.2,0d9e950,closure.rst
+top_signoff_4,rse_top,full sign-off recorded (top after its ECO; SIGNOFF FAIL: grid and levels; open: ir slack clocks electrical),-37.5 (sign-off),-222,-1.3 (shift FF),n/a,0,block 391.5 x 313.2,9a5ea6a,closure.rst

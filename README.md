@@ -12,10 +12,11 @@ stages.
 
 ![routed top](runs/images/rse_top_route.png)
 
-The picture shows the routed closure top (`top_route_4`): the M8 and M9
-supply meshes over the four lanes, which are stacked north to south, the top
-logic with its two SRAMs in the west column, the ring pins on the west and
-east edges and the pass-through bus on the north and south edges.
+The picture shows the routed top after its ECO (`top_eco_1`, built from an
+empty build folder with the flow of commit 0d9e950): the M8 and M9 supply
+meshes over the four lanes, which are stacked north to south, the top logic
+with its two SRAMs in the west column, the ring pins on the west and east
+edges and the pass-through bus on the north and south edges.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -33,61 +34,72 @@ specification, section 8.1, from `scripts/cell_count.py`.
 
 ## Targets and results
 
-The table gives each target with the figure measured on the latest layouts,
-the run that measured it and the configuration's commit. The lane is the
-closure lane after its ECO (`lane_route_3` and `lane_eco_3`, flow of commit
-16ef519), signed off in full in `lane_signoff_6` (commit 4c2114f). The top is
-the closure top built on it (`top_route_4`, flow of commit 16ef519), judged
-before its ECO with `signoff --only` in `top_p4` (commit a06137a). The top's
-last full run is `top_signoff_2` on the third-pass top. Figures that rest on
-the typical-only SRAM views are estimates.
+The table gives each target with the figure measured on the latest layouts
+and the run that measured it. Both levels were built from an empty build
+folder with the flow of commit 0d9e950 and the targets that `make signoff`
+runs (`runs/closure.rst`, section 13). The lane (`lane_route_4`, its ECO
+`lane_eco_5`) repeats the closure lane figure for figure and was judged
+in full in `lane_signoff_8` and `lane_signoff_9`. The top (`top_route_5`, its
+ECO `top_eco_1`) is built on that lane's views and GDS and was judged in
+full in `top_signoff_4`. Figures that rest on the typical-only SRAM views are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_6` bench |
-| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_6` bench |
-| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,605 (sign-off's count), top 25,138 | `lane_signoff_6`, `top_signoff_2` |
-| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_6` goals, `top_signoff_2` figures |
-| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_6`, `top_p4` routing |
-| Lane slack at every corner | 0 ps | setup +2.1 ps (SS), hold -0.8 ps at FF on one input (estimate) | `lane_signoff_6` |
-| Top slack at every corner | 0 ps | setup -105.9 ps (SS), output setup -62.5 ps, hold -0.1 ps (FF), shift hold -186.2 ps, before the top's ECO (estimate) | `top_p4` |
-| Lane slew | 0.32 ns | no pin over | `lane_signoff_6` electrical |
-| Top slew | 0.32 ns | 381 pins up to 0.51 ns at SS, before the top's ECO | `top_p4` electrical |
-| Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_6` |
-| Combined IR drop at 1.25 times peak | 3% at every lane | 2.54% (u_lane0, VDD) on the second-pass lane and third-pass top; not run on the closure layouts (estimate) | `make check-ir-map`, `runs/ir_map.rst` |
-| Clock slew at TT | 60 ps | lane 59.0 ps; top 303.7 ps on two scheduler registers | `lane_signoff_6`, `top_p4` |
-| Port skew | 45.5 ps | lane 43.3 ps at SS, 49.8 ps at TT, 55.2 ps at FF; top 60.6 ps at SS | `lane_signoff_6`, `top_p4` |
-| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.2 ps from its clock pin, top 406.4 ps (829 ps before) | `lane_signoff_6`, `top_p4` |
-| Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409 | layout check of `make lane-ci` (commit 2b89178), top from the third pass |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 28 and 17 | `lane_signoff_6`, `top_signoff_2` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.1% and 99.2% | `lane_signoff_6`, `top_signoff_2` |
-| Memory test on the final netlist | passes | passes at both levels; a fault was injected into 2 of the 38 SRAMs | sign-off `gatesim`, `runs/memory_test.rst` |
-| Power at TT on the workload | none | lane 59.3 mW (estimate: SRAMs from their stated figures) | `lane_signoff_6` power |
+| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_8` bench |
+| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_8` bench |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_4` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_4` |
+| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_4` routing and drc |
+| Lane slack at every corner | 0 ps | setup +0.02 ps (SS), hold +0.84 ps (FF) (estimate) | `lane_signoff_8` |
+| Top slack at every corner | 0 ps | setup -37.5 ps (SS, 13 endpoints: lane tracker requests), output setup -28.8 ps (one lane scan output), hold -1.2 ps (FF, 9 ring inputs), shift hold -1.3 ps (estimate) | `top_signoff_4` |
+| Lane slew | 0.32 ns | no pin over | `lane_signoff_8` electrical |
+| Top slew | 0.32 ns | 2 pins at 0.325 ns at SS | `top_signoff_4` electrical |
+| Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_8` ir |
+| Combined IR drop at 1.25 times peak | 3% at every lane | 2.54% (u_lane0, VDD) on the second-pass lane and third-pass top; not run on the final layouts (estimate) | `make check-ir-map`, `runs/ir_map.rst` |
+| Clock slew at TT | 60 ps | lane 59.3 ps; top 45.5 ps | `lane_signoff_8`, `top_signoff_4` |
+| Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 51.8 ps at SS (20 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_4` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 419.5 ps on `clk` and 423.1 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `top_signoff_4` |
+| Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 28 and 17 | `lane_signoff_8`, `top_signoff_4` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_4` |
+| Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
+| Power at TT on the workload | none | lane 59.3 mW, block 272.8 mW (four lanes and the top's own 35.7 mW) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_4` power |
 
 ## Status
 
 The block is not signed off.
 
-- The closure lane (`lane_signoff_6`) ends SIGNOFF OPEN with 26 checks
-  passing, among them drc, lvs, ir, electrical, mutants, coverage and gate
-  simulation. Two are open: slack, with one input path 0.8 ps short of hold at
-  FF, and clocks, with port skew at TT (49.8 ps) and FF (55.2 ps) against
-  45.5 ps, while SS passes. The ECO closed setup and every slew miss. The
-  ECO with hand-mended hold cells, run on the same lane as the variant
-  `eco2`, passes slack at every corner (`lane_p3_eco2`, `--only`: setup
-  +0.02 ps, hold +0.8 ps) and has had no full run yet.
-- The closure top was routed on that lane and judged before its ECO. Its clock
-  insertion fell from 829 to 406 ps and its crossings now pass, but its own
-  register tree spreads over 226 ps, and setup (-105.9 ps), slew, port skew
-  and clock slew are open. Its ECO (`make top-eco`) and a full sign-off run on
-  it have not run. Each open row is in `signoff/pending`.
+- The lane, rebuilt from an empty build folder, ends SIGNOFF OPEN in
+  `lane_signoff_9` with 27 checks passing, among them slack (setup +0.02 ps,
+  hold +0.84 ps), electrical, drc, lvs, ir, rtl, mutants, coverage and gate
+  simulation. Clocks stay open: port skew at TT (50.0 ps) and FF (55.4 ps)
+  against 45.5 ps, while SS passes, after three different trees
+  (`runs/closure.rst`, section 14). Its first full run, `lane_signoff_8`,
+  on the same layout, read SIGNOFF FAIL on a random comparison of the rtl
+  check that the rerun and `lane_signoff_9` passed; that miss is listed in
+  the record.
+- The top after its ECO ends SIGNOFF FAIL with 23 checks passing in
+  `top_signoff_4`. Setup misses by 37.5 ps on the tracker's lookup behind the lanes' requests,
+  an output by 28.8 ps and hold by 1.2 ps; two pins exceed the slew limit by
+  5 ps; port skew misses at SS by 6 ps in the south channel; and grid fails on
+  the 210 hold cells of the ECO's shift session, whose supply pins were left
+  on no net. The flow's fix for that (commit f59ef62) has not been rebuilt.
+  Its levels check failed because it read the lane's sign-off folder while
+  `lane_signoff_9` was rewriting it; run again alone afterwards
+  (`top_levels`), it reads OPEN, as the lane is open. Each open row is in
+  `signoff/pending`.
 - Sign-off's IR analysis of the top draws each lane's current at the middle of
   its M6 straps, as its own current file shows (`runs/closure.rst`, section
   11). That row of `signoff/pending` is a `tool:` row, and the own combined
-  map (`make check-ir-map`) stands in for it.
-- The own checks (scan shift, reset, flat timing, layout targets, clock slew,
-  combined IR map) last ran on the second-pass lane and third-pass top and
-  have not run on the closure layouts.
+  map (`make check-ir-map`) stands in for it. In `top_signoff_4` the analysis
+  could not run at all because of the unconnected hold cells.
+- The own checks ran on the final layouts of both levels: scan shift through
+  every chain, reset in RTL and on the final netlists, clock slew, the layout
+  targets, the combined IR map (2.75% at 1.25 times peak, against 3%) and
+  the hand-off check pass. Flat timing fails: setup by 198.6 ps on a scan
+  input routed from the south edge to lane 0, and hold by 22.7 ps at FF on
+  lane 0's west-end ingress registers (`runs/closure.rst`, section 15.4).
 - The staging fill queue is down to the one entry it can use, proven by
   `make formal`, and the RTL is otherwise as frozen at commit 81f4fa6.
 
@@ -120,7 +132,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 
 `LANE_WORK` and `TOP_WORK` name the folder of a run under `build/rse_lane`
 and `build/rse_top` (`main` unless given), and `signoff/*.toml` take the same
-folder with `-D work=...` and the ECO's results with `-D variant=eco`. The
+folder with `-D work=...` and judge the results after the ECO unless `-D variant=base` names those before it. The
 hand-off SDCs name the register whose clock arrival is nearest the mean at
 each corner as the reference of the port budgets, so they need no file of the
 sign-off tool. Build products go to `build/`, which is not committed.
