@@ -50,9 +50,143 @@ if {[llength [get_cells -quiet clkbuf_*]] > 0} {
 # write_timing_model counts source latency into the arcs.
 set_clock_latency -source 0 [all_clocks]
 
-# ---- views -------------------------------------------------------
+# ---- view --------------------------------------------------------
+# The view is written first, as the timer gives it. Written after the
+# slack queries below, its clock to output arcs came out 13 ps longer
+# at FF (27 ps at SS) than the lane's own timing of the same path with
+# the SDC's 10 fF load (csr_busy: 336.8 ps), and 1 ps from it when
+# written first.
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+set view $::env(VIEW_DIR)/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $view
+
+# ---- on-chip variation in the checks ------------------------------
+# write_timing_model leaves the SDC's derates out: the lane's views
+# written from its SDC with and without them came out byte for byte
+# the same. The next level derates a view's delay arcs as a cell's, the
+# clock to output arcs among them, but its setup and hold checks hold
+# the block's own clock and data paths to its registers, underated.
+# Flat timing read lane 0's west-end ingress registers 16.6 ps worse in
+# hold at FF than the top did through the view. Each input's checks
+# therefore take what the derates cost the worst path through it, with
+# this SDC's port delays, rise and fall apart: the slack without them
+# less the slack with them.
+proc port_slacks {} {
+  set slacks [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      dict set slacks [get_full_name $port] $property [get_property $port $property]
+    }
+  }
+  return $slacks
+}
+set derated [port_slacks]
+unset_timing_derate
+set nominal [port_slacks]
+
+set shares [dict create]
+set largest {0 none}
+dict for {port figures} $derated {
+  dict for {property slack} $figures {
+    set plain [dict get $nominal $port $property]
+    if {$slack eq "INF" || $plain eq "INF"} {
+      continue
+    }
+    if {![string is double -strict $slack] || ![string is double -strict $plain]} {
+      utl::error FLW 950 "views: slack of $port ($property) reads '$slack' and '$plain'"
+    }
+    set share [expr {max(0.0, $plain - $slack)}]
+    dict set shares $port $property $share
+    if {$share > [lindex $largest 0]} {
+      set largest [list $share "$port $property"]
+    }
+  }
+}
+utl::info FLW 951 [format "views: derates cost %d inputs' checks up to %.1f ps (%s)" \
+  [dict size $shares] {*}$largest]
+if {[dict size $shares] == 0} {
+  utl::error FLW 952 "views: no input has a timed path to a register"
+}
+
+# ---- slew limit at the pins ----------------------------------------
+# A view's pins carry no slew limit, so the next level checked none at
+# them: the top drove one lane's scan input at 627 ps through a route
+# across the block, which its repair and its checks passed and flat
+# timing failed. Each pin takes the cell libraries' limit.
+set slew_limit ""
+foreach file $::env(VIEW_LIBS) {
+  set text [expr {[string match *.gz $file] ? [exec zcat $file] : [exec cat $file]}]
+  if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
+    utl::error FLW 953 "views: $file has no default_max_transition"
+  }
+  if {$slew_limit eq "" || $limit < $slew_limit} {
+    set slew_limit $limit
+  }
+}
+
+# ---- amended view --------------------------------------------------
+# Each input's setup
+# and hold constraints take their share of the derates and each pin
+# the slew limit. Only scalar or table constraints of setup and hold
+# (and recovery and removal) checks are known here; any other check
+# stops the session.
+proc amend_view {file shares slew_limit} {
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set out {}
+  set pin ""
+  set type ""
+  set group ""
+  set amended 0
+  foreach line $lines {
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+      set type ""
+      set group ""
+    } elseif {[regexp {^\s*direction\s*:\s*(input|output|inout)\s*;} $line] && $pin ne ""} {
+      lappend out $line
+      regexp {^(\s*)} $line -> indent
+      lappend out "${indent}max_transition : $slew_limit;"
+      continue
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> group]} {
+    } elseif {$group ne "" && [regexp {^\s*\}} $line]} {
+      set group ""
+    } elseif {$group ne "" && [regexp {^\s*(values\(|")} $line]} {
+      switch -glob $type {
+        setup_* - recovery_* { set side max }
+        hold_* - removal_*   { set side min }
+        default { utl::error FLW 954 "views: $pin has a $type check, which amend_view does not know" }
+      }
+      set share 0.0
+      if {[dict exists $shares $pin slack_${side}_$group]} {
+        set share [dict get $shares $pin slack_${side}_$group]
+      }
+      set fields [regexp -all -inline -indices {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $line]
+      set prefix [string first "(" $line]
+      foreach range [lreverse $fields] {
+        lassign $range from to
+        if {$from < $prefix && [string match "*values(*" $line]} {
+          continue
+        }
+        set value [string range $line $from $to]
+        set line [string replace $line $from $to [format %.5f [expr {$value + $share}]]]
+      }
+      incr amended
+    }
+    lappend out $line
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  return $amended
+}
+
+set amended [amend_view $view $shares $slew_limit]
+utl::info FLW 955 "views: $amended constraint lines of $view take the derates' share,\
+  every pin a slew limit of $slew_limit"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
