@@ -306,11 +306,13 @@ foreach net [$block getNets] {
 
 # ---- repairs -------------------------------------------------------
 # The slew margin covers nets routed anew, which came out slower than
-# their global routes. repair_design passes over a net held constant,
-# so scan_enable is free while it runs.
+# their global routes: with a margin of 20%, two port buffers' long
+# routes came out at 325 ps against the limit of 320 (top_signoff_4).
+# repair_design passes over a net held constant, so scan_enable is free
+# while it runs.
 proc repair_slew {} {
   unset_case_analysis [get_ports scan_enable]
-  repair_design -slew_margin 20 -verbose
+  repair_design -slew_margin 30 -verbose
   set_case_analysis 0 [get_ports scan_enable]
 }
 
@@ -339,10 +341,12 @@ proc failing {figures} {
 }
 
 # The shift mode's setup has a 10 ns period, so its hold repair has no
-# setup to keep there. Its margin is half the function mode's, since
-# that mode's hold repair has already covered the paths both modes
-# share, and each hold buffer it adds sits on a path whose function
-# mode setup only the check session sees.
+# setup to keep there. Its margin is about half the function mode's,
+# since that mode's hold repair has already covered the paths both
+# modes share, and each hold buffer it adds sits on a path whose
+# function mode setup only the check session sees. The reroute took
+# hold at FF 5 ps below the estimate in both modes (top_signoff_4:
+# -1.2 ps in func, -1.3 ps in shift), hence 15 and 8 ps.
 switch $step {
   func {
     repair_slew
@@ -350,11 +354,11 @@ switch $step {
     # Setup repair removes no buffer. The lane's ECO had taken out hold
     # buffers behind input ports, one of which then missed hold.
     repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
-    repair_hold 10 12
+    repair_hold 15 12
     repair_slew
   }
   shift {
-    repair_hold 5 0
+    repair_hold 8 0
   }
   check {
     # cells of the shift round

@@ -47,6 +47,11 @@ set_case_analysis 0 [get_ports scan_enable]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# An output drives a cell of the neighbouring block, whose pins allow
+# 320 ps. With no limit at the ports, one lane scan output left the
+# block at 448 ps, behind a BUFx3 and a route across the block.
+set_max_transition 320 [all_outputs]
+
 # ==================================================================
 # Derates
 # ==================================================================
