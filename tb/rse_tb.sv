@@ -38,6 +38,7 @@ module rse_tb
   localparam int          RESET_ACTED     = 10;
   localparam int          SWEEP_CYCLES    = 24;
   localparam int          DONE_DEPTH      = 16;
+  localparam int          BIST_CYCLES     = 2565;
   localparam longint      WATCHDOG_EDGES  = 40000;
 
   // ---- clock, resets and modes -----------------------------------
@@ -3330,15 +3331,45 @@ module rse_tb
   endtask
 
   // ---- memory test -----------------------------------------------
-  task automatic run_bist(logic [5:0] want);
+  task automatic run_bist(logic [5:0] want, bit late_start);
     logic [31:0] value;
     bit          busy_seen;
     int          polls;
+    longint      issued;
+    longint      accepted;
+    longint      target;
+    longint      late;
     reg_write(REG_CTRL, 32'h0);
+    issued = edge_count;
     reg_write(REG_CTRL, 32'h100);
+    accepted = u_axi.accepted_at;
     reg_expect(REG_BIST_RESULT, 0);
     busy_seen = 1'b0;
     polls     = 0;
+
+    // second start near the end
+    // Accepted at the AXI edge before the last one ahead of BIST_DONE,
+    // the start finds the test still running and must be ignored, so
+    // STATUS then shows the first test ended and no new one running.
+    if (late_start) begin
+      reg_read(REG_STATUS, value);
+      busy_seen = value[4];
+      target    = accepted + BIST_CYCLES - 3;
+      while (edge_count < target - (accepted - issued)) begin
+        edges(1);
+      end
+      reg_write(REG_CTRL, 32'h100);
+      late = u_axi.accepted_at;
+      if (late != target) begin
+        fail($sformatf("late start accepted at edge %0d, meant for %0d", late, target));
+      end
+      reg_read(REG_STATUS, value);
+      if (value[5:4] != 2'b10) begin
+        fail($sformatf("start accepted %0d cycles before BIST_DONE was due was not ignored (STATUS %h)",
+                       accepted + BIST_CYCLES - late, value));
+      end
+    end
+
     do begin
       reg_read(REG_STATUS, value);
       busy_seen |= value[4];
@@ -3480,8 +3511,8 @@ module rse_tb
                      capture_latency, function_latency));
     end
 
-    run_bist(want);
-    run_bist(want);
+    run_bist(want, 1'b0);
+    run_bist(want, 1'b1);
     lane_restart();
     if (want[5:4] == 0) begin
       u_axi.ready_delay = 2;
