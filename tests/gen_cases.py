@@ -11,8 +11,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model.rse_model import (  # noqa: E402
-    FORMAT_BF16, FORMAT_FP32, PHASE_AG, PHASE_RS,
-    bf16_add, flit_reduce, fp32_add, make_hdr)
+    BF16, FORMAT_BF16, FORMAT_FP32, PHASE_AG, PHASE_RS,
+    bf16_add, decode, flit_reduce, fp32_add, make_hdr)
 
 CASES = os.path.join(ROOT, "tests", "cases")
 SEED  = 0x52534501
@@ -170,6 +170,61 @@ def fp32_lines(rng):
     return lines
 
 
+# ---- BF16 normalization shifts -------------------------------------
+# A sum needs a normalization shift from one place right (a carry) to
+# eight places left (neighbours that cancel but for their last place),
+# and a small one comes out subnormal. Each shift is taken both ways.
+def bf16_shift(a, b):
+    parts = [decode(BF16, x) for x in (a, b)]
+    if any(kind != "finite" for kind, _, _, _ in parts):
+        return None
+    exponent = min(exp for _, _, _, exp in parts)
+    total = sum((-1 if sign else 1) * (mant << (exp - exponent))
+                for _, sign, mant, exp in parts)
+    if total == 0:
+        return None
+    lead = max(mant.bit_length() - 1 + exp for _, _, mant, exp in parts if mant)
+    top = abs(total).bit_length() - 1 + exponent
+    return lead - top, top < BF16.emin
+
+
+def bf16_shift_pairs(rng):
+    found = {}
+
+    def keep(a, b):
+        key = bf16_shift(a, b)
+        if key is not None and len(found.setdefault(key, [])) < 3:
+            found[key].append((a, b))
+
+    # 2**E less the largest number below it that leaves 2**(E-s)
+    for biased in (2, 3, 5, 8, 9, 10, 11, 12, 40, 127, 200, 254):
+        for s in range(1, 9):
+            a = biased << 7
+            b = 0x8000 | (biased - 1) << 7 | (0x7F << (8 - s)) & 0x7F
+            keep(a, b)
+            keep(b ^ 0x8000, a ^ 0x8000)
+
+    for _ in range(20000):
+        keep(*random_bf16_pair(rng))
+    return [pair for key in sorted(found) for pair in found[key]]
+
+
+# The bench puts 16 BF16 cases in a flit, after the FP32 cases at 8 a
+# flit, and sends 64 flits to a lane before it takes the next. Padded
+# to a lane boundary, the block puts every shift case in every half of
+# every slot of all four lanes.
+def bf16_shift_block(rng, fp32_count, bf16_count):
+    flits = fp32_count // 8 + (bf16_count + 15) // 16
+    pairs = [random_bf16_pair(rng) for _ in range(16 * (-flits % 64) + (-bf16_count % 16))]
+    cases = bf16_shift_pairs(rng)
+    assert len(cases) <= 64
+    for _ in range(4):
+        for flit in range(64):
+            for half in range(16):
+                pairs.append(cases[(flit + half) % len(cases)])
+    return pairs
+
+
 def bf16_lines(rng):
     pairs = list(BF16_BOUNDARIES)
     pairs += [(a, b) for a in BF16_CLASSES for b in BF16_CLASSES]
@@ -241,11 +296,21 @@ def flit_lines(rng):
     return lines
 
 
+def case_count(lines):
+    return sum(1 for line in lines if not line.startswith("#"))
+
+
 def generate():
     rng = random.Random(SEED)
+    fp32 = fp32_lines(rng)
+    bf16 = bf16_lines(rng)
+
+    # own generator, so the flit cases stay as they were
+    block = bf16_shift_block(random.Random(SEED + 1), case_count(fp32), case_count(bf16))
+    bf16 += ["%08x %08x %08x" % (a, b, bf16_add(a, b)) for a, b in block]
     return {
-        "fp32_add.vec":   fp32_lines(rng),
-        "bf16_add.vec":   bf16_lines(rng),
+        "fp32_add.vec":   fp32,
+        "bf16_add.vec":   bf16,
         "flit_cases.vec": flit_lines(rng),
     }
 
