@@ -441,3 +441,102 @@ The return to bank A after a core reset and the clearing of the arrival-state
 valid bits cannot be seen at the ports, and are not checked. In the first
 cycles of each sweep the bench's AXI master presents its access while its own
 ``axi_rst_n`` is low, and drops it at the next AXI edge.
+
+6. Surviving mutants
+====================
+
+The last full runs of both levels left seven mutants that no run failed on.
+Each was applied by hand to a copy of the RTL outside the repository, and the
+bench was built and run on it. Two are now caught. The other five change
+nothing at any port, so they stay as survivors. The RTL is unchanged.
+
+6.1 Caught
+----------
+
+The two mutants below now fail a run.
+
+.. list-table:: Mutants caught by the new checks
+   :header-rows: 1
+
+   * - Mutant
+     - Run that fails
+     - Message
+   * - ``rse_top_bist.sv:153``, ``!check`` at 1 in ``march_complete``
+     - both ``bist_fault`` runs
+     - ``start accepted ... before BIST_DONE was due was not ignored
+       (STATUS 00000090)``
+   * - ``rse_reduce_add.sv:150``, bit 1 of the constant ``TOTAL - 1 - i``
+       inverted, ``u_lane0`` slot 6, low BF16 adder
+     - ``vectors`` alone for ``i`` = 2, and ``loop`` and ``tracker`` too
+       for ``i`` = 5
+     - ``scoreboard: lane 0 ... slot 6: ..., expected ...``
+
+With ``!check`` at 1 the test ends one cycle early, before the last read is
+compared. ``BIST_DONE`` then rises 2,564 cycles after the start's AXI edge,
+not 2,565, which no register read can tell apart, because reads sample at a
+fixed phase of the AXI clock. A second start accepted 3 cycles before the
+end is seen as one: it is ignored by the design, and it starts a new test
+when the test ends a cycle early. The second memory test of each
+``bist_fault`` run now sends that start and expects ``STATUS`` to show the
+first test done and no new one busy. A start accepted one AXI cycle later
+arrives after the test has ended and starts a new one, so it is not used.
+
+The shift count of the low BF16 adder is wrong at one size in the second
+mutant. The size that was drawn is not recorded. The flipped bit changes the
+result for the sizes from 0 to 9 (``i`` from 11 down to 2) and none for 10
+and 11, which only a zero sum reaches. The new ``bf16_add.vec`` block holds
+60 pairs, three for each normalization shift from one place right to eight
+places left, with normal and subnormal results, and puts each pair in every
+half of every slot of all four lanes. A simulation of the adder alone with
+the flipped bit at each ``i`` from 2 to 11 differs from the unchanged adder
+on at least 3 of the 60 pairs. The bench was run on ``i`` = 5 and ``i`` = 2.
+At ``i`` = 2, the deepest cancellation, ``vectors`` fails on three pairs in
+lane 0, slot 6 (``flit 047f0480, staged 8480847f``: ``80800000``, expected
+``80800080``), and passes with the case files of before.
+
+With the new checks all twelve runs pass on the RTL, in 11.5 s of runs
+with ``tb/run.sh`` (``tracker`` 3.25 s, ``vectors`` 1.80 s, the others below
+1.5 s), against 9.3 s before on the same loaded machine.
+
+6.2 Not observable
+------------------
+
+The five mutants below change no port under any input after a reset, so no
+test is written for them.
+
+.. list-table:: Mutants that change no output
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``rse_top_bist.sv:145``, ``busy`` at 1 in the update of ``lane_seen``
+       and ``lane_failed``
+     - Both only take rising edges of a lane's ``mbist_done``. A lane's test
+       starts only in the cycle that sets ``busy``, ends 1,284 cycles later,
+       and ``busy`` stays up until every lane's edge is seen. The top and
+       the lanes leave reset together, with ``mbist_done`` at 0. No edge
+       comes while ``busy`` is 0.
+   * - ``rse_sram.sv:34``, ``ram_we`` at 1 in lane 0's parking SRAM
+     - Every access writes. A release read then writes the RD data into
+       the entry it reads, and the model returns the old word, so the flit
+       is read intact. The entry is freed in that cycle and written by a
+       park before it is read again. In the memory test each read writes
+       the value that the next write of its element writes anyway.
+   * - ``rse_scheduler.sv:131``, ``fin_valid`` at 1 in ``desc_ce``
+     - The descriptor SRAM reads in every cycle. Its output is used only
+       in the cycle after a completion, a tracker read or a register read,
+       each of which enables the SRAM anyway, and the writes are unchanged.
+       The memory test drives the SRAM through its own enable. The mutant
+       costs power only.
+   * - ``rse_reduce_add.sv:150``, ``probe[2]`` at 1, ``u_lane3`` slot 2, low
+       BF16 adder
+     - It changes the count only when no bit of the sum at or above bit 2
+       is set and the marker lies below bit 2. A non-zero sum always sets
+       one, and a zero sum gives zero at any count. A Yosys SAT miter of
+       the adder over every input pair finds no difference.
+   * - ``rse_reduce_add.sv:205``, bit 7 of ``nr_total & below`` at 0,
+       ``u_lane0`` slot 2, FP32 and high BF16 adder
+     - Bit 7 lies under ``below`` only for BF16, whose operands reach the
+       adder with their low 16 bits at 0. A SAT miter with those inputs
+       finds no difference, and one with the low bits free finds one, so
+       the bit is never the only sticky bit of a BF16 sum.
