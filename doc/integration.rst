@@ -168,7 +168,14 @@ regions' means together. Within each lane the registers sit 338.7 ps (SS),
 the block's clock pin.
 
 The clock pin's load and the arcs of the timing models include the whole
-tree, since the views were written with propagated clocks.
+tree, since the views were written with propagated clocks. The timer writes a
+model without the SDC's derates, which the next level applies to the delay
+arcs as to any cell's, but not to the setup and hold checks. Each input's
+checks therefore carry what the derates (5% on cells and wires, 10% on the
+SRAMs) cost its worst path inside the block, rise and fall apart, and every
+pin carries the cell libraries' slew limit of 320 ps. A derate that the next
+level sets on checks as well (``set_timing_derate`` without a delay type)
+counts that share a second time.
 
 4. Resets
 =========
