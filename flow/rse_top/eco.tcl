@@ -316,23 +316,41 @@ proc repair_slew {} {
   set_case_analysis 0 [get_ports scan_enable]
 }
 
-# Hold repair can stop short of zero on a few endpoints (RSZ-0064).
-# Each of them gets a delay cell of its own in front of the pin.
+# Hold repair can stop short of zero (RSZ-0064). On the top of commit
+# 09e4b69 it left 1,328 lane input pins at up to -19.6 ps at FF and
+# added 19 buffers, although their setup had 150 ps to spare at SS. Each
+# endpoint still under 5 ps therefore gets a delay cell of its own in
+# front of the pin, in up to three rounds, where its setup has room for
+# one (60 ps at SS).
 proc repair_hold {hold_margin setup_margin} {
   global step
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   set mended 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100] {
-    set pin [$path_end pin]
-    if {[$pin is_top_level_port]} {
-      utl::warn FLW 934 "ECO $step: hold still missed at port [get_full_name $pin]"
-      continue
+  for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    set tight 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 5000] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} {
+        utl::warn FLW 934 "ECO $step: hold still missed at port [get_full_name $pin]"
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < 60} {
+        incr tight
+        continue
+      }
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+        -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
+      incr mended
+      incr added
     }
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
-      -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
-    incr mended
+    if {$added == 0} {
+      break
+    }
   }
-  utl::info FLW 935 "ECO $step: $mended delay cells added by hand"
+  utl::info FLW 935 "ECO $step: $mended delay cells added by hand, $tight endpoints\
+    left for want of setup slack"
 }
 
 proc failing {figures} {
