@@ -329,8 +329,14 @@ proc repair_hold {hold_margin setup_margin} {
   for {set round 0} {$round < 3} {incr round} {
     set added 0
     set tight 0
+    # Paths found before an edit are stale after it, so the endpoints
+    # are collected first.
+    set ends {}
     foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 5000] {
-      set pin [$path_end pin]
+      lappend ends [$path_end pin]
+    }
+    set pins {}
+    foreach pin $ends {
       if {[$pin is_top_level_port]} {
         utl::warn FLW 934 "ECO $step: hold still missed at port [get_full_name $pin]"
         continue
@@ -340,6 +346,9 @@ proc repair_hold {hold_margin setup_margin} {
         incr tight
         continue
       }
+      lappend pins $pin
+    }
+    foreach pin $pins {
       insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
         -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
       incr mended
