@@ -447,13 +447,13 @@ cycles of each sweep the bench's AXI master presents its access while its own
 
 The last full runs of both levels left seven mutants that no run failed on.
 Each was applied by hand to a copy of the RTL outside the repository, and the
-bench was built and run on it. Two are now caught. The other five change
+bench was built and run on it. One is now caught. The other six change
 nothing at any port, so they stay as survivors. The RTL is unchanged.
 
 6.1 Caught
 ----------
 
-The two mutants below now fail a run.
+The mutant and the hand-made mutants below now fail a run.
 
 .. list-table:: Mutants caught by the new checks
    :header-rows: 1
@@ -466,7 +466,8 @@ The two mutants below now fail a run.
      - ``start accepted ... before BIST_DONE was due was not ignored
        (STATUS 00000090)``
    * - ``rse_reduce_add.sv:150``, bit 1 of the constant ``TOTAL - 1 - i``
-       inverted, ``u_lane0`` slot 6, low BF16 adder
+       inverted by hand at ``i`` = 2 and 5, ``u_lane0`` slot 6, low BF16
+       adder
      - ``vectors`` alone for ``i`` = 2, and ``loop`` and ``tracker`` too
        for ``i`` = 5
      - ``scoreboard: lane 0 ... slot 6: ..., expected ...``
@@ -481,8 +482,10 @@ when the test ends a cycle early. The second memory test of each
 first test done and no new one busy. A start accepted one AXI cycle later
 arrives after the test has ended and starts a new one, so it is not used.
 
-The shift count of the low BF16 adder is wrong at one size in the second
-mutant. The size that was drawn is not recorded. The flipped bit changes the
+The hand-made mutants of the adder make its shift count wrong at one size
+each. They flip the bit of the drawn mutant 106 of ``lane_bench_10`` at other
+sizes, since the size that was drawn was not known then. It is ``i`` = 1, and
+that mutant changes no output (section 6.3). The flipped bit changes the
 result for the sizes from 0 to 9 (``i`` from 11 down to 2) and none for 10
 and 11, which only a zero sum reaches. The new ``bf16_add.vec`` block holds
 60 pairs, three for each normalization shift from one place right to eight
@@ -501,7 +504,7 @@ with ``tb/run.sh`` (``tracker`` 3.25 s, ``vectors`` 1.80 s, the others below
 6.2 Not observable
 ------------------
 
-The five mutants below change no port under any input after a reset, so no
+The six mutants below change no port under any input after a reset, so no
 test is written for them.
 
 .. list-table:: Mutants that change no output
@@ -540,3 +543,59 @@ test is written for them.
        adder with their low 16 bits at 0. A SAT miter with those inputs
        finds no difference, and one with the low bits free finds one, so
        the bit is never the only sticky bit of a BF16 sum.
+   * - ``rse_reduce_add.sv:150``, bit 1 of the constant ``TOTAL - 1 - i``
+       inverted at ``i`` = 1, ``u_lane0`` slot 6, low BF16 adder (mutant
+       106 of ``lane_bench_10``)
+     - The count 10 becomes 8. It is reached only by a zero sum whose major
+       exponent is 10, and a zero sum gives +0 at any count (section 6.3).
+
+6.3 Shift count 10 of the low BF16 adder
+----------------------------------------
+
+The tool names mutant 106 by the bit of a three-bit multiplexer input. In its
+netlist, the count chain of slot 6's low adder selects 0 to 7 on probe bits 11
+to 4, and below them the value 8 plus a three-bit part. That part is 0, 1, 2
+or 3 on probe bits 3, 2, 1 or 0, and 4 with none set. The probe is the sum's
+12 bits (``_1377_[12:1]``, the adder's ``{major, 3'b000, 1} + minor`` shifted
+right once) ORed with the marker ``12'h800 >> level``. Its bit numbers are
+therefore those of the RTL. The mutant clears bit 1 of the value 2, so a
+count of 10 (``i`` = 1) becomes 8.
+
+A count of 10 needs ``probe[1]`` as the highest bit set. The sum's bits are
+the carry (11), the significand (10 to 3), guard (2), round (1) and sticky
+(0). A sum that is not zero always sets a bit at or above the guard bit.
+Operands one place apart or less leave nothing below it, and operands two
+places or more apart leave at least half the major operand. Only the marker
+can then set bit 1, at a level of 10, with a zero sum. That is an operand and
+its negation with the exponent 10 (``0526`` and ``8526``, for example). The
+sum, the sticky bit and the normalized word are then 0 at any count, so the
+result is +0 either way. At a level of 11 or more the marker lies below bit
+1, and no sum has bit 1 as its highest bit, for the same reason.
+
+The SAT miters below were run with Yosys for four cycles from a zeroed start,
+so that the results of the last two cycles take every input pair. The copies
+and the cut netlist were scratch files and are not kept.
+
+.. list-table:: SAT miters of the low BF16 adder
+   :header-rows: 1
+
+   * - Miter
+     - Result
+   * - RTL adder against a copy with the count 10 made 8
+     - no difference
+   * - RTL adder against a copy with the count 9 made 11 (``i`` = 2)
+     - difference found
+   * - the tool's own netlist of slot 6's low adder, cut at the slot's input
+       registers, with the mutant off and on, and against the RTL adder
+     - no difference
+   * - the same netlist with mutant 20 on (``b_over_a``, caught by
+       ``release``)
+     - difference found
+   * - RTL adder, count 10 or 11 with a sum that is not zero
+     - never reached
+
+The bench built by the tool from its netlist passes all twelve runs with
+``+signoff_mutant=106``, and ``vectors`` fails on it with mutant 20. The
+mutant stays listed, with no new stimulus. All twelve runs of ``tb/run.sh``
+pass on the unchanged RTL, in 8.1 s of runs (``tracker`` 2.27 s, ``vectors``
+1.27 s, the others below 1 s).
