@@ -319,10 +319,10 @@ proc repair_slew {} {
 # Hold repair can stop short of zero (RSZ-0064). On the top of commit
 # 09e4b69 it left 1,328 lane input pins at up to -19.6 ps at FF and
 # added 19 buffers, although their setup had 150 ps to spare at SS. Each
-# endpoint still under 5 ps therefore gets a delay cell of its own in
-# front of the pin, in up to three rounds, where its setup has room for
-# one (60 ps at SS).
-proc repair_hold {hold_margin setup_margin} {
+# endpoint still under the floor therefore gets a delay cell of its own
+# in front of the pin, in up to three rounds, where its setup has room
+# for one (60 ps at SS).
+proc repair_hold {hold_margin setup_margin floor} {
   global step
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   set mended 0
@@ -332,7 +332,7 @@ proc repair_hold {hold_margin setup_margin} {
     # Paths found before an edit are stale after it, so the endpoints
     # are collected first.
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 5000] {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $floor -group_path_count 5000] {
       lappend ends [$path_end pin]
     }
     set pins {}
@@ -368,12 +368,13 @@ proc failing {figures} {
 }
 
 # The shift mode's setup has a 10 ns period, so its hold repair has no
-# setup to keep there. Its margin is about half the function mode's,
-# since that mode's hold repair has already covered the paths both
-# modes share, and each hold buffer it adds sits on a path whose
-# function mode setup only the check session sees. The reroute took
-# hold at FF 5 ps below the estimate in both modes (top_signoff_4:
-# -1.2 ps in func, -1.3 ps in shift), hence 15 and 8 ps.
+# setup to keep there, and each hold buffer it adds sits on a path whose
+# function mode setup only the check session sees. Its margin (5 ps)
+# therefore stays below the floor of 10 ps that the function session
+# leaves on the paths both modes share: at 8 ps it put 103 buffers on
+# ring inputs and took the function mode's setup from -41.4 to -128.2 ps.
+# The function session's margin is 15 ps, since the reroute took hold
+# at FF 5 ps below the estimate (top_signoff_4: -1.2 ps).
 switch $step {
   func {
     repair_slew
@@ -381,11 +382,11 @@ switch $step {
     # Setup repair removes no buffer. The lane's ECO had taken out hold
     # buffers behind input ports, one of which then missed hold.
     repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
-    repair_hold 15 12
+    repair_hold 15 12 10
     repair_slew
   }
   shift {
-    repair_hold 8 0
+    repair_hold 5 0 0
   }
   check {
     # cells of the shift round
