@@ -369,12 +369,14 @@ proc failing {figures} {
 
 # The shift mode's setup has a 10 ns period, so its hold repair has no
 # setup to keep there, and each hold buffer it adds sits on a path whose
-# function mode setup only the check session sees. Its margin (5 ps)
-# therefore stays below the floor of 10 ps that the function session
-# leaves on the paths both modes share: at 8 ps it put 103 buffers on
-# ring inputs and took the function mode's setup from -41.4 to -128.2 ps.
-# The function session's margin is 15 ps, since the reroute took hold
-# at FF 5 ps below the estimate (top_signoff_4: -1.2 ps).
+# function mode setup only the check session sees. The function session
+# leaves a shared path under its floor of 10 ps where setup has no room
+# for a delay cell, so the shift session repairs real misses only: with
+# a margin of 5 ps it put HB4 delay cells (160 ps at SS) on ring and
+# fill inputs at +3.2 ps, and took the function mode's setup from -41.4
+# to -128.2 ps. The function session's margin is 15 ps, since the
+# reroute took hold at FF 5 ps below the estimate (top_signoff_4:
+# -1.2 ps).
 switch $step {
   func {
     repair_slew
@@ -386,7 +388,7 @@ switch $step {
     repair_slew
   }
   shift {
-    repair_hold 5 0 0
+    repair_hold 0 0 0
   }
   check {
     # cells of the shift round
