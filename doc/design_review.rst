@@ -233,3 +233,13 @@ pass (run record of the closure pass) carries every fix.
        first stage, ahead of a lockup latch.
      - The stitch applies the rule at every piece's end.
      - sign-off ``crossings``
+   * - C10
+     - The lane's timing views held the lane's own paths in their setup and
+       hold checks without the derates, and gave its pins no slew limit.
+       Flat timing failed where the top's timing passed: hold at lane 0's
+       ring inputs by 22.7 ps, and a scan input driven at 627 ps.
+     - Each input's checks take what the derates cost its worst path, and
+       every pin of the views and every output of the top the libraries'
+       320 ps limit. The top's ECO brings the hold paths that both modes
+       share to 10 ps.
+     - ``make check-flat-timing``, sign-off ``slack`` and ``electrical``

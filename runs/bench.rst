@@ -596,6 +596,11 @@ and the cut netlist were scratch files and are not kept.
 
 The bench built by the tool from its netlist passes all twelve runs with
 ``+signoff_mutant=106``, and ``vectors`` fails on it with mutant 20. The
+tool's own mutants check with this bench (``lane_bench_10``, bench, mutants,
+coverage and gate simulation of the lane, commit 17294d2) caught 29 of 30 and
+19 of 20 in control, as before: mutant 106 survives, and one is set aside.
+The top's mutants check has not run with this bench, so the top's memory
+test mutant is caught only in the hand-made runs above. The
 mutant stays listed, with no new stimulus. All twelve runs of ``tb/run.sh``
 pass on the unchanged RTL, in 8.1 s of runs (``tracker`` 2.27 s, ``vectors``
 1.27 s, the others below 1 s).

@@ -666,19 +666,154 @@ session, fails where the views hide what lies inside the lane:
   worst, so the views do not carry the whole of these registers' late clock;
   where the difference enters was not traced.
 
-16. Not run and open
+16. Block views, port slews and the top's hold
+==============================================
+
+16.1 Cause
+----------
+
+Flat timing on the layouts of section 15 failed where the lane's views hide
+what lies inside the lane. Two faults of the views explain both misses, and a
+third turned up while they were traced.
+
+- ``write_timing_model`` leaves the SDC's derates out. The lane's views
+  written from ``flow/rse_lane/flow.sdc`` with and without its
+  ``set_timing_derate`` lines came out byte for byte the same. The next level
+  derates the view's delay arcs as a cell's, but its setup and hold checks
+  hold the lane's own clock and data paths, underated. At
+  ``ring_in_data[149]`` the view's hold check at FF was 154.4 ps, the lane's
+  own timing of the same path without derates gives exactly that (clock at
+  the register 278.5 ps, data 119.7 ps, hold time -4.4 ps), and flat timing
+  implies about 179 ps at the pin. Sign-off's top timing read 162.4 ps, since its
+  session derates checks as well; the flow's read 154.4 ps.
+- A view's pins carry no slew limit. The top's timing reached lane 0's
+  ``scan_in[12]`` pin at 626.6 ps behind a BUFx3 and a route from the south
+  edge, and neither the flow's repair nor sign-off's electrical check judged
+  it. The top's output ports had no limit either: ``scan_out[14]`` left the
+  block at 448.7 ps.
+- A view written after any slack query of the session came out with clock to
+  output arcs 13 ps longer at FF (27 ps at SS). The lane's own timing of
+  ``csr_busy`` with the SDC's 10 fF load gives 336.8 ps; the view written
+  first gives 335.9 ps there, the view written after the queries 348.9 ps.
+
+16.2 Fix
+--------
+
+``flow/common/block_views.tcl`` (commit da4be22) writes the view first, then
+times each input with and without the derates and adds the difference of its
+worst slack, rise and fall apart, to its setup and hold checks, and gives
+every pin the cell libraries' limit of 320 ps. The lane's views take up to
+37.2 ps at SS (``scan_in[12]``, hold), 29.5 ps at TT and 25.5 ps at FF on
+462 inputs, and the hold check of ``ring_in_data[149]`` at FF goes from
+154.4 to 174.3 ps. The top's SDCs of both modes set the same slew limit on
+every output (commit 09e4b69).
+
+16.3 Top rebuild and ECO
+------------------------
+
+The top was built again in ``build/rse_top/main`` on the amended views, from
+synthesis (commit 09e4b69). At global route it read setup -0.2 ps at SS on 2
+endpoints and hold +2.9 ps at FF, with 553,419 um of wire and no overflow,
+against -13.3 ps and +10.0 ps on pass6 (section 12.3). Detailed routing took
+55 min on 8 threads and ended with 0 violations. On that layout's extraction
+the ECO read setup -123.2 ps at SS, hold -19.6 ps at FF on 1,328 endpoints,
+nearly all of them ring and fill inputs of lanes 0 and 3 whose checks now
+carry the lane's derates, and 882 slew misses.
+
+The ECO took four attempts, each stopped as soon as its figures showed the
+fault, and the last was routed. Figures are the ECO's own, at SS for setup
+and at FF for hold, with extracted parasitics on untouched nets and
+global-route estimates on the rest.
+
+====================================== =================== =================== ================================================
+ECO of commit                          Function session    Check session       Outcome
+====================================== =================== =================== ================================================
+09e4b69 (delay cells on 100 pins)      -40.3 / -7.8 ps     not reached         repair_timing added 19 hold buffers and stopped
+                                                                               (RSZ-0064) on pins with 150 ps of setup to spare,
+                                                                               and 100 cells placed by hand left -7.8 ps
+f5923ad (a cell on every pin < 5 ps)   not reached         not reached         stopped in ``Path::vertex``: paths were read
+                                                                               after the first edit
+8936303 (floor 10 ps, shift 5 ps)      -41.4 / -0.1 ps     -128.2 / +2.9 ps    the shift session put HB4 cells (160 ps at SS)
+                                                                               on ring and fill inputs left at +3.2 ps
+68c3398 (shift repairs misses only)    -41.4 / -0.1 ps     -60.2 / +0.7 ps     routed
+====================================== =================== =================== ================================================
+
+The function session of the routed ECO changed 2,300 cells, 2,055 of them
+new, among them 593 delay cells placed by hand on hold endpoints; 66
+endpoints kept their miss for want of 60 ps of setup at SS. The shift session
+added 8 cells and the check session 28, after which 13 slew misses remained
+in the estimate. The check session's setup (-60.2 ps) is worse than the
+function session's (-41.4 ps) because the new cells' nets carry no wire until
+the next session estimates them. The function session's database is the
+same under 8936303 and 68c3398, whose change touches only the shift session,
+so the last attempt ran its shift and check sessions on it and the stock
+steps from detailed route on.
+
+16.4 Detailed route of the ECO
+------------------------------
+
+The stock detailed route of the ECO's result went from 10,059 markers to 78
+in four iterations and then stalled between 25 and 40 for thirteen more. It
+was stopped after 17 iterations and 50 min, with 34 markers (M4 to M6
+shorts and three M4 end-of-line spacings), as not converging. Each marker of
+its fifteenth iteration's report lies at the west edge of lane 1 or lane 2
+(x = 51.6 to 52.1 um), where the router came down onto the lanes' M4 pins
+through their M5 and M6 obstruction, as on the third-pass top (section 10).
+All 593 delay cells that the ECO put in front of lane input pins stand within
+10 um of a lane's west edge, and the cells that end within 2 um of that edge
+went from 590 on the base layout to 1,305, taking the tracks that led into
+the pins. The next ECO puts the delay on the driver's side of each net, away
+from the lanes' edges.
+
+With the route stopped, the rebuilt top has not been judged by sign-off, flat
+timing or the own checks. The figures of section 15 (``top_signoff_4``)
+remain the top's latest sign-off.
+
+16.5 Checks on the rebuilt top before its ECO
+---------------------------------------------
+
+Two checks ran on the rebuilt top's routed base layout (``top_route_6``,
+before its ECO) while its ECO could not be routed.
+
+Flat timing (``flat_base6``, with sign-off's extraction of that layout from
+``top_ir_base6``) reads hold at FF -22.0 ps on ``ring_in0_data[198]`` into
+lane 0's ``in_data_q[198]``. The top's own timing of the same layout through
+the amended views reads -17.8 ps at that lane pin and -18.4 ps at the worst,
+so the views now come within about 4 ps of flat timing, where they were
+21.5 ps apart on the layout of section 15. The remaining 4 ps were not
+traced. Setup
+at SS fails by 217.1 ps on ``scan_in[20]`` into lane 0, whose input buffer
+still drives 53.8 fF at 700.6 ps. The top's timing sees that slew at the
+lane pin now, and the ECO counted it among its 882 slew misses, but the base
+layout is not repaired.
+
+============================== ======================= =======================
+Figure at the worst lane pin   Top through the views   Flat timing
+============================== ======================= =======================
+Hold at FF, section 15 layout  -1.2 ps (sign-off)      -22.7 ps
+Hold at FF, ``top_route_6``    -18.4 ps (own session)  -22.0 ps
+============================== ======================= =======================
+
+Sign-off's IR analysis ran again on the same layout (``top_ir_base6``,
+``--only ir``), which has none of the ECO's unconnected cells. It reads
+31.4 mV (4.48%) on VDD at u_lane0 and 43.9 mV (6.28%) on VSS at u_lane1, as
+before, and its voltage file gives each lane one VDD and one VSS terminal, at
+x = 219.294 um in the lane's middle (u_lane0 at y = 273.057 um on VDD). The
+analysis therefore still draws each lane's current at one point, and the
+``tool:`` row stands, with the own combined map in its place.
+
+17. Not run and open
 ====================
 
-- A second top pass with the ECO of commit f59ef62, and its sign-off. The
-  top's open rows are in ``signoff/pending``: slack (setup -37.5 ps on the
-  tracker lookup, output setup -28.8 ps, hold -1.2 ps), electrical (2 pins),
-  clocks (port skew 51.8 ps at SS), grid (fixed in the flow, not rebuilt) and
-  the IR analysis's ``tool:`` row.
+- The top's ECO route on the amended views (section 16.4) and its sign-off.
+  Until it is judged, the top's open rows in ``signoff/pending`` stand as
+  ``top_signoff_4`` read them, with the hold that flat timing found added to
+  the slack row.
+- The ECO's delay cells on the driver's side of lane inputs, and the
+  function mode's setup after the ECO (-60.2 ps in the check session's
+  estimate, the tracker lookup and the ring inputs of lanes 0 and 3).
 - The tracker's lookup behind the lanes' requests (C6): an RTL change with
   the timing report as its reason has not been made.
 - At the lane, port skew at TT and FF after three trees (section 14).
 - ``make signoff`` from a clean checkout as one command. Its steps ran from an
-  empty build folder as separate targets, side by side (section 13): the
-  lane's flow and ECO in 86 min, the top's in 159 min, and the full sign-off
-  runs in 83 to 100 min each.
-
+  empty build folder as separate targets (section 13).

@@ -59,3 +59,8 @@ lane_signoff_9,rse_lane,full sign-off recorded (rebuilt lane; SIGNOFF OPEN: cloc
 top_route_5,rse_top,detailed route and GDS (pass6 flow rebuilt from an empty build folder),-100.8 (ECO's extraction),-51959.7,-15.8 (FF),0 (global route),1 (M6 short at u_lane0),block 391.5 x 313.2,0d9e950,closure.rst
 top_eco_1,rse_top,ECO on top_route_5 in three sessions with every signal net routed again,-23.9 (ECO estimate),-166.8,3.7 (FF),n/a,0 (router),block 391.5 x 313.2,0d9e950,closure.rst
 top_signoff_4,rse_top,full sign-off recorded (top after its ECO; SIGNOFF FAIL: grid and levels; open: ir slack clocks electrical),-37.5 (sign-off),-222,-1.3 (shift FF),n/a,0,block 391.5 x 313.2,9a5ea6a,closure.rst
+lane_bench_10,rse_lane,"bench, mutants, coverage and gate simulation with the new memory-test and BF16 checks (signoff --only; all pass: mutants 29 of 30 and 19 of 20)",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,17294d2,bench.rst
+top_route_6,rse_top,detailed route and GDS on the lane views with the derates' share and pin slew limits,-123.2 (ECO's extraction),-38294.5,-19.6 (FF),0 (global route),0,block 391.5 x 313.2,09e4b69,closure.rst
+top_eco_2,rse_top,"ECO on top_route_6 (function session of 8936303, shift and check of 68c3398) with every signal net routed again",-60.2 (ECO estimate),-825.4,0.7 (FF),n/a,34 (route stopped after 17 iterations: M4 to M6 shorts at the west edge of lanes 1 and 2),block 391.5 x 313.2,68c3398,closure.rst
+top_ir_base6,rse_top,"sign-off ir alone on top_route_6 (signoff --only ir, -D variant=base): each lane drawn at one node, VDD 4.48% and VSS 6.28%",n/a,n/a,n/a,n/a,n/a,block 391.5 x 313.2,68c3398,closure.rst
+flat_base6,rse_top,"flat timing of top_route_6 with the rebuilt lane (scripts/flat_timing.py): setup -217.1 ps (scan_in[20]), hold -22.0 ps at FF (ring_in0_data[198])",-217.1 (flat),-39935.2,-22.0 (FF),n/a,n/a,block 391.5 x 313.2,68c3398,closure.rst

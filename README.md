@@ -61,7 +61,7 @@ estimates.
 | Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 51.8 ps at SS (20 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_4` |
 | Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 419.5 ps on `clk` and 423.1 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `top_signoff_4` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 28 and 17 | `lane_signoff_8`, `top_signoff_4` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19 (the same with the new memory-test and BF16 checks), top 28 and 17 | `lane_signoff_8`, `lane_bench_10`, `top_signoff_4` |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_4` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
 | Power at TT on the workload | none | lane 59.3 mW, block 272.8 mW (four lanes and the top's own 35.7 mW) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_4` power |
@@ -93,13 +93,27 @@ The block is not signed off.
   its M6 straps, as its own current file shows (`runs/closure.rst`, section
   11). That row of `signoff/pending` is a `tool:` row, and the own combined
   map (`make check-ir-map`) stands in for it. In `top_signoff_4` the analysis
-  could not run at all because of the unconnected hold cells.
+  could not run at all because of the unconnected hold cells. Run again on
+  the rebuilt top's routed base layout (`top_ir_base6`), it still gives each
+  lane one supply terminal at its middle (section 16.5).
 - The own checks ran on the final layouts of both levels: scan shift through
   every chain, reset in RTL and on the final netlists, clock slew, the layout
   targets, the combined IR map (2.75% at 1.25 times peak, against 3%) and
   the hand-off check pass. Flat timing fails: setup by 198.6 ps on a scan
   input routed from the south edge to lane 0, and hold by 22.7 ps at FF on
   lane 0's west-end ingress registers (`runs/closure.rst`, section 15.4).
+- Flat timing's misses come from the lane's timing views, which held the
+  lane's own paths in their setup and hold checks without the derates and
+  gave the pins no slew limit (`runs/closure.rst`, section 16). The views now
+  carry both, and the top's outputs carry the same slew limit. The top was
+  rebuilt on the amended views (`top_route_6`, routed with no marker) and its
+  ECO reworked so that hold at the lane inputs is repaired (`top_eco_2`), but
+  the ECO's detailed route stalled at 25 to 40 shorts at the west edges of
+  lanes 1 and 2, among the ECO's hold delay cells, and was stopped. The rebuilt top has therefore not been
+  judged, and every top figure above comes from the layout before it. Flat
+  timing of the rebuilt top before its ECO (`flat_base6`) reads hold at FF
+  within 4 ps of the top's own timing through the amended views (-22.0
+  against -18.4 ps, where the old views read -1.2 against flat's -22.7 ps).
 - The staging fill queue is down to the one entry it can use, proven by
   `make formal`, and the RTL is otherwise as frozen at commit 81f4fa6.
 
