@@ -84,7 +84,8 @@ The block is not signed off.
   an output by 28.8 ps and hold by 1.2 ps; two pins exceed the slew limit by
   5 ps; port skew misses at SS by 6 ps in the south channel; and grid fails on
   the 210 hold cells of the ECO's shift session, whose supply pins were left
-  on no net. The flow's fix for that (commit f59ef62) has not been rebuilt.
+  on no net. The flow's fix for that (commit f59ef62) is in the rebuilt top's
+  ECO, whose route was stopped (below).
   Its levels check failed because it read the lane's sign-off folder while
   `lane_signoff_9` was rewriting it; run again alone afterwards
   (`top_levels`), it reads OPEN, as the lane is open. Each open row is in
@@ -95,7 +96,7 @@ The block is not signed off.
   map (`make check-ir-map`) stands in for it. In `top_signoff_4` the analysis
   could not run at all because of the unconnected hold cells. Run again on
   the rebuilt top's routed base layout (`top_ir_base6`), it still gives each
-  lane one supply terminal at its middle (section 16.5).
+  lane one supply terminal at its middle (`runs/closure.rst`, section 16.5).
 - The own checks ran on the final layouts of both levels: scan shift through
   every chain, reset in RTL and on the final netlists, clock slew, the layout
   targets, the combined IR map (2.75% at 1.25 times peak, against 3%) and
@@ -109,8 +110,9 @@ The block is not signed off.
   rebuilt on the amended views (`top_route_6`, routed with no marker) and its
   ECO reworked so that hold at the lane inputs is repaired (`top_eco_2`), but
   the ECO's detailed route stalled at 25 to 40 shorts at the west edges of
-  lanes 1 and 2, among the ECO's hold delay cells, and was stopped. The rebuilt top has therefore not been
-  judged, and every top figure above comes from the layout before it. Flat
+  lanes 1 and 2, among the ECO's hold delay cells, and was stopped. The
+  rebuilt top has therefore not been judged, and every top figure above comes
+  from the layout before it. Flat
   timing of the rebuilt top before its ECO (`flat_base6`) reads hold at FF
   within 4 ps of the top's own timing through the amended views (-22.0
   against -18.4 ps, where the old views read -1.2 against flat's -22.7 ps).
