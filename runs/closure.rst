@@ -717,13 +717,13 @@ endpoints and hold +2.9 ps at FF, with 553,419 um of wire and no overflow,
 against -13.3 ps and +10.0 ps on pass6 (section 12.3). Detailed routing took
 55 min on 8 threads and ended with 0 violations. On that layout's extraction
 the ECO read setup -123.2 ps at SS, hold -19.6 ps at FF on 1,328 endpoints,
-nearly all of them ring and fill inputs of lanes 0 and 3 whose checks now
+the worst of them ring and fill inputs of lanes 0 and 3 whose checks now
 carry the lane's derates, and 882 slew misses.
 
 The ECO took four attempts, each stopped as soon as its figures showed the
-fault, and the last was routed. Figures are the ECO's own, at SS for setup
-and at FF for hold, with extracted parasitics on untouched nets and
-global-route estimates on the rest.
+fault, and the last was routed. Figures are the ECO's own, setup at SS and
+hold at FF after each session's repairs, with extracted parasitics on
+untouched nets and global-route estimates on the rest.
 
 ====================================== =================== =================== ================================================
 ECO of commit                          Function session    Check session       Outcome
@@ -781,11 +781,10 @@ lane 0's ``in_data_q[198]``. The top's own timing of the same layout through
 the amended views reads -17.8 ps at that lane pin and -18.4 ps at the worst,
 so the views now come within about 4 ps of flat timing, where they were
 21.5 ps apart on the layout of section 15. The remaining 4 ps were not
-traced. Setup
-at SS fails by 217.1 ps on ``scan_in[20]`` into lane 0, whose input buffer
-still drives 53.8 fF at 700.6 ps. The top's timing sees that slew at the
-lane pin now, and the ECO counted it among its 882 slew misses, but the base
-layout is not repaired.
+traced. Setup at SS fails by 217.1 ps on ``scan_in[20]`` into lane 0, whose
+input buffer still drives 53.8 fF at 700.6 ps. The amended views give that
+lane pin a slew limit, so the ECO's slew repair, whose result is not routed,
+works on such nets; the base flow's repairs left this one.
 
 ============================== ======================= =======================
 Figure at the worst lane pin   Top through the views   Flat timing
