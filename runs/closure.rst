@@ -782,9 +782,12 @@ the amended views reads -17.8 ps at that lane pin and -18.4 ps at the worst,
 so the views now come within about 4 ps of flat timing, where they were
 21.5 ps apart on the layout of section 15. The remaining 4 ps were not
 traced. Setup at SS fails by 217.1 ps on ``scan_in[20]`` into lane 0, whose
-input buffer still drives 53.8 fF at 700.6 ps. The amended views give that
-lane pin a slew limit, so the ECO's slew repair, whose result is not routed,
-works on such nets; the base flow's repairs left this one.
+input buffer still drives 53.8 fF at 700.6 ps. Timed at SS with the same
+extraction and the amended views, the base layout has 865 pins over the slew
+limit, among them 9 lane input pins (lane 0's ``scan_in[10]`` at 735.3 ps)
+and 26 scan outputs, which the new limits count. The base flow's repairs,
+on their estimate, left them, and the ECO's slew repair took the misses to 13
+in its own estimate; that result is not routed.
 
 ============================== ======================= =======================
 Figure at the worst lane pin   Top through the views   Flat timing
