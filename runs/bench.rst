@@ -599,8 +599,17 @@ The bench built by the tool from its netlist passes all twelve runs with
 tool's own mutants check with this bench (``lane_bench_10``, bench, mutants,
 coverage and gate simulation of the lane, commit 17294d2) caught 29 of 30 and
 19 of 20 in control, as before: mutant 106 survives, and one is set aside.
-The top's mutants check has not run with this bench, so the top's memory
-test mutant is caught only in the hand-made runs above. The
+The top's mutants check ran with this bench in a CI run of commit fb84ad9
+(``signoff --only mutants``, the same draw as ``top_signoff_4``). It caught
+the memory test mutant (number 0), and 28 of 30 and 17 of 20 in control as
+before, but mutant 20, which ``vectors`` caught in ``top_signoff_4``
+(``rse_reduce_add.sv:42``, bit 5 of ``|a_exp`` at 0 in lane 2, slot 7, low
+adder), now survives. This is a miss of the new cases. Read from the bench,
+not yet confirmed by a run, the cause is their placement: each BF16 flit
+takes the next lane and slot and draws from the random stream, so the
+new flits move every later case (the whole-flit cases among them) to other
+lanes and slots, and the case that reached that adder no longer does. The
+cure keeps the earlier cases where they were, with the new ones after them. The
 mutant stays listed, with no new stimulus. All twelve runs of ``tb/run.sh``
 pass on the unchanged RTL, in 8.1 s of runs (``tracker`` 2.27 s, ``vectors``
 1.27 s, the others below 1 s).
