@@ -322,6 +322,53 @@ proc repair_slew {} {
 # endpoint still under the floor therefore gets a delay cell of its own
 # in front of the pin, in up to three rounds, where its setup has room
 # for one (60 ps at SS).
+#
+# insert_buffer puts the cell at the load pin. On the top of commit
+# 68c3398 that stood 582 of 593 such cells within 2 um of a lane's west
+# edge, in front of the lane's M4 pins, and the detailed route stalled
+# there with 34 M4 to M6 shorts (top_eco_2). Each cell therefore goes
+# half way between the net's driver and the pin, which for a ring or
+# fill input is the middle of the west column.
+proc pin_location {iterm_or_bterm} {
+  if {[$iterm_or_bterm getObjectType] eq "dbBTerm"} {
+    lassign [$iterm_or_bterm getFirstPinLocation] found x y
+  } else {
+    lassign [$iterm_or_bterm getAvgXY] found x y
+  }
+  if {!$found} {
+    utl::error FLW 956 "ECO: pin [$iterm_or_bterm getName] has no shape"
+  }
+  list $x $y
+}
+
+proc delay_cell_location {pin} {
+  set block [ord::get_db_block]
+  set name  [get_full_name $pin]
+  set load  [$block findITerm $name]
+  if {$load eq "NULL"} {
+    utl::error FLW 957 "ECO: pin $name is not in the database"
+  }
+  set net [$load getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 958 "ECO: net [$net getName] of $name has no driver"
+  }
+  lassign [pin_location $load] load_x load_y
+  lassign [pin_location $driver] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+}
+
 proc repair_hold {hold_margin setup_margin floor} {
   global step
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -350,7 +397,7 @@ proc repair_hold {hold_margin setup_margin floor} {
     }
     foreach pin $pins {
       insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
-        -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
+        -location [delay_cell_location $pin] -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
       incr mended
       incr added
     }
@@ -453,6 +500,36 @@ foreach inst [$block getInsts] {
     dict set open $bin 1
   }
 }
+
+# The lanes' west edges hold their M4 input pins. A new cell that ends
+# within 2 um of such an edge moves 2 um west of it before legalization,
+# so that the edge keeps the cells that the base route had there.
+set edge_clearance [expr {2 * $dbu}]
+set lane_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "rse_lane"} {
+    set box [$inst getBBox]
+    lappend lane_edges [list [$box xMin] [$box yMin] [$box yMax]]
+  }
+}
+set cleared 0
+foreach name $added {
+  set inst [$block findInst $name]
+  set box  [$inst getBBox]
+  foreach edge $lane_edges {
+    lassign $edge edge_x y_min y_max
+    if {[$box xMax] > $edge_x - $edge_clearance && [$box xMin] < $edge_x
+        && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+      $inst setLocation [expr {$edge_x - $edge_clearance - [$box dx]}] [$box yMin]
+      foreach bin [bins [$inst getBBox] $dbu] {
+        dict set open $bin 1
+      }
+      incr cleared
+      break
+    }
+  }
+}
+utl::info FLW 959 "ECO $step: $cleared new cells moved clear of the lanes' west edges"
 
 # locks
 set locked {}
