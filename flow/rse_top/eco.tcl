@@ -520,7 +520,7 @@ foreach name $added {
     lassign $edge edge_x y_min y_max
     if {[$box xMax] > $edge_x - $edge_clearance && [$box xMin] < $edge_x
         && [$box yMax] > $y_min && [$box yMin] < $y_max} {
-      $inst setLocation [expr {$edge_x - $edge_clearance - [$box dx]}] [$box yMin]
+      $inst setLocation [expr {$edge_x - $edge_clearance - [$box getDX]}] [$box yMin]
       foreach bin [bins [$inst getBBox] $dbu] {
         dict set open $bin 1
       }
