@@ -512,7 +512,7 @@ foreach inst [$block getInsts] {
     lappend lane_edges [list [$box xMin] [$box yMin] [$box yMax]]
   }
 }
-set cleared 0
+set clear_moves {}
 foreach name $added {
   set inst [$block findInst $name]
   set box  [$inst getBBox]
@@ -520,16 +520,18 @@ foreach name $added {
     lassign $edge edge_x y_min y_max
     if {[$box xMax] > $edge_x - $edge_clearance && [$box xMin] < $edge_x
         && [$box yMax] > $y_min && [$box yMin] < $y_max} {
-      $inst setLocation [expr {$edge_x - $edge_clearance - [$box getDX]}] [$box yMin]
-      foreach bin [bins [$inst getBBox] $dbu] {
-        dict set open $bin 1
+      set new_x [expr {$edge_x - $edge_clearance - [$box getDX]}]
+      lappend clear_moves [list $inst $new_x [$box yMin]]
+      for {set x [expr {$new_x / $dbu}]} {$x <= [$box xMax] / $dbu} {incr x} {
+        for {set y [expr {[$box yMin] / $dbu}]} {$y <= [$box yMax] / $dbu} {incr y} {
+          dict set open $x,$y 1
+        }
       }
-      incr cleared
       break
     }
   }
 }
-utl::info FLW 959 "ECO $step: $cleared new cells moved clear of the lanes' west edges"
+utl::info FLW 959 "ECO $step: [llength $clear_moves] new cells moved clear of the lanes' west edges"
 
 # locks
 set locked {}
@@ -559,7 +561,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The global router sees only moves made after it starts.
 global_route -start_incremental
+foreach move $clear_moves {
+  lassign $move inst x y
+  $inst setLocation $x $y
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
