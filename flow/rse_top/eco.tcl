@@ -641,6 +641,17 @@ utl::info FLW 932 "ECO $step: $changed new or resized cells ([llength $added] ne
   $ripped wires removed, [llength [unrouted_nets]] nets without a wire in all"
 
 global_route -end_incremental -verbose
+
+# The incremental route leaves every untouched net on its old guide.
+# Routed again along such guides, the ECO's new nets into the lanes'
+# scan and fill pins kept 24 to 40 shorts with the lanes' M4 to M6
+# obstruction at their west edges (top_eco_2, top_eco_3), where the
+# base route, whose guides came from one global route of all nets, had
+# none. Once every signal wire is gone, all nets are therefore routed
+# globally again, as in the main flow.
+if {$step eq "check"} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 report_eco "after global routing"
 
 # names as the tree builder gave them
