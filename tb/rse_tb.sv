@@ -3009,6 +3009,103 @@ module rse_tb
     end
     run_traffic(16000);
     check_idle();
+    shift_vectors();
+  endtask
+
+  // ---- normalization shift vectors -------------------------------
+  // Each lane takes one chunk of 64 BF16 flits, whose half h of flit f
+  // holds case (f + h) % count, so every case reaches every half of
+  // every slot of all four lanes. These cases run in a pass of their own
+  // after the others: put among them, they moved every later case to
+  // another lane, slot and random draw, and lost a mutant that vectors
+  // had caught.
+  task automatic shift_vectors();
+    int          fd;
+    string       line;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] sum;
+    logic [15:0] case_a[$];
+    logic [15:0] case_b[$];
+    logic [15:0] case_sum[$];
+    logic [HDR_W-1:0]  hdr;
+    logic [FLIT_W-1:0] flit;
+    logic [FLIT_W-1:0] staged;
+    logic [FLIT_W-1:0] flit_sum;
+    int          id;
+    int          k;
+    int          ids[$];
+    int          flit_lane[$];
+    int          flit_chunk[$];
+    logic [HDR_W-1:0]  flit_hdr[$];
+    logic [FLIT_W-1:0] flit_data[$];
+    logic [FLIT_W-1:0] flit_staged[$];
+    logic [FLIT_W-1:0] flit_out[$];
+
+    // cases
+    fd = $fopen("tests/cases/bf16_shift.vec", "r");
+    if (fd == 0) begin
+      fail("cannot read tests/cases/bf16_shift.vec");
+      return;
+    end
+    while ($fgets(line, fd)) begin
+      if (line.len() < 2 || line[0] == "#") begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h %h", a, b, sum) != 3) begin
+        fail($sformatf("bf16_shift.vec: cannot read line %s", line));
+        continue;
+      end
+      if (u_reference.add_bf16(a[15:0], b[15:0]) !== sum[15:0]) begin
+        fail($sformatf("reference gives BF16 %h + %h = %h, the case file %h", a[15:0],
+                       b[15:0], u_reference.add_bf16(a[15:0], b[15:0]), sum[15:0]));
+      end
+      case_a.push_back(a[15:0]);
+      case_b.push_back(b[15:0]);
+      case_sum.push_back(sum[15:0]);
+    end
+    $fclose(fd);
+    if (case_a.size() == 0 || case_a.size() > 64) begin
+      fail($sformatf("bf16_shift.vec holds %0d cases, not 1 to 64", case_a.size()));
+      return;
+    end
+
+    // one chunk a lane
+    /*verilator unroll_disable*/
+    for (int l = 0; l < LANES; l++) begin
+      id = new_chunk(l, 64, FORMAT_BF16, 1'b1, 1'b0, 0);
+      ids.push_back(id);
+      /*verilator unroll_disable*/
+      for (int f = 0; f < 64; f++) begin
+        for (int h = 0; h < FLIT_W / 16; h++) begin
+          k = (f + h) % case_a.size();
+          flit[16*h +: 16]     = case_a[k];
+          staged[16*h +: 16]   = case_b[k];
+          flit_sum[16*h +: 16] = case_sum[k];
+        end
+        staged_word[word_key(id, f)] = staged;
+        hdr = u_reference.make_hdr(chunk_number[id], f, PHASE_RS, FORMAT_BF16,
+                                   $urandom_range(15), $urandom_range(2047));
+        flit_lane.push_back(l);
+        flit_chunk.push_back(id);
+        flit_hdr.push_back(hdr);
+        flit_data.push_back(flit);
+        flit_staged.push_back(staged);
+        flit_out.push_back(flit_sum);
+      end
+    end
+
+    // traffic
+    program_all(ids);
+    foreach (ids[n]) begin
+      fill(ids[n]);
+    end
+    foreach (flit_hdr[n]) begin
+      send_given(flit_lane[n], flit_chunk[n], flit_hdr[n], flit_data[n], flit_staged[n],
+                 u_reference.reduce_hdr(flit_hdr[n]), flit_out[n]);
+    end
+    run_traffic(4000);
+    check_idle();
   endtask
 
   // ---- resets in mid-traffic -------------------------------------

@@ -51,7 +51,8 @@ for f in "${FILES[@]}" "$CELLS"; do
     exit 1
   fi
 done
-for f in tests/cases/fp32_add.vec tests/cases/bf16_add.vec tests/cases/flit_cases.vec; do
+for f in tests/cases/fp32_add.vec tests/cases/bf16_add.vec tests/cases/flit_cases.vec \
+         tests/cases/bf16_shift.vec; do
   if [[ ! -s "$f" ]]; then
     echo "run.sh: missing $f"
     exit 1

@@ -209,22 +209,6 @@ def bf16_shift_pairs(rng):
     return [pair for key in sorted(found) for pair in found[key]]
 
 
-# The bench puts 16 BF16 cases in a flit, after the FP32 cases at 8 a
-# flit, and sends 64 flits to a lane before it takes the next. Padded
-# to a lane boundary, the block puts every shift case in every half of
-# every slot of all four lanes.
-def bf16_shift_block(rng, fp32_count, bf16_count):
-    flits = fp32_count // 8 + (bf16_count + 15) // 16
-    pairs = [random_bf16_pair(rng) for _ in range(16 * (-flits % 64) + (-bf16_count % 16))]
-    cases = bf16_shift_pairs(rng)
-    assert len(cases) <= 64
-    for _ in range(4):
-        for flit in range(64):
-            for half in range(16):
-                pairs.append(cases[(flit + half) % len(cases)])
-    return pairs
-
-
 def bf16_lines(rng):
     pairs = list(BF16_BOUNDARIES)
     pairs += [(a, b) for a in BF16_CLASSES for b in BF16_CLASSES]
@@ -296,22 +280,25 @@ def flit_lines(rng):
     return lines
 
 
-def case_count(lines):
-    return sum(1 for line in lines if not line.startswith("#"))
+def shift_lines(rng):
+    # The first 220 pairs are drawn and dropped, which keeps the 60
+    # shift pairs that the recorded mutant runs used.
+    for _ in range(220):
+        random_bf16_pair(rng)
+    lines = header("bf16_shift.vec",
+                   "a b sum, 32-bit hex with the value in the low 16 bits")
+    lines += ["%08x %08x %08x" % (a, b, bf16_add(a, b)) for a, b in bf16_shift_pairs(rng)]
+    return lines
 
 
 def generate():
     rng = random.Random(SEED)
-    fp32 = fp32_lines(rng)
-    bf16 = bf16_lines(rng)
-
-    # own generator, so the flit cases stay as they were
-    block = bf16_shift_block(random.Random(SEED + 1), case_count(fp32), case_count(bf16))
-    bf16 += ["%08x %08x %08x" % (a, b, bf16_add(a, b)) for a, b in block]
     return {
-        "fp32_add.vec":   fp32,
-        "bf16_add.vec":   bf16,
+        "fp32_add.vec":   fp32_lines(rng),
+        "bf16_add.vec":   bf16_lines(rng),
         "flit_cases.vec": flit_lines(rng),
+        # own generator, so the other files stay as they were
+        "bf16_shift.vec": shift_lines(random.Random(SEED + 1)),
     }
 
 
