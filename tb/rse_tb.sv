@@ -3016,9 +3016,9 @@ module rse_tb
   // Each lane takes one chunk of 64 BF16 flits, whose half h of flit f
   // holds case (f + h) % count, so every case reaches every half of
   // every slot of all four lanes. These cases run in a pass of their own
-  // after the others: put among them, they moved every later case to
-  // another lane, slot and random draw, and lost a mutant that vectors
-  // had caught.
+  // after the others: put among them, they gave every later case other
+  // chunk numbers and random draws, and lost a mutant that vectors had
+  // caught.
   task automatic shift_vectors();
     int          fd;
     string       line;
