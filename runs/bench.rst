@@ -487,15 +487,17 @@ each. They flip the bit of the drawn mutant 106 of ``lane_bench_10`` at other
 sizes, since the size that was drawn was not known then. It is ``i`` = 1, and
 that mutant changes no output (section 6.3). The flipped bit changes the
 result for the sizes from 0 to 9 (``i`` from 11 down to 2) and none for 10
-and 11, which only a zero sum reaches. The new ``bf16_add.vec`` block holds
-60 pairs, three for each normalization shift from one place right to eight
-places left, with normal and subnormal results, and puts each pair in every
-half of every slot of all four lanes. A simulation of the adder alone with
-the flipped bit at each ``i`` from 2 to 11 differs from the unchanged adder
-on at least 3 of the 60 pairs. The bench was run on ``i`` = 5 and ``i`` = 2.
-At ``i`` = 2, the deepest cancellation, ``vectors`` fails on three pairs in
-lane 0, slot 6 (``flit 047f0480, staged 8480847f``: ``80800000``, expected
-``80800080``), and passes with the case files of before.
+and 11, which only a zero sum reaches. The new shift cases, first a block at
+the end of ``bf16_add.vec`` and now ``bf16_shift.vec`` (section 6.4), are 60
+pairs, three for each normalization shift from one place right to eight
+places left, with normal and subnormal results, and ``vectors`` puts each
+pair in every half of every slot of all four lanes. A simulation of the
+adder alone with the flipped bit at each ``i`` from 2 to 11 differs from the
+unchanged adder on at least 3 of the 60 pairs. The bench was run on ``i`` =
+5 and ``i`` = 2. At ``i`` = 2, the deepest cancellation, ``vectors`` fails on
+three pairs in lane 0, slot 6 (``flit 047f0480, staged 8480847f``:
+``80800000``, expected ``80800080``), and passes with the case files of
+before.
 
 With the new checks all twelve runs pass on the RTL, in 11.5 s of runs
 with ``tb/run.sh`` (``tracker`` 3.25 s, ``vectors`` 1.80 s, the others below
@@ -604,12 +606,70 @@ The top's mutants check ran with this bench in a CI run of commit fb84ad9
 the memory test mutant (number 0), and 28 of 30 and 17 of 20 in control as
 before, but mutant 20, which ``vectors`` caught in ``top_signoff_4``
 (``rse_reduce_add.sv:42``, bit 5 of ``|a_exp`` at 0 in lane 2, slot 7, low
-adder), now survives. This is a miss of the new cases. Read from the bench,
-not yet confirmed by a run, the cause is their placement: each BF16 flit
-takes the next lane and slot and draws from the random stream, so the
-new flits move every later case (the whole-flit cases among them) to other
-lanes and slots, and the case that reached that adder no longer does. The
-cure keeps the earlier cases where they were, with the new ones after them. The
-mutant stays listed, with no new stimulus. All twelve runs of ``tb/run.sh``
-pass on the unchanged RTL, in 8.1 s of runs (``tracker`` 2.27 s, ``vectors``
-1.27 s, the others below 1 s).
+adder), survived. The placement of the new cases was the cause, and section
+6.4 gives the cure and its runs. All twelve runs of ``tb/run.sh`` passed on
+the unchanged RTL, in 8.1 s of runs (``tracker`` 2.27 s, ``vectors`` 1.27 s,
+the others below 1 s).
+
+6.4 Shift cases in a pass of their own
+--------------------------------------
+
+``vectors`` sends its cases in file order, 64 flits to a chunk and one chunk
+to each lane in turn, and draws from the random stream for every chunk and
+flit. The shift cases added 4,316 lines to ``bf16_add.vec`` (220 of padding
+and 256 flits of shift pairs), and with them four chunks, one a lane, so the
+later cases kept their lanes and slots. They took other chunk numbers, though,
+and every random draw after the block changed, the operands of the exponent
+sweeps among them.
+
+Mutant 20 changes a sum only where the flit's low half in slot 7 of lane 2 has
+the exponent 32 and is the smaller operand: the hidden bit of the larger
+operand is taken from its own exponent, apart from ``a_sig``. None of the
+directed cases does that. Before the shift cases one flit of the exponent
+sweeps did, by its random partner and fraction (``flit 98e59005, staged
+98199070``), and after them none did. The catch thus rests on a random draw,
+and a change to the random stream ahead of the sweeps can lose it again.
+
+The shift pairs now stand in a generated file of their own,
+``tests/cases/bf16_shift.vec``, and ``bf16_add.vec`` is again the file of
+commit a847d54 (``fp32_add.vec`` and ``flit_cases.vec`` never changed). The
+generator draws and drops the 220 padding pairs first, so the 60 pairs are
+the same. ``vectors`` applies them after every other case has come back and
+the block is idle, in one chunk of 64 flits a lane, with pair (f + h) mod 60
+in half h of flit f, as the old block did. Every earlier case goes to the
+same lane, slot and order, with the same random draws, as before the shift
+cases. The RTL is unchanged. The runs below are of commit 8217d48, and the
+commit after it corrects only a comment of the bench.
+
+.. list-table:: Runs of the bench with the shift cases in their own pass
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tb/run.sh`` on the RTL
+     - all twelve pass, in 10.5 s of runs on a loaded machine (``tracker``
+       2.42 s, ``resets`` 1.40 s, ``vectors`` 1.32 s, the others below 1 s)
+   * - ``vectors`` on a copy of the RTL with mutant 20 made by hand (lane 2,
+       slot 7, low adder only)
+     - fails: ``lane 2 hdr db1b0093 slot 7: 99199075, expected 991990ba
+       (flit 98e59005, staged 98199070)`` at edge 8,934, the same flit and
+       edge as with the case files of a847d54; with those of fa1b789 it
+       passes
+   * - ``vectors`` on a copy with the shift count's bit 1 inverted at ``i``
+       = 2 (lane 0, slot 6, low adder only)
+     - fails on the three pairs of section 6.1 (``flit 047f0480, staged
+       8480847f``: ``80800000``, expected ``80800080``), at edges 14,104 to
+       14,107 in the new pass
+   * - the top's mutants check (``top_mutants_m20``, ``signoff --only
+       mutants``, the same draw as ``top_signoff_4``)
+     - 29 of 30 and 17 of 20 in control; mutant 20 caught by ``vectors`` and
+       the memory test mutant by ``bist_fault``; survivors 7, 92, 98 and
+       99, the top's four in section 6.2; 19 min 29 s
+   * - the lane's bench and mutants checks (``lane_mutants_m20``,
+       ``signoff --only bench,mutants``)
+     - bench 15 of 15 (281.63 Gb/s, 8 cycles); mutants 29 of 30 and 19 of
+       20 in control, as in ``lane_bench_10``: mutants 0 and 106 survive,
+       one is set aside; 26 min 38 s
+
+The hand copies were built outside the repository, with only the named
+adder instance changed, and are not kept. Mutant 20 is no longer a miss.

@@ -61,7 +61,7 @@ estimates.
 | Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 51.8 ps at SS (20 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_4` |
 | Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 419.5 ps on `clk` and 423.1 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `top_signoff_4` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 28 and 17; the same with the new memory-test and BF16 checks, which catch one more top mutant and lose one that `vectors` caught before (a listed miss, `runs/bench.rst`, section 6) | `lane_signoff_8`, `top_signoff_4`, `lane_bench_10`, CI of fb84ad9 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 28 and 17; with the new memory-test and BF16 checks, lane 29 and 19 and top 29 and 17: the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `top_signoff_4`, `lane_mutants_m20`, `top_mutants_m20` |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_4` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
 | Power at TT on the workload | none | lane 59.3 mW, block 272.8 mW (four lanes and the top's own 35.7 mW) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_4` power |
