@@ -638,7 +638,7 @@ the same. ``vectors`` applies them after every other case has come back and
 the block is idle, in one chunk of 64 flits a lane, with pair (f + h) mod 60
 in half h of flit f, as the old block did. Every earlier case goes to the
 same lane, slot and order, with the same random draws, as before the shift
-cases. The RTL is unchanged. The runs below are of commit 8217d48, and the
+cases. The RTL is unchanged. The runs below are of commit 72a95b0, and the
 commit after it corrects only a comment of the bench.
 
 .. list-table:: Runs of the bench with the shift cases in their own pass

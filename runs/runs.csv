@@ -64,5 +64,5 @@ top_route_6,rse_top,detailed route and GDS on the lane views with the derates' s
 top_eco_2,rse_top,"ECO on top_route_6 (function session of 8936303, shift and check of 68c3398) with every signal net routed again",-60.2 (ECO estimate),-825.4,0.7 (FF),n/a,34 (route stopped after 17 iterations: M4 to M6 shorts at the west edge of lanes 1 and 2),block 391.5 x 313.2,68c3398,closure.rst
 top_ir_base6,rse_top,"sign-off ir alone on top_route_6 (signoff --only ir, -D variant=base): each lane drawn at one node, VDD 4.48% and VSS 6.28%",n/a,n/a,n/a,n/a,n/a,block 391.5 x 313.2,68c3398,closure.rst
 flat_base6,rse_top,"flat timing of top_route_6 with the rebuilt lane (scripts/flat_timing.py): setup -217.1 ps (scan_in[20]), hold -22.0 ps at FF (ring_in0_data[198])",-217.1 (flat),-39935.2,-22.0 (FF),n/a,n/a,block 391.5 x 313.2,68c3398,closure.rst
-lane_mutants_m20,rse_lane,"bench and mutants with the BF16 shift cases in a pass of their own (signoff --only; all pass: bench 15 of 15, mutants 29 of 30 and 19 of 20)",n/a,n/a,n/a,n/a,n/a,n/a,8217d48,bench.rst
-top_mutants_m20,rse_top,"mutants with the BF16 shift cases in a pass of their own (signoff --only mutants; pass: 29 of 30 and 17 of 20, mutant 20 caught by vectors)",n/a,n/a,n/a,n/a,n/a,n/a,8217d48,bench.rst
+lane_mutants_m20,rse_lane,"bench and mutants with the BF16 shift cases in a pass of their own (signoff --only; all pass: bench 15 of 15, mutants 29 of 30 and 19 of 20)",n/a,n/a,n/a,n/a,n/a,n/a,72a95b0,bench.rst
+top_mutants_m20,rse_top,"mutants with the BF16 shift cases in a pass of their own (signoff --only mutants; pass: 29 of 30 and 17 of 20, mutant 20 caught by vectors)",n/a,n/a,n/a,n/a,n/a,n/a,72a95b0,bench.rst
