@@ -2,60 +2,70 @@
 # top_eco.mk    top ECO on the routed database
 # ------------------------------------------------------------------
 
-.PHONY: top-eco top-eco-run
+.PHONY: top-eco top-eco-run top-eco-round
 
-# The ECO reads the routed top of the base variant with its extracted
-# parasitics and leaves a globally routed 5_1_grt.odb in the eco
-# variant, whose detailed route, fill, final report and GDS follow in
-# the stock steps. The timer holds one mode at a time, so eco.tcl runs
-# in three sessions (func, shift, check), each on the database of the
-# one before. The repair sessions run on 4 threads and the detailed
-# route and the steps after it on 12, since its last session routes
-# every signal net again; each count is fixed, so that the runs repeat
-# exactly.
+# The ECO reads a routed top with its extracted parasitics and leaves a
+# globally routed 5_1_grt.odb, whose detailed route, fill, final report
+# and GDS follow in the stock steps. The timer holds one mode at a time,
+# so eco.tcl runs one session a mode, each on the database of the one
+# before. The repair sessions run on 4 threads and the detailed route
+# and the steps after it on 12; each count is fixed, so that the runs
+# repeat exactly.
+#
+# The first round (variant eco1) reads the base variant and routes every
+# signal net again after its check session. That reroute moves slew and
+# hold at sign-off (top_signoff_5: 27 slew misses and hold -13.1 ps at
+# FF, against 13 and +0.7 ps in the round's estimate), so a second round
+# (variant eco, the signed-off layout) repairs the routed first round in
+# its function and shift sessions and routes only the nets it touched.
 TOP_ECO_WORK    ?= $(TOP_WORK)
-TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/eco
-TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/eco
-TOP_ECO_SPEF     = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_base.spef
-TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=eco
-TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),12,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=eco
+TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(2)
+TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/$(2)
+TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
+TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),12,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
 
-# $(1) work folder, $(2) lane views
+# $(1) work folder, $(2) lane views, $(3) variant read, $(4) variant written
 define top_eco
-	@mkdir -p $(call TOP_ECO_RESULTS,$(1))
-	$(TOP_STAGE) $(TOP_BUILD)/$(1)/eco.stamp \
-	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/6_final.odb) \
+	@mkdir -p $(call TOP_ECO_RESULTS,$(1),$(4))
+	$(TOP_STAGE) $(TOP_BUILD)/$(1)/$(4).stamp \
+	  $(call TOP_FILES,$(call TOP_ECO_RESULTS,$(1),$(3))/6_final.odb) \
 	  $(call TOP_FILES,$(2)/rse_lane.lef $(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib) \
 	  $(call TOP_FILES,flow/rse_top/eco.tcl flow/common/extract.tcl flow/rse_top/func.sdc flow/rse_top/shift.sdc) \
 	  $(call TOP_FILES,flow/rse_top/fastroute.tcl flow/rse_top/detail_route.tcl flow/rse_top/final_rc.tcl) \
 	  $(call TOP_SETTINGS,design corners routing finishing,detailed route) \
-	  --out $(call TOP_ECO_RESULTS,$(1))/6_final.odb --out $(call TOP_ECO_RESULTS,$(1))/6_final.gds \
-	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-run TOP_ECO_WORK=$(1)
+	  --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.odb --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-round \
+	       TOP_ECO_WORK=$(1) TOP_ECO_FROM=$(3) TOP_ECO_TO=$(4)
 endef
 
 # $(1) mode step, $(2) database read, $(3) database written
 define top_eco_session
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
+	$(call TOP_ECO_ORFS,$(TOP_ECO_TO)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
 	  ECO_STEP=$(1) ECO_DB=$(2) ECO_OUT=$(3) ECO_SPEF=$(TOP_ECO_SPEF) \
 	  ECO_FUNC_SDC=$(CURDIR)/flow/rse_top/func.sdc ECO_SHIFT_SDC=$(CURDIR)/flow/rse_top/shift.sdc \
-	  ECO_KEEP=$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_shift.cells
+	  ECO_KEEP=$(TOP_ECO_OUT)/6_eco_shift.cells
 
 endef
 
 top-eco: top-final
-	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),base,eco1)
+	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco1,eco)
 
-# Extraction as sign-off does it, in a session of its own
-$(TOP_BUILD)/%/results/asap7/rse_top/eco/6_eco_base.spef: \
-  $(TOP_BUILD)/%/results/asap7/rse_top/base/6_final.odb flow/common/extract.tcl
-	@mkdir -p $(dir $@) $(call TOP_ECO_LOGS,$*)
-	EXTRACT_DB=$< EXTRACT_SPEF=$@.part EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  openroad -exit -no_init -no_splash -threads 4 -log $(call TOP_ECO_LOGS,$*)/6_eco_extract.log \
-	  flow/common/extract.tcl
-	mv $@.part $@
+TOP_ECO_IN    = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_FROM))
+TOP_ECO_OUT   = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_TO))
+TOP_ECO_SPEF  = $(TOP_ECO_OUT)/6_eco_base.spef
+TOP_ECO_CHECK = $(filter base,$(TOP_ECO_FROM))
+TOP_ECO_SHIFT = $(if $(TOP_ECO_CHECK),6_eco_shift.odb,5_1_grt.odb)
 
-top-eco-run: $(TOP_ECO_SPEF)
-	$(call top_eco_session,func,$(call TOP_RESULTS,$(TOP_ECO_WORK))/6_final.odb,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_func.odb)
-	$(call top_eco_session,shift,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_func.odb,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_shift.odb)
-	$(call top_eco_session,check,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/6_eco_shift.odb,$(call TOP_ECO_RESULTS,$(TOP_ECO_WORK))/5_1_grt.odb)
-	$(TOP_ECO_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+# The extraction is sign-off's, in a session of its own.
+top-eco-round:
+	@mkdir -p $(TOP_ECO_OUT) $(call TOP_ECO_LOGS,$(TOP_ECO_WORK),$(TOP_ECO_TO))
+	EXTRACT_DB=$(TOP_ECO_IN)/6_final.odb EXTRACT_SPEF=$(TOP_ECO_SPEF).part \
+	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -exit -no_init -no_splash -threads 4 \
+	  -log $(call TOP_ECO_LOGS,$(TOP_ECO_WORK),$(TOP_ECO_TO))/6_eco_extract.log flow/common/extract.tcl
+	mv $(TOP_ECO_SPEF).part $(TOP_ECO_SPEF)
+	$(call top_eco_session,func,$(TOP_ECO_IN)/6_final.odb,$(TOP_ECO_OUT)/6_eco_func.odb)
+	$(call top_eco_session,shift,$(TOP_ECO_OUT)/6_eco_func.odb,$(TOP_ECO_OUT)/$(TOP_ECO_SHIFT))
+	$(if $(TOP_ECO_CHECK),$(call top_eco_session,check,$(TOP_ECO_OUT)/6_eco_shift.odb,$(TOP_ECO_OUT)/5_1_grt.odb))
+	$(call TOP_ECO_ROUTE,$(TOP_ECO_TO)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
