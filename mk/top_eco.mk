@@ -41,7 +41,7 @@ endef
 # $(1) mode step, $(2) database read, $(3) database written
 define top_eco_session
 	$(call TOP_ECO_ORFS,$(TOP_ECO_TO)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
-	  ECO_STEP=$(1) ECO_DB=$(2) ECO_OUT=$(3) ECO_SPEF=$(TOP_ECO_SPEF) \
+	  ECO_STEP=$(1) ECO_DB=$(2) ECO_OUT=$(3) ECO_SPEF=$(TOP_ECO_SPEF) ECO_ESTIMATE=$(TOP_ECO_ESTIMATE) \
 	  ECO_FUNC_SDC=$(CURDIR)/flow/rse_top/func.sdc ECO_SHIFT_SDC=$(CURDIR)/flow/rse_top/shift.sdc \
 	  ECO_KEEP=$(TOP_ECO_OUT)/6_eco_shift.cells
 
@@ -56,6 +56,7 @@ TOP_ECO_OUT   = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_TO))
 TOP_ECO_SPEF  = $(TOP_ECO_OUT)/6_eco_base.spef
 TOP_ECO_CHECK = $(filter base,$(TOP_ECO_FROM))
 TOP_ECO_SHIFT = $(if $(TOP_ECO_CHECK),6_eco_shift.odb,5_1_grt.odb)
+TOP_ECO_ESTIMATE = $(if $(TOP_ECO_CHECK),global_routing,placement)
 
 # The extraction is sign-off's, in a session of its own.
 top-eco-round:

@@ -183,7 +183,12 @@ close $rc_file
 # arrival, so the extracted clock nets are read before it. Loads set
 # after a SPEF are timed wrongly until it is read once more. The last
 # three settings are sign-off's own.
-est::set_parasitics_src global_routing
+#
+# The routed first round's guides, read back in the second, did not
+# rebuild every net's tree (RSZ-0074 on net6147: a route to 15 of its 16
+# pins), so that round's repairs estimate the nets they change from
+# their placement (ECO_ESTIMATE).
+est::set_parasitics_src $::env(ECO_ESTIMATE)
 set unrouted [unrouted_nets]
 set spef $::env(ECO_SPEF)
 if {[llength $unrouted]} {
