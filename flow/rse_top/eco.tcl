@@ -348,10 +348,9 @@ proc pin_location {iterm_or_bterm} {
 
 proc delay_cell_location {pin} {
   set block [ord::get_db_block]
-  set name  [get_full_name $pin]
-  set load  [$block findITerm $name]
-  if {$load eq "NULL"} {
-    utl::error FLW 957 "ECO: pin $name is not in the database"
+  set load  [sta::sta_to_db_pin $pin]
+  if {$load eq "NULL" || $load eq ""} {
+    utl::error FLW 957 "ECO: pin [get_full_name $pin] is not in the database"
   }
   set net [$load getNet]
   set driver ""
@@ -366,7 +365,7 @@ proc delay_cell_location {pin} {
     }
   }
   if {$driver eq ""} {
-    utl::error FLW 958 "ECO: net [$net getName] of $name has no driver"
+    utl::error FLW 958 "ECO: net [$net getName] of [get_full_name $pin] has no driver"
   }
   lassign [pin_location $load] load_x load_y
   lassign [pin_location $driver] driver_x driver_y
