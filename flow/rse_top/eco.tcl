@@ -310,6 +310,14 @@ foreach net [$block getNets] {
 }
 
 # ---- repairs -------------------------------------------------------
+# Estimated from placement, the repairs leave the global router unaware
+# of the nets they make, and the second round's first run left 115 new
+# nets without a guide. The router's incremental mode therefore starts
+# ahead of them.
+if {$::env(ECO_ESTIMATE) eq "placement"} {
+  global_route -start_incremental
+}
+
 # The slew margin covers nets routed anew, which came out slower than
 # their global routes: with a margin of 20%, two port buffers' long
 # routes came out at 325 ps against the limit of 320 (top_signoff_4).
@@ -566,7 +574,9 @@ foreach inst [$block getInsts] {
 }
 
 # The global router sees only moves made after it starts.
-global_route -start_incremental
+if {$::env(ECO_ESTIMATE) ne "placement"} {
+  global_route -start_incremental
+}
 foreach move $clear_moves {
   lassign $move inst x y
   $inst setLocation $x $y
