@@ -243,3 +243,13 @@ pass (run record of the closure pass) carries every fix.
        320 ps limit. The top's ECO brings the hold paths that both modes
        share to 10 ps.
      - ``make check-flat-timing``, sign-off ``slack`` and ``electrical``
+   * - C11
+     - The top's ECO put its hold delay cells at the lanes' input pins and
+       routed the changed nets along the base route's guides, and its
+       detailed route stalled at shorts with the lanes' obstruction at
+       their west edges.
+     - Delay cells half way between driver and pin, new cells 2 um clear of
+       the edges, one global route of every net before the detailed route,
+       and a second round that repairs the routed first round and routes
+       only the nets it changed.
+     - sign-off ``routing``, ``slack`` and ``electrical``

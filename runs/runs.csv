@@ -66,3 +66,6 @@ top_ir_base6,rse_top,"sign-off ir alone on top_route_6 (signoff --only ir, -D va
 flat_base6,rse_top,"flat timing of top_route_6 with the rebuilt lane (scripts/flat_timing.py): setup -217.1 ps (scan_in[20]), hold -22.0 ps at FF (ring_in0_data[198])",-217.1 (flat),-39935.2,-22.0 (FF),n/a,n/a,block 391.5 x 313.2,68c3398,closure.rst
 lane_mutants_m20,rse_lane,"bench and mutants with the BF16 shift cases in a pass of their own (signoff --only; all pass: bench 15 of 15, mutants 29 of 30 and 19 of 20)",n/a,n/a,n/a,n/a,n/a,n/a,72a95b0,bench.rst
 top_mutants_m20,rse_top,"mutants with the BF16 shift cases in a pass of their own (signoff --only mutants; pass: 29 of 30 and 17 of 20, mutant 20 caught by vectors)",n/a,n/a,n/a,n/a,n/a,n/a,72a95b0,bench.rst
+top_eco_3,rse_top,"ECO on top_route_6 with delay cells half way between driver and lane pin and new cells 2 um clear of the lanes' west edges (591 delay cells, a mean 22.4 um from the edges)",-60.2 (ECO estimate),-1194.7,0.7 (FF),n/a,24 (route stopped after 9 iterations: shorts with the lanes' M4 to M6 obstruction at lanes 1 and 2),block 391.5 x 313.2,0381d18,closure.rst
+top_eco_4,rse_top,"check session of top_eco_3 with every signal net routed globally again, then detailed route and GDS (variant eco1)",-106.1 (ECO estimate on global routes),-7866.7,-12.1 (FF),0 (global route),0 (router; 6 iterations in 34 min),block 391.5 x 313.2,fce4912,closure.rst
+top_signoff_5,rse_top,"full sign-off recorded (top_eco_4; SIGNOFF FAIL: grid, only for its pending row; open: ir slack clocks electrical levels)",-39.2 (sign-off),-173.3,-13.1 (FF),n/a,0,block 391.5 x 313.2,fce4912,closure.rst
