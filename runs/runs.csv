@@ -69,3 +69,5 @@ top_mutants_m20,rse_top,"mutants with the BF16 shift cases in a pass of their ow
 top_eco_3,rse_top,"ECO on top_route_6 with delay cells half way between driver and lane pin and new cells 2 um clear of the lanes' west edges (591 delay cells, a mean 22.4 um from the edges)",-60.2 (ECO estimate),-1194.7,0.7 (FF),n/a,24 (route stopped after 9 iterations: shorts with the lanes' M4 to M6 obstruction at lanes 1 and 2),block 391.5 x 313.2,0381d18,closure.rst
 top_eco_4,rse_top,"check session of top_eco_3 with every signal net routed globally again, then detailed route and GDS (variant eco1)",-106.1 (ECO estimate on global routes),-7866.7,-12.1 (FF),0 (global route),0 (router; 6 iterations in 34 min),block 391.5 x 313.2,fce4912,closure.rst
 top_signoff_5,rse_top,"full sign-off recorded (top_eco_4; SIGNOFF FAIL: grid, only for its pending row; open: ir slack clocks electrical levels)",-39.2 (sign-off),-173.3,-13.1 (FF),n/a,0,block 391.5 x 313.2,fce4912,closure.rst
+top_eco_5,rse_top,"second ECO round on top_eco_4 (variant eco): function and shift sessions on its extraction (270 cells changed, 107 delay cells by hand; 4 hold buffers in shift), only the changed nets routed again",-14.2 (ECO estimate),-81.8,-1.3 (FF),n/a,0 (router; 4 iterations in 33 min),block 391.5 x 313.2,60abbd9,closure.rst
+top_signoff_6,rse_top,"full sign-off recorded (top_eco_5; SIGNOFF OPEN: ir slack clocks electrical levels; 24 passed)",-85.0 (sign-off),-284.3,0.7 (shift FF),n/a,0,block 391.5 x 313.2,243c17f,closure.rst

@@ -12,8 +12,8 @@ stages.
 
 ![routed top](runs/images/rse_top_route.png)
 
-The picture shows the routed top after its ECO (`top_eco_1`, built from an
-empty build folder with the flow of commit 0d9e950): the M8 and M9 supply
+The picture shows the routed top after its ECO (`top_eco_5`, built on the
+lane's amended views with the flow of commit 60abbd9): the M8 and M9 supply
 meshes over the four lanes, which are stacked north to south, the top logic
 with its two SRAMs in the west column, the ring pins on the west and east
 edges and the pass-through bus on the north and south edges.
@@ -35,36 +35,38 @@ specification, section 8.1, from `scripts/cell_count.py`.
 ## Targets and results
 
 The table gives each target with the figure measured on the latest layouts
-and the run that measured it. Both levels were built from an empty build
-folder with the flow of commit 0d9e950 and the targets that `make signoff`
-runs (`runs/closure.rst`, section 13). The lane (`lane_route_4`, its ECO
-`lane_eco_5`) repeats the closure lane figure for figure and was judged
-in full in `lane_signoff_8` and `lane_signoff_9`. The top (`top_route_5`, its
-ECO `top_eco_1`) is built on that lane's views and GDS and was judged in
-full in `top_signoff_4`. Figures that rest on the typical-only SRAM views are
-estimates.
+and the run that measured it. The lane was built from an empty build folder
+with the flow of commit 0d9e950 and the targets that `make signoff` runs
+(`runs/closure.rst`, section 13). It (`lane_route_4`, its ECO `lane_eco_5`)
+repeats the closure lane figure for figure and was judged in full in
+`lane_signoff_8` and `lane_signoff_9`. The top was rebuilt on that lane's
+amended views and its GDS (`top_route_6`, flow of commit 09e4b69), and its
+ECO's two rounds (`top_eco_4`, `top_eco_5`) ran with the scripts of commits
+fce4912 and 60abbd9 (`runs/closure.rst`, sections 16 and 17). It was judged
+in full in `top_signoff_6`. Figures that rest on the typical-only SRAM views
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_8` bench |
 | Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_8` bench |
-| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_4` |
-| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_4` |
-| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_4` routing and drc |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_6` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_6` |
+| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_6` routing and drc |
 | Lane slack at every corner | 0 ps | setup +0.02 ps (SS), hold +0.84 ps (FF) (estimate) | `lane_signoff_8` |
-| Top slack at every corner | 0 ps | setup -37.5 ps (SS, 13 endpoints: lane tracker requests), output setup -28.8 ps (one lane scan output), hold -1.2 ps (FF, 9 ring inputs), shift hold -1.3 ps (estimate) | `top_signoff_4` |
+| Top slack at every corner | 0 ps | setup -85.0 ps (SS, 13 endpoints: four ring inputs of lane 3 behind the shift session's hold buffers, then tracker requests at -7.6 ps and less); output setup and hold pass in both modes (hold +0.9 ps at FF, +0.7 ps in shift) (estimate) | `top_signoff_6` |
 | Lane slew | 0.32 ns | no pin over | `lane_signoff_8` electrical |
-| Top slew | 0.32 ns | 2 pins at 0.325 ns at SS | `top_signoff_4` electrical |
+| Top slew | 0.32 ns | 15 pins over at SS, up to 0.479 ns (scan outputs) | `top_signoff_6` electrical |
 | Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_8` ir |
-| Combined IR drop at 1.25 times peak | 3% at every lane | 2.54% (u_lane0, VDD) on the second-pass lane and third-pass top; not run on the final layouts (estimate) | `make check-ir-map`, `runs/ir_map.rst` |
-| Clock slew at TT | 60 ps | lane 59.3 ps; top 45.5 ps | `lane_signoff_8`, `top_signoff_4` |
-| Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 51.8 ps at SS (20 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_4` |
-| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 419.5 ps on `clk` and 423.1 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `top_signoff_4` |
+| Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 17.6 |
+| Clock slew at TT | 60 ps | lane 59.3 ps; top 68.7 ps on one register of the south channel | `lane_signoff_8`, `top_signoff_6` |
+| Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 51.8 ps at SS (41 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_6` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 419.3 ps on `clk` and 421.0 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `make handoff` on `top_eco_5` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 28 and 17; with the new memory-test and BF16 checks, lane 29 and 19 and top 29 and 17: the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `top_signoff_4`, `lane_mutants_m20`, `top_mutants_m20` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_4` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `lane_mutants_m20`, `top_mutants_m20`, `top_signoff_6` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_6` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
-| Power at TT on the workload | none | lane 59.3 mW, block 272.8 mW (four lanes and the top's own 35.7 mW) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_4` power |
+| Power at TT on the workload | none | lane 59.3 mW, block 274.1 mW (four lanes and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_6` power |
 
 ## Status
 
@@ -79,43 +81,44 @@ The block is not signed off.
   on the same layout, read SIGNOFF FAIL on a random comparison of the rtl
   check that the rerun and `lane_signoff_9` passed; that miss is listed in
   the record.
-- The top after its ECO ends SIGNOFF FAIL with 23 checks passing in
-  `top_signoff_4`. Setup misses by 37.5 ps on the tracker's lookup behind the lanes' requests,
-  an output by 28.8 ps and hold by 1.2 ps; two pins exceed the slew limit by
-  5 ps; port skew misses at SS by 6 ps in the south channel; and grid fails on
-  the 210 hold cells of the ECO's shift session, whose supply pins were left
-  on no net. The flow's fix for that (commit f59ef62) is in the rebuilt top's
-  ECO, whose route was stopped (below).
-  Its levels check failed because it read the lane's sign-off folder while
-  `lane_signoff_9` was rewriting it; run again alone afterwards
-  (`top_levels`), it reads OPEN, as the lane is open. Each open row is in
-  `signoff/pending`.
+- The top was rebuilt on the lane's amended views (`top_route_6`), which
+  carry the lane's derates in their checks and a slew limit on every pin, and
+  its ECO now runs in two rounds (`runs/closure.rst`, section 17). The first
+  places its hold delay cells half way between driver and lane pin, away from
+  the lanes' west edges where the earlier route stalled, and routes every net
+  globally again before the detailed route (`top_eco_4`, 0 markers). The
+  second repairs that routed layout on its own extraction and routes only the
+  nets it changed (`top_eco_5`, 0 markers).
+- The top after both rounds ends SIGNOFF OPEN in `top_signoff_6`, with 24
+  checks passing, among them drc, lvs, routing, equiv, rtl, bench, mutants,
+  coverage and gate simulation. Grid now passes, as every cell is on its
+  supplies. Hold passes at every corner in
+  both modes (+0.7 ps at FF in shift) and so does output setup. Setup misses
+  by 85.0 ps at SS on 13 endpoints: the four worst are ring inputs of lane 3
+  behind the 4 hold buffers that the second round's shift session added,
+  blind to the function mode's setup, and without them the worst is a
+  7.6 ps miss on a tracker request. Slew exceeds the limit on 15 pins (scan
+  outputs up to 0.479 ns). Port skew misses at SS by 6.3 ps (51.8 ps, 41 of
+  1,075 port registers in the pass-through channels) and clock slew by 8.7 ps
+  at TT on one south-channel register, both with the rebuilt top's tree.
+  Levels stays open while the lane is. The first round's own full run
+  (`top_signoff_5`) read setup -39.2 ps, hold -13.1 ps at FF and 27 slew
+  misses. Each open row is in `signoff/pending`.
 - Sign-off's IR analysis of the top draws each lane's current at the middle of
-  its M6 straps, as its own current file shows (`runs/closure.rst`, section
-  11). That row of `signoff/pending` is a `tool:` row, and the own combined
-  map (`make check-ir-map`) stands in for it. In `top_signoff_4` the analysis
-  could not run at all because of the unconnected hold cells. Run again on
-  the rebuilt top's routed base layout (`top_ir_base6`), it still gives each
-  lane one supply terminal at its middle (`runs/closure.rst`, section 16.5).
-- The own checks ran on the final layouts of both levels: scan shift through
-  every chain, reset in RTL and on the final netlists, clock slew, the layout
-  targets, the combined IR map (2.75% at 1.25 times peak, against 3%) and
-  the hand-off check pass. Flat timing fails: setup by 198.6 ps on a scan
-  input routed from the south edge to lane 0, and hold by 22.7 ps at FF on
-  lane 0's west-end ingress registers (`runs/closure.rst`, section 15.4).
-- Flat timing's misses come from the lane's timing views, which held the
-  lane's own paths in their setup and hold checks without the derates and
-  gave the pins no slew limit (`runs/closure.rst`, section 16). The views now
-  carry both, and the top's outputs carry the same slew limit. The top was
-  rebuilt on the amended views (`top_route_6`, routed with no marker) and its
-  ECO reworked so that hold at the lane inputs is repaired (`top_eco_2`), but
-  the ECO's detailed route stalled at 25 to 40 shorts at the west edges of
-  lanes 1 and 2, among the ECO's hold delay cells, and was stopped. The
-  rebuilt top has therefore not been judged, and every top figure above comes
-  from the layout before it. Flat
-  timing of the rebuilt top before its ECO (`flat_base6`) reads hold at FF
-  within 4 ps of the top's own timing through the amended views (-22.0
-  against -18.4 ps, where the old views read -1.2 against flat's -22.7 ps).
+  its M6 straps, as its own current file shows (`runs/closure.rst`, sections
+  11 and 16.5). Tried again on both rounds' layouts, now that every cell is on
+  its supplies, it still gives each lane one terminal at its middle and reads
+  4.48% on VDD and 6.28% on VSS. That row of `signoff/pending` stays a
+  `tool:` row, and the own combined map (`make check-ir-map`) stands in for
+  it.
+- The own checks on the final top: scan shift through all 78 chains, the 37
+  layout targets and reset on the final netlist pass. Clock slew fails at TT
+  on one sink (68.7 ps, a 105 um leaf wire in the south channel, the same on
+  the base layout). The combined IR map reads 2.75% at 1.25 times peak, within
+  3%, and the hand-off check passes. Flat timing fails by 80.8 ps in setup
+  at SS on the same lane 3 ring input and by 2.9 ps in hold at FF on a lane 0
+  ring input, about 4 ps worse than the top's own timing through the views
+  (`runs/closure.rst`, section 17.6).
 - The staging fill queue is down to the one entry it can use, proven by
   `make formal`, and the RTL is otherwise as frozen at commit 81f4fa6.
 
