@@ -397,7 +397,7 @@ closed, a neighbour should allow for them.
 
 - Top setup. Setup misses by 85.0 ps at SS on 13 endpoints. The four worst
   are ring inputs of lane 3 behind hold buffers that the ECO's shift session
-  added, and without them the worst is a 7.6 ps miss on a lane's tracker
+  added, and the next worst is a 7.6 ps miss on a lane's tracker
   request. Hold passes at every corner in both modes, and so do the output
   budgets.
 - Slew. Signal slew exceeds 0.32 ns at SS on 15 top pins, most of them scan

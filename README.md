@@ -96,8 +96,8 @@ The block is not signed off.
   both modes (+0.7 ps at FF in shift) and so does output setup. Setup misses
   by 85.0 ps at SS on 13 endpoints: the four worst are ring inputs of lane 3
   behind the 4 hold buffers that the second round's shift session added,
-  blind to the function mode's setup, and without them the worst is a
-  7.6 ps miss on a tracker request. Slew exceeds the limit on 15 pins (scan
+  blind to the function mode's setup, and the next worst is a 7.6 ps miss
+  on a tracker request. Slew exceeds the limit on 15 pins (scan
   outputs up to 0.479 ns). Port skew misses at SS by 6.3 ps (51.8 ps, 41 of
   1,075 port registers in the pass-through channels) and clock slew by 8.7 ps
   at TT on one south-channel register, both with the rebuilt top's tree.
