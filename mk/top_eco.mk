@@ -43,7 +43,7 @@ define top_eco_session
 	$(call TOP_ECO_ORFS,$(TOP_ECO_TO)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
 	  ECO_STEP=$(1) ECO_DB=$(2) ECO_OUT=$(3) ECO_SPEF=$(TOP_ECO_SPEF) ECO_ESTIMATE=$(TOP_ECO_ESTIMATE) \
 	  ECO_FUNC_SDC=$(CURDIR)/flow/rse_top/func.sdc ECO_SHIFT_SDC=$(CURDIR)/flow/rse_top/shift.sdc \
-	  ECO_KEEP=$(TOP_ECO_OUT)/6_eco_shift.cells
+	  ECO_KEEP=$(TOP_ECO_OUT)/6_eco_shift.cells ECO_ROOM=$(TOP_ECO_OUT)/6_eco_func.room
 
 endef
 

@@ -245,6 +245,102 @@ if {$step eq "shift"} {
   }
 }
 
+# ---- setup room of the function mode --------------------------------
+# The shift session times the shift mode alone, whose setup has a 10 ns
+# period. In the second round of top_eco_5 its hold repair put HB4 delay
+# cells (137 ps at SS) on four lane 3 ring inputs that missed hold by
+# 1.3 ps, and took the function mode's setup to -85.0 ps at sign-off
+# (top_signoff_6). The function session therefore writes the function
+# mode's setup slack of every pin on the worst path to each endpoint
+# with less than room_limit ps (ECO_ROOM), and the shift session keeps
+# hold repair off those paths' nets and sizes its own edits by it. An
+# HB4, the slowest cell that hold repair took, costs 137 ps at SS.
+set room_limit 150
+set room [dict create]
+set room_nets {}
+if {$step eq "shift"} {
+  set listing [open $::env(ECO_ROOM)]
+  foreach line [split [read $listing] \n] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    set cut [string last " " $line]
+    set name [string range $line 0 [expr {$cut - 1}]]
+    set slack [string range $line [expr {$cut + 1}] end]
+    if {![string is double -strict $slack]} {
+      utl::error FLW 961 "ECO shift: unparsed line in [file tail $::env(ECO_ROOM)]: $line"
+    }
+    # A port's net bears the port's name.
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      utl::error FLW 962 "ECO shift: pin $name of [file tail $::env(ECO_ROOM)] not found"
+    }
+    dict set room $name $slack
+    foreach net $net {
+      dict set room_nets [get_full_name $net] $net
+    }
+  }
+  close $listing
+  set room_nets [dict values $room_nets]
+  utl::info FLW 963 "ECO shift: [dict size $room] pins of the function mode under $room_limit ps\
+    of setup slack, on [llength $room_nets] nets"
+}
+
+# The room of a pin is its function mode setup slack at SS: measured in
+# the function session, read from its list in the shift session, where
+# a pin not listed has at least room_limit.
+proc setup_room {pin} {
+  global step room room_limit
+  if {$step eq "shift"} {
+    set name [get_full_name $pin]
+    if {[dict exists $room $name]} {
+      return [dict get $room $name]
+    }
+    return $room_limit
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF"} {
+    return 1e30
+  }
+  return $slack
+}
+
+# A slack query searches again and frees the paths found before it
+# (a crash in Path::vertex), so every path's pins are taken first.
+proc write_setup_room {file} {
+  global room_limit
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $room_limit \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend paths [[$path_end path] pins]
+  }
+  set seen [dict create]
+  foreach pins $paths {
+    foreach pin $pins {
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      dict set seen [get_full_name $pin] $pin
+    }
+  }
+  dict for {name pin} $seen {
+    dict set seen $name [get_property $pin slack_max]
+  }
+  set listing [open $file w]
+  puts $listing "# function mode setup slack (ps, SS) of each pin on the worst path to every\
+    endpoint under $room_limit ps, written by flow/rse_top/eco.tcl"
+  dict for {name slack} $seen {
+    puts $listing [format "%s %.1f" $name $slack]
+  }
+  close $listing
+  utl::info FLW 964 "ECO func: [dict size $seen] pins under $room_limit ps of setup slack listed\
+    for the shift session"
+}
+
 # ---- reports ---------------------------------------------------------
 proc slack_figures {} {
   set figures {}
@@ -334,7 +430,8 @@ proc repair_slew {} {
 # added 19 buffers, although their setup had 150 ps to spare at SS. Each
 # endpoint still under the floor therefore gets a delay cell of its own
 # in front of the pin, in up to three rounds, where its setup has room
-# for one (60 ps at SS).
+# for one (60 ps at SS), or else its driver swapped to a slower
+# threshold voltage (slower_driver).
 #
 # insert_buffer puts the cell at the load pin. On the top of commit
 # 68c3398 that stood 582 of 593 such cells within 2 um of a lane's west
@@ -343,7 +440,9 @@ proc repair_slew {} {
 # half way between the net's driver and the pin, which for a ring or
 # fill input is the middle of the west column.
 proc pin_location {iterm_or_bterm} {
-  if {[$iterm_or_bterm getObjectType] eq "dbBTerm"} {
+  # getObjectType gives a number, so a port is known by its handle's
+  # type name.
+  if {[string match *dbBTerm* $iterm_or_bterm]} {
     lassign [$iterm_or_bterm getFirstPinLocation] found x y
   } else {
     lassign [$iterm_or_bterm getAvgXY] found x y
@@ -381,10 +480,140 @@ proc delay_cell_location {pin} {
   list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]
 }
 
-proc repair_hold {hold_margin setup_margin floor} {
+# A lane's scan outputs leave it at its east end and reach the south
+# ports over lanes 2 and 3, where no cell can stand. Repair on estimates
+# kept one driver on each such net, and at sign-off 15 scan outputs
+# that ran 155 to 192 um from their drivers missed the slew limit by up
+# to 159 ps, the driver a BUFx24 on some (top_signoff_6); the longest
+# output net that met it ran 77 um from a BUFx2 (pass_out[88]). Each
+# output port net longer than reach um (driver to port, Manhattan)
+# therefore gets repeaters spaced evenly along the leg straight in from
+# the port, each point over a lane moved to the nearest channel, margin
+# or column beside it.
+proc repair_port_wires {reach cell} {
   global step
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "rse_lane"} {
+      set box [$inst getBBox]
+      lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set reach_dbu [expr {round($reach * $dbu)}]
+  set nets 0
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_location $bterm] port_x port_y
+    lassign [pin_location $driver] driver_x driver_y
+    set length [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]
+    if {$length <= $reach_dbu} {
+      continue
+    }
+    incr nets
+    set count [expr {int(ceil(double($length) / $reach_dbu)) - 1}]
+    set vertical [expr {$port_y <= [$core yMin] || $port_y >= [$core yMax]}]
+    set load [get_ports [$bterm getName]]
+    for {set i 1} {$i <= $count} {incr i} {
+      set along [expr {double($i) * $length / ($count + 1)}]
+      if {$vertical} {
+        set leg [expr {abs($driver_y - $port_y)}]
+        if {$along <= $leg} {
+          set x $port_x
+          set y [expr {$port_y + ($driver_y >= $port_y ? 1 : -1) * $along}]
+        } else {
+          set x [expr {$port_x + ($driver_x >= $port_x ? 1 : -1) * ($along - $leg)}]
+          set y $driver_y
+        }
+      } else {
+        set leg [expr {abs($driver_x - $port_x)}]
+        if {$along <= $leg} {
+          set x [expr {$port_x + ($driver_x >= $port_x ? 1 : -1) * $along}]
+          set y $port_y
+        } else {
+          set x $driver_x
+          set y [expr {$port_y + ($driver_y >= $port_y ? 1 : -1) * ($along - $leg)}]
+        }
+      }
+      foreach lane $lanes {
+        lassign $lane x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set moves [list \
+            [list [expr {$x - $x0}] [expr {$x0 - $dbu}] $y] \
+            [list [expr {$x1 - $x}] [expr {$x1 + $dbu}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - $dbu}]] \
+            [list [expr {$y1 - $y}] $x [expr {$y1 + $dbu}]]]
+          lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+        }
+      }
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $dbu)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu)}]
+      set name eco_${step}_port_$inserted
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net]
+      set load [get_pins -of_objects $buffer -filter "direction == input"]
+      incr inserted
+    }
+  }
+  utl::info FLW 960 "ECO $step: $inserted repeaters on $nets output port nets over $reach um"
+}
+
+# A swap of a net's driver to the next slower threshold voltage keeps
+# its pins and wires, and adds some 6 to 10 ps at SS and 2.5 to 4 ps at
+# FF (BUFx2, library tables at 20 ps input slew). A hold miss whose
+# setup has no room for a delay cell takes that swap where the driver's
+# own setup room is at least swap_room ps.
+set swap_room 20
+proc slower_driver {pin} {
+  global swap_room
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set driver [lindex $drivers 0]
+  set cell [get_cells -of_objects $driver]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  if {[$master isBlock] || [$master isSequential] || [setup_room $driver] < $swap_room} {
+    return ""
+  }
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L slower]
+      && ![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R slower]} {
+    return ""
+  }
+  set lib_cells [get_lib_cells -quiet */$slower]
+  if {![llength $lib_cells]} {
+    return ""
+  }
+  list $cell [lindex $lib_cells 0]
+}
+
+proc repair_hold {hold_margin setup_margin floor} {
+  global step room_nets
+  if {$step eq "shift" && [llength $room_nets]} {
+    set_dont_touch $room_nets
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  if {$step eq "shift" && [llength $room_nets]} {
+    unset_dont_touch $room_nets
+  }
   set mended 0
+  set swapped 0
+  set edited [dict create]
   for {set round 0} {$round < 3} {incr round} {
     set added 0
     set tight 0
@@ -394,18 +623,30 @@ proc repair_hold {hold_margin setup_margin floor} {
     foreach path_end [find_timing_paths -path_delay min -slack_max $floor -group_path_count 5000] {
       lappend ends [$path_end pin]
     }
+    # The shift session's room is read once, so it edits each endpoint
+    # once.
     set pins {}
+    set swaps {}
     foreach pin $ends {
       if {[$pin is_top_level_port]} {
         utl::warn FLW 934 "ECO $step: hold still missed at port [get_full_name $pin]"
         continue
       }
-      set setup [get_property $pin slack_max]
-      if {$setup ne "INF" && $setup < 60} {
+      set name [get_full_name $pin]
+      if {$step eq "shift" && [dict exists $edited $name]} {
         incr tight
         continue
       }
-      lappend pins $pin
+      set setup [setup_room $pin]
+      if {$setup >= 60} {
+        lappend pins $pin
+      } elseif {[set swap [slower_driver $pin]] ne ""} {
+        lappend swaps $swap
+      } else {
+        incr tight
+        continue
+      }
+      dict set edited $name 1
     }
     foreach pin $pins {
       insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
@@ -413,12 +654,17 @@ proc repair_hold {hold_margin setup_margin floor} {
       incr mended
       incr added
     }
+    foreach swap [lsort -unique $swaps] {
+      replace_cell {*}$swap
+      incr swapped
+      incr added
+    }
     if {$added == 0} {
       break
     }
   }
-  utl::info FLW 935 "ECO $step: $mended delay cells added by hand, $tight endpoints\
-    left for want of setup slack"
+  utl::info FLW 935 "ECO $step: $mended delay cells added and $swapped drivers swapped to a slower\
+    threshold voltage by hand, $tight endpoints left for want of setup slack"
 }
 
 proc failing {figures} {
@@ -438,6 +684,7 @@ proc failing {figures} {
 # -1.2 ps).
 switch $step {
   func {
+    repair_port_wires 80 BUFx4_ASAP7_75t_L
     repair_slew
 
     # Setup repair removes no buffer. The lane's ECO had taken out hold
@@ -445,6 +692,7 @@ switch $step {
     repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
     repair_hold 15 12 10
     repair_slew
+    write_setup_room $::env(ECO_ROOM)
   }
   shift {
     repair_hold 0 0 0
