@@ -39,23 +39,32 @@ tools_present() {
 
 # ---- groups --------------------------------------------------------
 # The function groups run the bench, the reset simulation, mutants and
-# coverage from the RTL, one group a level. The layout group builds the
-# lane and then the top, from the lane's views, through global
-# placement and runs sign-off's early checks on each.
+# coverage from the RTL. Each level's mutants run in a group of their
+# own beside its bench and coverage, since with one group a level the
+# top's four steps took 45 min in a row (commit 1956e7e) against the
+# layout group's 24. The layout group builds the lane and then the top,
+# from the lane's views, through global placement and runs sign-off's
+# early checks on each.
 lane_function_group() {
   step model-self-test python3 -m model.test_model
   step formal make formal
   step lane-function scripts/run_signoff.sh rse_lane function --only lock,design,bench
   step reset-lane make check-reset-lane
-  step lane-mutants scripts/run_signoff.sh rse_lane mutants --only mutants
   step lane-coverage scripts/run_signoff.sh rse_lane coverage --only coverage
+}
+
+lane_mutant_group() {
+  step lane-mutants scripts/run_signoff.sh rse_lane mutants --only mutants
 }
 
 top_function_group() {
   step top-function scripts/run_signoff.sh rse_top function --only lock,design,bench
   step reset-top make check-reset-top
-  step top-mutants scripts/run_signoff.sh rse_top mutants --only mutants
   step top-coverage scripts/run_signoff.sh rse_top coverage --only coverage
+}
+
+top_mutant_group() {
+  step top-mutants scripts/run_signoff.sh rse_top mutants --only mutants
 }
 
 layout_group() {
@@ -69,7 +78,9 @@ layout_group() {
 
 step tools tools_present
 lane_function_group &
+lane_mutant_group &
 top_function_group &
+top_mutant_group &
 layout_group &
 wait
 
