@@ -253,3 +253,15 @@ pass (run record of the closure pass) carries every fix.
        and a second round that repairs the routed first round and routes
        only the nets it changed.
      - sign-off ``routing``, ``slack`` and ``electrical``
+   * - C12
+     - The top's second ECO round timed the shift mode alone in its shift
+       session, which put HB4 hold buffers on four ring inputs that the
+       function mode had no setup room for (setup -85.0 ps). Its repair kept
+       one driver on each lane scan output that crossed two lanes to a south
+       port (15 pins up to 0.479 ns).
+     - The function session hands the function mode's setup room of every
+       path under 150 ps to the shift session, which keeps its hold repair
+       off those nets; a hold miss without room for a delay cell takes a
+       slower threshold voltage on its driver; every output port net over
+       80 um gets repeaters in the channels beside the lanes.
+     - sign-off ``slack`` and ``electrical`` (``top_signoff_7``)

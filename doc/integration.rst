@@ -22,8 +22,8 @@ ports, their protocols and the registers are specified in the interface
 document (Afognak-RSE interface, sections 2 and 3).
 
 The figures in this document come from the current final layouts, the lane
-after its ECO (``lane_eco_5``) and the top after its ECO (``top_eco_5``), as
-sign-off measured them in runs ``lane_signoff_9`` and ``top_signoff_6``,
+after its ECO (``lane_eco_5``) and the top after its ECO (``top_eco_7``), as
+sign-off measured them in runs ``lane_signoff_9`` and ``top_signoff_7``,
 except where a row names another run. Clock insertion delays and currents
 will change with the next layouts and will then be given again.
 The SRAMs have typical timing views only and their power is taken from their
@@ -149,15 +149,15 @@ taken midway between its early and late arrival, and the SRAMs are left out.
 A neighbour that exchanges data with the block balances its own registers
 against these figures, because the port budgets count from them (section 5.2).
 The figures are the means that ``make handoff`` resolves on the top after
-its ECO (``top_eco_5``), with the flow's extraction of that layout, in the way
+its ECO (``top_eco_7``), with the flow's extraction of that layout, in the way
 section 5.2 describes.
 
 ============== =============== ============ ============ ============
 Clock          Mode            SS ps        TT ps        FF ps
 ============== =============== ============ ============ ============
-``clk``        func            419.3        319.8        264.6
-``clk_axi``    func            421.0        315.1        256.5
-``clk``        shift           419.3        319.8        264.6
+``clk``        func            417.6        318.6        263.7
+``clk_axi``    func            417.4        312.4        254.3
+``clk``        shift           417.6        318.6        263.7
 ============== =============== ============ ============ ============
 
 The AXI registers sit within 2 ps of the core registers at SS: the top's
@@ -277,20 +277,21 @@ IR limit is 3% of 0.7 V at 1.25 times this peak.
 =========================== ============ ============ =====================
 Part                        Power        Current      Run
 =========================== ============ ============ =====================
-Block at peak               274.1 mW     392 mA       ``lane_signoff_9``, ``top_signoff_6``
-Block at 1.25 times peak    342.6 mW     489 mA       ``lane_signoff_9``, ``top_signoff_6``
+Block at peak               274.0 mW     391 mA       ``lane_signoff_9``, ``top_signoff_7``
+Block at 1.25 times peak    342.5 mW     489 mA       ``lane_signoff_9``, ``top_signoff_7``
 One lane at peak            59.3 mW      84.7 mA      ``lane_signoff_9``
-Top's own logic and SRAMs   35.7 mW      51.1 mA      ``top_signoff_6``
+Top's own logic and SRAMs   37.0 mW      52.9 mA      ``top_signoff_7``
 Each VDD bump, mean at peak              14.0 mA      28 bumps
 =========================== ============ ============ =====================
 
-Sign-off's block total is 1.3 mW above the four lanes and the top's own
-instance table together (272.8 mW), and the difference was not traced.
+The four lanes (4 x 59.26 mW), the top's instance table (33.81 mW) and its
+two SRAMs' stated figures (3.20 mW) add up to 274.05 mW, sign-off's block
+total within 0.01 mW.
 
-The own combined IR map reads 19.24 mV (2.75%) at 1.25 times peak at the worst
-point, in lane 0 on VDD, of which the top's grid takes 14.91 mV (``make
+The own combined IR map reads 19.27 mV (2.75%) at 1.25 times peak at the worst
+point, in lane 0 on VDD, of which the top's grid takes 14.94 mV (``make
 check-ir-map`` on the final layouts, run record of the combined IR drop,
-section 5).
+section 6).
 
 7. Scan
 =======
@@ -390,20 +391,17 @@ straps from the bump layer above them.
 10. Open items
 ==============
 
-The block is not signed off. The lane's sign-off run ends open and the top's
-fails, and the items below stand in the project's pending list with their
-figures (runs ``lane_signoff_9`` and ``top_signoff_6``). Until they are
-closed, a neighbour should allow for them.
+The block is not signed off. Both levels' sign-off runs end open, and the
+items below stand in the project's pending list with their figures (runs
+``lane_signoff_9`` and ``top_signoff_7``). Until they are closed, a neighbour
+should allow for them.
 
-- Top setup. Setup misses by 85.0 ps at SS on 13 endpoints. The four worst
-  are ring inputs of lane 3 behind hold buffers that the ECO's shift session
-  added, and the next worst is a 7.6 ps miss on a lane's tracker
-  request. Hold passes at every corner in both modes, and so do the output
-  budgets.
-- Slew. Signal slew exceeds 0.32 ns at SS on 15 top pins, most of them scan
-  outputs on their way to the south edge (up to 0.479 ns). A tester that
-  reads ``scan_out`` sees slower edges there than the limit allows for.
-- Clocks. The top's port registers lie up to 51.8 ps from the mean arrival at
+- Top setup. Setup misses by 19.4 ps at SS on 21 endpoints. The worst are
+  tracker requests from lane 1 inside the block, then ring inputs at 5.6 ps
+  and less behind the ECO's hold delay cells. Hold passes at every corner in
+  both modes, and so do the output budgets. Signal slew is within 0.32 ns on
+  every pin.
+- Clocks. The top's port registers lie up to 52.2 ps from the mean arrival at
   SS, and the lane's up to 50.0 ps at TT and 55.4 ps at FF, against 45.5 ps,
   so a port register can be clocked up to 10 ps further from the reference
   of section 5.2 than the budgets allow for. Clock slew exceeds 60 ps at TT

@@ -71,3 +71,7 @@ top_eco_4,rse_top,"check session of top_eco_3 with every signal net routed globa
 top_signoff_5,rse_top,"full sign-off recorded (top_eco_4; SIGNOFF FAIL: grid, only for its pending row; open: ir slack clocks electrical levels)",-39.2 (sign-off),-173.3,-13.1 (FF),n/a,0,block 391.5 x 313.2,fce4912,closure.rst
 top_eco_5,rse_top,"second ECO round on top_eco_4 (variant eco): function and shift sessions on its extraction (270 cells changed, 107 delay cells by hand; 4 hold buffers in shift), only the changed nets routed again",-14.2 (ECO estimate),-81.8,-1.3 (FF),n/a,0 (router; 4 iterations in 33 min),block 391.5 x 313.2,60abbd9,closure.rst
 top_signoff_6,rse_top,"full sign-off recorded (top_eco_5; SIGNOFF OPEN: ir slack clocks electrical levels; 24 passed)",-85.0 (sign-off),-284.3,0.7 (shift FF),n/a,0,block 391.5 x 313.2,243c17f,closure.rst
+top_eco_6,rse_top,"first ECO round again with repeaters on output port nets over 80 um (61 on 38 nets), driver swaps to a slower threshold voltage for hold (67) and the function mode's setup room handed to the shift session (variant eco1; 590 delay cells by hand, 37 hold endpoints left, 7 shift hold buffers)",-65.5 (ECO estimate on global routes),-7695.0,-12.1 (FF),0 (global route),0 (router; 6 iterations in 46 min),block 391.5 x 313.2,4963ccc,closure.rst
+top_eco_7,rse_top,"second ECO round on top_eco_6 (variant eco; 277 cells changed, 101 delay cells and 24 driver swaps by hand, 4 port repeaters; the shift session found no hold miss and changed nothing)",-11.2 (ECO estimate),-19.5,1.2 (FF),n/a,0 (router; 6 iterations in 35 min),block 391.5 x 313.2,4963ccc,closure.rst
+top_signoff_7,rse_top,"full sign-off recorded (top_eco_7; SIGNOFF OPEN: ir slack clocks levels; 25 passed, electrical passes)",-19.4 (sign-off),-57.0,0.8 (shift FF),n/a,0,block 391.5 x 313.2,4963ccc (pending rows without electrical),closure.rst
+flat_eco7,rse_top,"flat timing of top_eco_7 with lane_eco_5 (make check-flat-timing): setup -31.2 ps (tracker request; ring_in1_data[144] -30.2 ps behind an ECO delay cell), hold -2.6 ps at FF (ring_in0_data[204])",-31.2 (flat),-446.0,-2.6 (FF),n/a,n/a,block 391.5 x 313.2,4963ccc,closure.rst

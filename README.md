@@ -12,8 +12,8 @@ stages.
 
 ![routed top](runs/images/rse_top_route.png)
 
-The picture shows the routed top after its ECO (`top_eco_5`, built on the
-lane's amended views with the flow of commit 60abbd9): the M8 and M9 supply
+The picture shows the routed top after its ECO (`top_eco_7`, built on the
+lane's amended views with the flow of commit 4963ccc): the M8 and M9 supply
 meshes over the four lanes, which are stacked north to south, the top logic
 with its two SRAMs in the west column, the ring pins on the west and east
 edges and the pass-through bus on the north and south edges.
@@ -41,32 +41,32 @@ with the flow of commit 0d9e950 and the targets that `make signoff` runs
 repeats the closure lane figure for figure and was judged in full in
 `lane_signoff_8` and `lane_signoff_9`. The top was rebuilt on that lane's
 amended views and its GDS (`top_route_6`, flow of commit 09e4b69), and its
-ECO's two rounds (`top_eco_4`, `top_eco_5`) ran with the scripts of commits
-fce4912 and 60abbd9 (`runs/closure.rst`, sections 16 and 17). It was judged
-in full in `top_signoff_6`. Figures that rest on the typical-only SRAM views
+ECO's two rounds (`top_eco_6`, `top_eco_7`) ran with `make top-eco` of commit
+4963ccc (`runs/closure.rst`, sections 16 to 18). It was judged in full in
+`top_signoff_7`. Figures that rest on the typical-only SRAM views
 are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_8` bench |
 | Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_8` bench |
-| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_6` |
-| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_6` |
-| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_6` routing and drc |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_7` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_7` |
+| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_7` routing and drc |
 | Lane slack at every corner | 0 ps | setup +0.02 ps (SS), hold +0.84 ps (FF) (estimate) | `lane_signoff_8` |
-| Top slack at every corner | 0 ps | setup -85.0 ps (SS, 13 endpoints: four ring inputs of lane 3 behind the shift session's hold buffers, then tracker requests at -7.6 ps and less); output setup and hold pass in both modes (hold +0.9 ps at FF, +0.7 ps in shift) (estimate) | `top_signoff_6` |
+| Top slack at every corner | 0 ps | setup -19.4 ps (SS, 21 endpoints, TNS -57.0 ps: tracker requests from lane 1, then ring inputs behind the ECO's delay cells at -5.6 ps and less); output setup and hold pass in both modes (hold +1.3 ps at FF, +0.8 ps in shift) (estimate) | `top_signoff_7` |
 | Lane slew | 0.32 ns | no pin over | `lane_signoff_8` electrical |
-| Top slew | 0.32 ns | 15 pins over at SS, up to 0.479 ns (scan outputs) | `top_signoff_6` electrical |
+| Top slew | 0.32 ns | no pin over | `top_signoff_7` electrical |
 | Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_8` ir |
-| Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 17.6 |
-| Clock slew at TT | 60 ps | lane 59.3 ps; top 68.7 ps on one register of the south channel | `lane_signoff_8`, `top_signoff_6` |
-| Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 51.8 ps at SS (41 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_6` |
-| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 419.3 ps on `clk` and 421.0 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `make handoff` on `top_eco_5` |
+| Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 18.5 |
+| Clock slew at TT | 60 ps | lane 59.3 ps; top 68.7 ps on one register of the south channel | `lane_signoff_8`, `top_signoff_7` |
+| Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 52.2 ps at SS (44 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_7` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 417.6 ps on `clk` and 417.4 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `make handoff` on `top_eco_7` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `lane_mutants_m20`, `top_mutants_m20`, `top_signoff_6` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_6` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `lane_mutants_m20`, `top_mutants_m20`, `top_signoff_7` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_7` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
-| Power at TT on the workload | none | lane 59.3 mW, block 274.1 mW (four lanes and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_6` power |
+| Power at TT on the workload | none | lane 59.3 mW, block 274.0 mW (four lanes and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_7` power |
 
 ## Status
 
@@ -83,42 +83,47 @@ The block is not signed off.
   the record.
 - The top was rebuilt on the lane's amended views (`top_route_6`), which
   carry the lane's derates in their checks and a slew limit on every pin, and
-  its ECO now runs in two rounds (`runs/closure.rst`, section 17). The first
-  places its hold delay cells half way between driver and lane pin, away from
-  the lanes' west edges where the earlier route stalled, and routes every net
-  globally again before the detailed route (`top_eco_4`, 0 markers). The
-  second repairs that routed layout on its own extraction and routes only the
-  nets it changed (`top_eco_5`, 0 markers).
-- The top after both rounds ends SIGNOFF OPEN in `top_signoff_6`, with 24
-  checks passing, among them drc, lvs, routing, equiv, rtl, bench, mutants,
-  coverage and gate simulation. Grid now passes, as every cell is on its
-  supplies. Hold passes at every corner in
-  both modes (+0.7 ps at FF in shift) and so does output setup. Setup misses
-  by 85.0 ps at SS on 13 endpoints: the four worst are ring inputs of lane 3
-  behind the 4 hold buffers that the second round's shift session added,
-  blind to the function mode's setup, and the next worst is a 7.6 ps miss
-  on a tracker request. Slew exceeds the limit on 15 pins (scan
-  outputs up to 0.479 ns). Port skew misses at SS by 6.3 ps (51.8 ps, 41 of
-  1,075 port registers in the pass-through channels) and clock slew by 8.7 ps
-  at TT on one south-channel register, both with the rebuilt top's tree.
-  Levels stays open while the lane is. The first round's own full run
-  (`top_signoff_5`) read setup -39.2 ps, hold -13.1 ps at FF and 27 slew
-  misses. Each open row is in `signoff/pending`.
+  its ECO runs in two rounds (`runs/closure.rst`, sections 17 and 18). The
+  first places its hold delay cells half way between driver and lane pin and
+  routes every net globally again before the detailed route; the second
+  repairs that routed layout on its own extraction and routes only the nets
+  it changed. Since commit 4963ccc the function session puts repeaters on
+  every output port net over 80 um, swaps a driver to a slower threshold
+  voltage where a hold miss has no room for a delay cell, and hands the
+  function mode's setup room to the shift session, which keeps its hold
+  repair off those paths (`top_eco_6`, `top_eco_7`, both 0 markers).
+- The top ends SIGNOFF OPEN in `top_signoff_7`, with 25 checks passing, among
+  them drc, lvs, routing, electrical (no pin over the slew limit), equiv,
+  rtl, bench, mutants, coverage and gate simulation. Hold passes at every
+  corner in both modes (+0.8 ps at FF in shift) and so does output setup.
+  Setup misses by 19.4 ps at SS on 21 endpoints (TNS -57.0 ps): the worst are
+  tracker requests from lane 1, the one-cycle lookup behind the lanes'
+  requests (C6, no RTL change made), then ring inputs behind the ECO's own
+  delay cells at -5.6 ps and less. Port skew misses at SS by 6.7 ps (52.2 ps,
+  44 of 1,075 port registers in the pass-through channels) and clock slew by
+  8.7 ps at TT on one south-channel register, both with the rebuilt top's
+  tree. Levels stays open while the lane is. The second round before this
+  change (`top_signoff_6`) read setup -85.0 ps behind the shift session's
+  hold buffers and 15 scan outputs over the slew limit. Each open row is in
+  `signoff/pending`.
 - Sign-off's IR analysis of the top draws each lane's current at the middle of
   its M6 straps, as its own current file shows (`runs/closure.rst`, sections
-  11 and 16.5). Tried again on both rounds' layouts, now that every cell is on
-  its supplies, it still gives each lane one terminal at its middle and reads
-  4.48% on VDD and 6.28% on VSS. That row of `signoff/pending` stays a
-  `tool:` row, and the own combined map (`make check-ir-map`) stands in for
-  it.
+  11 and 16.5). Tried again on each ECO layout since, with every cell on its
+  supplies, it still gives each lane one terminal at its middle and reads
+  4.48% on VDD and 6.28% on VSS (`top_signoff_7`). That row of
+  `signoff/pending` stays a `tool:` row, and the own combined map
+  (`make check-ir-map`) stands in for it.
 - The own checks on the final top: scan shift through all 78 chains, the 37
-  layout targets and reset on the final netlist pass. Clock slew fails at TT
-  on one sink (68.7 ps, a 105 um leaf wire in the south channel, the same on
-  the base layout). The combined IR map reads 2.75% at 1.25 times peak, within
-  3%, and the hand-off check passes. Flat timing fails by 80.8 ps in setup
-  at SS on the same lane 3 ring input and by 2.9 ps in hold at FF on a lane 0
-  ring input, about 4 ps worse than the top's own timing through the views
-  (`runs/closure.rst`, section 17.6).
+  layout targets, reset on the final netlist and the hand-off check pass.
+  Clock slew fails at TT on one sink (68.7 ps, a 105 um leaf wire in the south
+  channel, the same on the base layout). The combined IR map reads 2.75% at
+  1.25 times peak, within 3%. Flat timing fails: setup -31.2 ps at SS on
+  the tracker request, and some 25 ps worse than the top's own timing
+  through the lane's views on two lane inputs behind the ECO's delay cells
+  (-30.2 ps), which points at the views undercounting a slow slew into a
+  lane pin; hold
+  -2.6 ps at FF (-3.2 ps in shift) on a lane 0 ring input
+  (`runs/closure.rst`, section 18.5).
 - The staging fill queue is down to the one entry it can use, proven by
   `make formal`, and the RTL is otherwise as frozen at commit 81f4fa6.
 
