@@ -406,6 +406,12 @@ should allow for them.
   so a port register can be clocked up to 10 ps further from the reference
   of section 5.2 than the budgets allow for. Clock slew exceeds 60 ps at TT
   on one top register in the south channel (68.7 ps).
+- Input checks of the timing views. The views give each input's setup and
+  hold check as a scalar taken at one input slew. Inside the block, flat
+  timing found a lane input reached with a 119 ps slew some 25 ps worse than
+  the top's timing through the lane's views (closure pass of both levels,
+  section 18.5), so a neighbour that drives a port with a slow edge should
+  allow for more delay inside the block than the views show.
 - IR drop. Sign-off's analysis of the top draws each lane's current at the
   middle of its M6 straps and reads 4.48% on VDD, which the pending list
   records as a limitation of the analysis. The own combined map of section
