@@ -407,7 +407,8 @@ should allow for them.
   of section 5.2 than the budgets allow for. Clock slew exceeds 60 ps at TT
   on one top register in the south channel (68.7 ps).
 - Input checks of the timing views. The views give each input's setup and
-  hold check as a scalar taken at one input slew. Inside the block, flat
+  hold check as a scalar, written with an ideal edge at the input. Inside the
+  block, flat
   timing found a lane input reached with a 119 ps slew some 25 ps worse than
   the top's timing through the lane's views (closure pass of both levels,
   section 18.5), so a neighbour that drives a port with a slow edge should

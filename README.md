@@ -120,8 +120,8 @@ The block is not signed off.
   1.25 times peak, within 3%. Flat timing fails: setup -31.2 ps at SS on
   the tracker request, and some 25 ps worse than the top's own timing
   through the lane's views on two lane inputs behind the ECO's delay cells
-  (-30.2 ps), since the views' input checks are scalars taken at one input
-  slew and miss what a slow slew costs inside the lane; hold
+  (-30.2 ps), since the views' input checks are scalars written with an
+  ideal edge at the pin and miss what a slow slew costs inside the lane; hold
   -2.6 ps at FF (-3.2 ps in shift) on a lane 0 ring input
   (`runs/closure.rst`, section 18.5).
 - The staging fill queue is down to the one entry it can use, proven by
