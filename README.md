@@ -145,7 +145,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make formal` | the proofs of the staging fill queue (SymbiYosys) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
 | `make lane-final`, `make top-final` | each level to GDS |
-| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane keeps its routed wires and routes only the touched nets again, the top keeps its clock wires and routes every signal net again |
+| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane keeps its routed wires and routes only the touched nets again; the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets |
 | `make check-rc LEVEL=lane WORK=...` | the global-route estimate of every net against sign-off's extraction, and the fit of the layer RC (`FIT=1`) |
 | `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
 | `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
