@@ -65,4 +65,7 @@ The lane's function group and the layout group now set the time, at 29 min
 each on a loaded machine. Each function group's bench and coverage build the
 bench with Verilator in a sign-off folder of their own, and the layout
 group's lane placement took 1,068 s here against 900 s in the run before.
-CI stays above its 20-minute aim.
+CI stays above its 20-minute aim. The run of commit 9af10bd, on a clean clone
+with an empty HOME and no other work on the machine, passed all 15 steps in
+29 min 31 s; its lane coverage step took 1,072 s and the lane's function
+group 1,767 s, so the five groups' own contention sets the time there.
