@@ -11,12 +11,14 @@ CHECK_STAGE    ?= 6_final
 
 # ---- inputs --------------------------------------------------------
 # Each defaults to the level's final stage of the main run after its
-# ECO (the eco variant, CHECK_VARIANT), and any can be given on make's
-# command line. The scan chains are the base run's, which the ECOs
+# ECO (the lane's eco variant, CHECK_VARIANT, and the top's last ECO
+# round, CHECK_TOP_VARIANT), and any can be given on make's command
+# line. The scan chains are the base run's, which the ECOs
 # leave as they are.
 CHECK_VARIANT     ?= eco
+CHECK_TOP_VARIANT ?= $(TOP_FINAL_VARIANT)
 CHECK_LANE_DB     ?= $(CURDIR)/build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(CHECK_VARIANT)/$(CHECK_STAGE).odb
-CHECK_TOP_DB      ?= $(CURDIR)/build/rse_top/$(TOP_WORK)/results/asap7/rse_top/$(CHECK_VARIANT)/$(CHECK_STAGE).odb
+CHECK_TOP_DB      ?= $(CURDIR)/build/rse_top/$(TOP_WORK)/results/asap7/rse_top/$(CHECK_TOP_VARIANT)/$(CHECK_STAGE).odb
 CHECK_LANE_CHAINS ?= $(call LANE_REPORTS,$(LANE_WORK))/scan_chains.rpt
 CHECK_TOP_CHAINS  ?= $(call TOP_REPORTS,$(TOP_WORK))/scan_chains.rpt
 CHECK_LANE_SPEF   ?= $(CHECK_LANE_DB:.odb=.spef)

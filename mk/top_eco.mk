@@ -16,15 +16,28 @@
 # signal net again after its check session. That reroute moves slew and
 # hold at sign-off (top_signoff_5: 27 slew misses and hold -13.1 ps at
 # FF, against 13 and +0.7 ps in the round's estimate), so a second round
-# (variant eco, the signed-off layout) repairs the routed first round in
-# its function and shift sessions and routes only the nets it touched.
+# (variant eco) repairs the routed first round in its function and
+# shift sessions and routes only the nets it touched.
+#
+# An edit round (variant eco3e, TOP_ECO_EDITS) then runs one session,
+# eco_edits.tcl, which balances the clock regions on the second round's
+# extracted clock wires, moves clock sinks far from their leaf to a
+# nearer one and takes critical loads out from behind wide buffers, and
+# routes the nets it touched. Repair needs those clock nets routed and
+# extracted: in one session with the edits, their old SPEF entries no
+# longer fitted their pins, and setup read -40.8 ps where it had read
+# -19.4 ps before them. The third round (variant eco3, the signed-off
+# layout) repairs the edit round's routed layout as the second round
+# does.
+TOP_FINAL_VARIANT := eco3
 TOP_ECO_WORK    ?= $(TOP_WORK)
 TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(2)
 TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/$(2)
 TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
 TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),12,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
 
-# $(1) work folder, $(2) lane views, $(3) variant read, $(4) variant written
+# $(1) work folder, $(2) lane views, $(3) variant read, $(4) variant
+# written, $(5) 1 for an edit round
 define top_eco
 	@mkdir -p $(call TOP_ECO_RESULTS,$(1),$(4))
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/$(4).stamp \
@@ -32,10 +45,11 @@ define top_eco
 	  $(call TOP_FILES,$(2)/rse_lane.lef $(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib) \
 	  $(call TOP_FILES,flow/rse_top/eco.tcl flow/common/extract.tcl flow/rse_top/func.sdc flow/rse_top/shift.sdc) \
 	  $(call TOP_FILES,flow/rse_top/fastroute.tcl flow/rse_top/detail_route.tcl flow/rse_top/final_rc.tcl) \
+	  $(if $(5),$(call TOP_FILES,flow/rse_top/eco_edits.tcl)) \
 	  $(call TOP_SETTINGS,design corners routing finishing,detailed route) \
-	  --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.odb --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.gds \
+	  --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.odb $(if $(5),,--out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.gds) \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-round \
-	       TOP_ECO_WORK=$(1) TOP_ECO_FROM=$(3) TOP_ECO_TO=$(4)
+	       TOP_ECO_WORK=$(1) TOP_ECO_FROM=$(3) TOP_ECO_TO=$(4) $(if $(5),TOP_ECO_EDITS=1)
 endef
 
 # $(1) mode step, $(2) database read, $(3) database written
@@ -50,6 +64,8 @@ endef
 top-eco: top-final
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),base,eco1)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco1,eco)
+	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco,eco3e,1)
+	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3e,$(TOP_FINAL_VARIANT))
 
 TOP_ECO_IN    = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_FROM))
 TOP_ECO_OUT   = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_TO))
@@ -57,6 +73,7 @@ TOP_ECO_SPEF  = $(TOP_ECO_OUT)/6_eco_base.spef
 TOP_ECO_CHECK = $(filter base,$(TOP_ECO_FROM))
 TOP_ECO_SHIFT = $(if $(TOP_ECO_CHECK),6_eco_shift.odb,5_1_grt.odb)
 TOP_ECO_ESTIMATE = $(if $(TOP_ECO_CHECK),global_routing,placement)
+TOP_ECO_EDITS   ?=
 
 # The extraction is sign-off's, in a session of its own.
 top-eco-round:
@@ -66,7 +83,18 @@ top-eco-round:
 	  openroad -exit -no_init -no_splash -threads 4 \
 	  -log $(call TOP_ECO_LOGS,$(TOP_ECO_WORK),$(TOP_ECO_TO))/6_eco_extract.log flow/common/extract.tcl
 	mv $(TOP_ECO_SPEF).part $(TOP_ECO_SPEF)
+	$(if $(TOP_ECO_EDITS),$(top_eco_edit_round),$(top_eco_repair_round))
+
+define top_eco_edit_round
+	$(call TOP_ECO_ORFS,$(TOP_ECO_TO)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/eco_edits.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_edit ECO_DB=$(TOP_ECO_IN)/6_final.odb ECO_OUT=$(TOP_ECO_OUT)/5_1_grt.odb \
+	  ECO_SPEF=$(TOP_ECO_SPEF) ECO_FUNC_SDC=$(CURDIR)/flow/rse_top/func.sdc
+	$(call TOP_ECO_ROUTE,$(TOP_ECO_TO)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+endef
+
+define top_eco_repair_round
 	$(call top_eco_session,func,$(TOP_ECO_IN)/6_final.odb,$(TOP_ECO_OUT)/6_eco_func.odb)
 	$(call top_eco_session,shift,$(TOP_ECO_OUT)/6_eco_func.odb,$(TOP_ECO_OUT)/$(TOP_ECO_SHIFT))
 	$(if $(TOP_ECO_CHECK),$(call top_eco_session,check,$(TOP_ECO_OUT)/6_eco_shift.odb,$(TOP_ECO_OUT)/5_1_grt.odb))
 	$(call TOP_ECO_ROUTE,$(TOP_ECO_TO)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+endef
