@@ -26,10 +26,12 @@
 # routes the nets it touched. Repair needs those clock nets routed and
 # extracted: in one session with the edits, their old SPEF entries no
 # longer fitted their pins, and setup read -40.8 ps where it had read
-# -19.4 ps before them. The third round (variant eco3, the signed-off
-# layout) repairs the edit round's routed layout as the second round
-# does.
-TOP_FINAL_VARIANT := eco3
+# -19.4 ps before them. The third round (variant eco3) repairs the edit
+# round's routed layout as the second round does. Its estimate read
+# +18.3 ps of setup at SS and sign-off -12.1 ps (top_signoff_8), on
+# nets that the edits had loaded, so a fourth round (variant eco4, the
+# signed-off layout) repairs the routed third round once more.
+TOP_FINAL_VARIANT := eco4
 TOP_ECO_WORK    ?= $(TOP_WORK)
 TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(2)
 TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/$(2)
@@ -65,7 +67,8 @@ top-eco: top-final
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),base,eco1)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco1,eco)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco,eco3e,1)
-	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3e,$(TOP_FINAL_VARIANT))
+	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3e,eco3)
+	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3,$(TOP_FINAL_VARIANT))
 
 TOP_ECO_IN    = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_FROM))
 TOP_ECO_OUT   = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_TO))

@@ -18,7 +18,7 @@ patience = 3
 # ECO with -D variant=base.
 [vars]
 work       = "main"
-variant    = "eco3"
+variant    = "eco4"
 lane_views = "build/rse_top/lane"
 lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/eco/6_final.gds"
 
