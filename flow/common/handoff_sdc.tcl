@@ -166,9 +166,38 @@ proc reference_of {clock} {
   list -clock $clock -reference_pin $pin
 }
 
+# ---- AXI clock gate in shift mode -----------------------------------
+# Shift mode holds scan_enable at 1, which opens the AXI clock gate
+# (ICGx1 under u_clock_reset). OpenSTA takes a gate whose SE is held at
+# 1 for a constant and passes no clock edge through it, so a plain
+# session of this SDC left the AXI registers without a clock and their
+# 95 port paths (axi_*, irq) untimed, where sign-off times them:
+# handoff-check read the worst shift hold at SS 2.9 ps off sign-off's,
+# on axi_araddr[4]. The gate's SE pin is therefore freed from the case
+# analysis here; the clock then passes as the open gate passes it.
+set gate_lines ""
+if {$mode eq "shift"} {
+  set gates {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+    if {[string match {u_clock_reset[./]*} [get_full_name $cell]]} {
+      lappend gates [get_full_name $cell]
+    }
+  }
+  if {[llength $gates] != 1} {
+    error "expected one ICGx1_ASAP7_75t_R under u_clock_reset, found [llength $gates]"
+  }
+  set gate_lines [join [list \
+    "# The AXI clock gate is open in this mode. OpenSTA passes no clock" \
+    "# edge through a gate whose SE is held at 1, and would leave the AXI" \
+    "# registers without a clock, so the gate's SE pin is freed from the" \
+    "# case analysis." \
+    "set_logic_dc \[get_pins {[lindex $gates 0]/SE}\]"] \n]
+}
+
 file mkdir [file dirname $target]
 set file [open $target.template w]
 puts -nonewline $file $template
+puts $file "\n$gate_lines"
 close $file
 source $target.template
 file delete $target.template
@@ -198,6 +227,9 @@ foreach note $notes {
 puts $file ""
 puts -nonewline $file [string trimright $resolved]
 puts $file "\n"
+if {$gate_lines ne ""} {
+  puts $file "$gate_lines\n"
+}
 puts $file "# =================================================================="
 puts $file "# Analysis"
 puts $file "# =================================================================="
