@@ -189,7 +189,8 @@ pass (run record of the closure pass) carries every fix.
        a tree for each region (the west column, each channel and the AXI
        gate), balanced by delay stages at the regions' roots, with the tree
        builder's own latency balance off.
-     - ``flow/common/ocv_share.tcl``, sign-off ``clocks`` and ``slack``
+     - ``flow/common/ocv_share.tcl``, sign-off ``clocks`` and ``slack``;
+       at the top see C13
    * - C2
      - Repair at placement and global route worked on an estimate far kinder
        than extraction.
@@ -217,8 +218,10 @@ pass (run record of the closure pass) carries every fix.
      - The lane's egress credit, release and reduction paths and the top's
        tracker requests and scheduler held the worst misses.
      - At the lane the ECO closed them. At the top the insertion of C1 held
-       most of the tracker requests' miss.
-     - sign-off ``slack``
+       most of the tracker requests' miss; the rest was one wide request
+       net, which the ECO's edit round took off the path (C13). No RTL
+       change was made.
+     - sign-off ``slack`` (``top_signoff_9``)
    * - C7
      - The staging fill queue's second entry could never be reached.
      - One entry, with proofs that it drops no beat and equals the old queue.
@@ -265,3 +268,16 @@ pass (run record of the closure pass) carries every fix.
        slower threshold voltage on its driver; every output port net over
        80 um gets repeaters in the channels beside the lanes.
      - sign-off ``slack`` and ``electrical`` (``top_signoff_7``)
+   * - C13
+     - On extracted wires the top's north channel registers came 28.5 ps
+       before the mean at SS (port skew 52.2 ps), one south-channel leaf
+       spanned 151 um of a row (clock slew 68.7 ps at TT), and the tracker
+       request's next buffer hung 23 um out on a 46-load net (setup
+       -19.4 ps).
+     - An edit round ahead of the ECO's last repairs: a BUFx12 stage at
+       each region root more than a stage early on extracted arrivals,
+       clock sinks over 60 um from their leaf moved to the nearest leaf,
+       and critical buffers behind wide buffers moved to the same signal
+       ahead of them; two repair rounds on the routed result.
+     - sign-off ``clocks`` and ``slack`` (``top_signoff_8``,
+       ``top_signoff_9``), ``make check-clock-slew-top``

@@ -22,8 +22,8 @@ ports, their protocols and the registers are specified in the interface
 document (Afognak-RSE interface, sections 2 and 3).
 
 The figures in this document come from the current final layouts, the lane
-after its ECO (``lane_eco_5``) and the top after its ECO (``top_eco_7``), as
-sign-off measured them in runs ``lane_signoff_9`` and ``top_signoff_7``,
+after its ECO (``lane_eco_5``) and the top after its ECO (``top_eco_10``), as
+sign-off measured them in runs ``lane_signoff_9`` and ``top_signoff_9``,
 except where a row names another run. Clock insertion delays and currents
 will change with the next layouts and will then be given again.
 The SRAMs have typical timing views only and their power is taken from their
@@ -149,15 +149,15 @@ taken midway between its early and late arrival, and the SRAMs are left out.
 A neighbour that exchanges data with the block balances its own registers
 against these figures, because the port budgets count from them (section 5.2).
 The figures are the means that ``make handoff`` resolves on the top after
-its ECO (``top_eco_7``), with the flow's extraction of that layout, in the way
+its ECO (``top_eco_10``), with the flow's extraction of that layout, in the way
 section 5.2 describes.
 
 ============== =============== ============ ============ ============
 Clock          Mode            SS ps        TT ps        FF ps
 ============== =============== ============ ============ ============
-``clk``        func            417.6        318.6        263.7
-``clk_axi``    func            417.4        312.4        254.3
-``clk``        shift           417.6        318.6        263.7
+``clk``        func            418.9        319.4        264.2
+``clk_axi``    func            417.5        312.5        254.3
+``clk``        shift           418.9        319.4        264.0
 ============== =============== ============ ============ ============
 
 The AXI registers sit within 2 ps of the core registers at SS: the top's
@@ -277,16 +277,16 @@ IR limit is 3% of 0.7 V at 1.25 times this peak.
 =========================== ============ ============ =====================
 Part                        Power        Current      Run
 =========================== ============ ============ =====================
-Block at peak               274.0 mW     391 mA       ``lane_signoff_9``, ``top_signoff_7``
-Block at 1.25 times peak    342.5 mW     489 mA       ``lane_signoff_9``, ``top_signoff_7``
+Block at peak               274.1 mW     392 mA       ``lane_signoff_9``, ``top_signoff_9``
+Block at 1.25 times peak    342.6 mW     489 mA       ``lane_signoff_9``, ``top_signoff_9``
 One lane at peak            59.3 mW      84.7 mA      ``lane_signoff_9``
-Top's own logic and SRAMs   37.0 mW      52.9 mA      ``top_signoff_7``
+Top's own logic and SRAMs   37.0 mW      52.9 mA      ``top_signoff_9``
 Each VDD bump, mean at peak              14.0 mA      28 bumps
 =========================== ============ ============ =====================
 
-The four lanes (4 x 59.26 mW), the top's instance table (33.81 mW) and its
-two SRAMs' stated figures (3.20 mW) add up to 274.05 mW, sign-off's block
-total within 0.01 mW.
+The four lanes (4 x 59.26 mW), the top's instance table (33.85 mW) and its
+two SRAMs' stated figures (3.20 mW) add up to 274.09 mW, sign-off's block
+total (274.07 mW) within 0.02 mW.
 
 The own combined IR map reads 19.27 mV (2.75%) at 1.25 times peak at the worst
 point, in lane 0 on VDD, of which the top's grid takes 14.94 mV (``make
@@ -393,26 +393,32 @@ straps from the bump layer above them.
 
 The block is not signed off. Both levels' sign-off runs end open, and the
 items below stand in the project's pending list with their figures (runs
-``lane_signoff_9`` and ``top_signoff_7``). Until they are closed, a neighbour
+``lane_signoff_9`` and ``top_signoff_9``). Until they are closed, a neighbour
 should allow for them.
 
-- Top setup. Setup misses by 19.4 ps at SS on 21 endpoints. The worst are
-  tracker requests from lane 1 inside the block, then ring inputs at 5.6 ps
-  and less behind the ECO's hold delay cells. Hold passes at every corner in
-  both modes, and so do the output budgets. Signal slew is within 0.32 ns on
-  every pin.
-- Clocks. The top's port registers lie up to 52.2 ps from the mean arrival at
-  SS, and the lane's up to 50.0 ps at TT and 55.4 ps at FF, against 45.5 ps,
-  so a port register can be clocked up to 10 ps further from the reference
-  of section 5.2 than the budgets allow for. Clock slew exceeds 60 ps at TT
-  on one top register in the south channel (68.7 ps).
+- Top timing. Setup, hold, the output budgets, clock slew and the port
+  registers' skew pass at the top at every corner in both modes
+  (``top_signoff_9``: setup +11.1 ps at SS, hold +1.65 ps at FF, port
+  registers within 40.5 ps of the mean). The top's ``levels`` check stays
+  open while the lane is not signed off.
+- Lane clocks. The lane's port registers lie up to 50.0 ps from the lane's
+  mean arrival at TT and 55.4 ps at FF, against 45.5 ps, so a lane port
+  register can be clocked up to 10 ps further from its reference than the
+  budgets allow for.
 - Input checks of the timing views. The views give each input's setup and
   hold check as a scalar, written with an ideal edge at the input. Inside the
-  block, flat
-  timing found a lane input reached with a 119 ps slew some 25 ps worse than
-  the top's timing through the lane's views (closure pass of both levels,
-  section 18.5), so a neighbour that drives a port with a slow edge should
-  allow for more delay inside the block than the views show.
+  block, flat timing found a lane input reached with a 188 ps slew some
+  30 ps worse than the top's timing through the lane's views (closure pass of
+  both levels, sections 18.5 and 19.5), so a neighbour that drives a port
+  with a slow edge should allow for more delay inside the block than the
+  views show.
+- Shift-mode SDC and the AXI clock gate. The hand-off shift SDCs free the
+  AXI clock gate's SE pin from the case analysis, so that a plain OpenSTA
+  session clocks the AXI registers through the open gate. With the
+  platform's view of the gate, whose clock arcs carry conditions on ENA and
+  SE, that session reads the worst AXI hold in shift mode at SS 2.2 ps above
+  sign-off's figure (30.1 against 27.9 ps), which times the gate without those
+  conditions.
 - IR drop. Sign-off's analysis of the top draws each lane's current at the
   middle of its M6 straps and reads 4.48% on VDD, which the pending list
   records as a limitation of the analysis. The own combined map of section

@@ -180,3 +180,31 @@ u_lane3 VSS    18.84 mV (2.69%)   14.68 mV     4.15 mV
 The top's own cells reach 15.06 mV (2.15%) on VDD and 12.18 mV (1.74%) on
 VSS at 1.25 times peak, that is 1.72% and 1.39% at peak, within the top's
 1.8% share. The drop is static; no dynamic drop was analysed.
+
+7. Layout after the edit round and two more ECO rounds
+======================================================
+
+``make check-ir-map`` ran again on the top of ``top_eco_10`` (section 19 of
+the closure record), with the lane of ``lane_eco_5`` and the instance power
+of ``lane_signoff_9`` and ``top_signoff_9`` (lane 59.26 mW at peak, the top's
+own cells 33.85 mW and its two SRAMs' stated 3.20 mW). It took 328 s beside
+a sign-off run and passed all 29 of its checks, and ``make ir-pictures``
+redrew both pictures from its maps. PSM drew 343.00 mW on the top against
+342.59 mW expected. Figures are at 1.25 times peak, against 21.0 mV.
+
+======= ====== ================== ============ ============
+Lane    Rail   Worst combined     Top part     Lane part
+======= ====== ================== ============ ============
+u_lane0 VDD    19.27 mV (2.75%)   14.94 mV     4.34 mV
+u_lane1 VDD    18.69 mV (2.67%)   14.36 mV     4.34 mV
+u_lane2 VDD    18.23 mV (2.60%)   13.82 mV     4.42 mV
+u_lane3 VDD    18.19 mV (2.60%)   14.03 mV     4.16 mV
+u_lane0 VSS    17.78 mV (2.54%)   13.31 mV     4.47 mV
+u_lane1 VSS    17.95 mV (2.56%)   13.88 mV     4.07 mV
+u_lane2 VSS    18.08 mV (2.58%)   13.93 mV     4.15 mV
+u_lane3 VSS    18.84 mV (2.69%)   14.68 mV     4.15 mV
+======= ====== ================== ============ ============
+
+The top's own cells reach 15.06 mV (2.15%) on VDD and 12.18 mV (1.74%) on
+VSS at 1.25 times peak, as on the layout of section 6. The drop is static; no
+dynamic drop was analysed.

@@ -75,3 +75,9 @@ top_eco_6,rse_top,"first ECO round again with repeaters on output port nets over
 top_eco_7,rse_top,"second ECO round on top_eco_6 (variant eco; 277 cells changed, 101 delay cells and 24 driver swaps by hand, 4 port repeaters; the shift session found no hold miss and changed nothing)",-11.2 (ECO estimate),-19.5,1.2 (FF),n/a,0 (router; 6 iterations in 35 min),block 391.5 x 313.2,4963ccc,closure.rst
 top_signoff_7,rse_top,"full sign-off recorded (top_eco_7; SIGNOFF OPEN: ir slack clocks levels; 25 passed, electrical passes)",-19.4 (sign-off),-57.0,0.8 (shift FF),n/a,0,block 391.5 x 313.2,4963ccc (pending rows without electrical),closure.rst
 flat_eco7,rse_top,"flat timing of top_eco_7 with lane_eco_5 (make check-flat-timing): setup -31.2 ps (tracker request; ring_in1_data[144] -30.2 ps behind an ECO delay cell), hold -2.6 ps at FF (ring_in0_data[204])",-31.2 (flat),-446.0,-2.6 (FF),n/a,n/a,block 391.5 x 313.2,4963ccc,closure.rst
+top_eco_8,rse_top,"edit round on top_eco_7 (variant eco3e, flow/rse_top/eco_edits.tcl): one BUFx12 stage ahead of the north channel's clock root, 5 clock sinks moved to nearer leaves, 3 loads moved ahead of wide buffers; 15 nets routed again",-19.4 (edit session before its edits),n/a,n/a,n/a,0 (router; 36 min),block 391.5 x 313.2,ea12ba7,closure.rst
+top_eco_9,rse_top,"third ECO round on top_eco_8 (variant eco3; 19 delay cells, 7 driver swaps, 20 cells resized; the shift session found no hold miss)",18.3 (ECO estimate; -31.3 before its repairs),0.0,0.8 (FF),n/a,0 (router; 35 min),block 391.5 x 313.2,ea12ba7,closure.rst
+top_signoff_8,rse_top,"full sign-off recorded (top_eco_9; SIGNOFF FAIL: slack failed, ir and levels open; 26 passed, clocks pass: port skew 40.2 ps, clock slew 41.7 ps)",-12.1 (sign-off),-96.7,1.4 (shift FF),n/a,0,block 391.5 x 313.2,ea12ba7 (no top slack or clocks row),closure.rst
+top_eco_10,rse_top,"fourth ECO round on top_eco_9 (variant eco4, the signed-off layout; 9 buffers, 4 hold buffers, 33 cells resized; the shift session found no hold miss)",17.2 (ECO estimate; -12.1 before its repairs),0.0,0.6 (FF),n/a,0 (router; 44 min),block 391.5 x 313.2,53890a9,closure.rst
+top_signoff_9,rse_top,"full sign-off recorded (top_eco_10; SIGNOFF OPEN: ir levels; 27 passed, slack and clocks pass)",11.1 (sign-off; output scan_out[14]),0.0,1.65 (shift FF),n/a,0,block 391.5 x 313.2,53890a9,closure.rst
+flat_eco10,rse_top,"flat timing of top_eco_10 with lane_eco_5 (make check-flat-timing): setup -31.3 ps (fill2_data[121] behind the top's BUFx2 input buffer), hold -1.9 ps at FF (ring_in0_data[204])",-31.3 (flat),-137.8,-1.9 (FF),n/a,n/a,block 391.5 x 313.2,53890a9,closure.rst

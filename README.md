@@ -12,8 +12,8 @@ stages.
 
 ![routed top](runs/images/rse_top_route.png)
 
-The picture shows the routed top after its ECO (`top_eco_7`, built on the
-lane's amended views with the flow of commit 4963ccc): the M8 and M9 supply
+The picture shows the routed top after its ECO (`top_eco_10`, built on the
+lane's amended views with the flow of commit 53890a9): the M8 and M9 supply
 meshes over the four lanes, which are stacked north to south, the top logic
 with its two SRAMs in the west column, the ring pins on the west and east
 edges and the pass-through bus on the north and south edges.
@@ -40,33 +40,35 @@ with the flow of commit 0d9e950 and the targets that `make signoff` runs
 (`runs/closure.rst`, section 13). It (`lane_route_4`, its ECO `lane_eco_5`)
 repeats the closure lane figure for figure and was judged in full in
 `lane_signoff_8` and `lane_signoff_9`. The top was rebuilt on that lane's
-amended views and its GDS (`top_route_6`, flow of commit 09e4b69), and its
-ECO's two rounds (`top_eco_6`, `top_eco_7`) ran with `make top-eco` of commit
-4963ccc (`runs/closure.rst`, sections 16 to 18). It was judged in full in
-`top_signoff_7`. Figures that rest on the typical-only SRAM views
+amended views and its GDS (`top_route_6`, flow of commit 09e4b69). Its
+ECO's first two rounds (`top_eco_6`, `top_eco_7`) ran with `make top-eco` of
+commit 4963ccc, and its edit round and third and fourth rounds (`top_eco_8`
+to `top_eco_10`) with that of commit 53890a9, which kept the first two
+(`runs/closure.rst`, sections 16 to 19). It was judged in full in
+`top_signoff_9`. Figures that rest on the typical-only SRAM views
 are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_8` bench |
 | Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_8` bench |
-| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_7` |
-| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_7` |
-| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_7` routing and drc |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_9` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_9` |
+| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_9` routing and drc |
 | Lane slack at every corner | 0 ps | setup +0.02 ps (SS), hold +0.84 ps (FF) (estimate) | `lane_signoff_8` |
-| Top slack at every corner | 0 ps | setup -19.4 ps (SS, 21 endpoints, TNS -57.0 ps: tracker requests from lane 1, then ring inputs behind the ECO's delay cells at -5.6 ps and less); output setup and hold pass in both modes (hold +1.3 ps at FF, +0.8 ps in shift) (estimate) | `top_signoff_7` |
+| Top slack at every corner | 0 ps | setup +11.1 ps (SS, output `scan_out[14]`; registers +21.6 ps), hold +1.7 ps at FF (+1.65 ps in shift) (estimate) | `top_signoff_9` |
 | Lane slew | 0.32 ns | no pin over | `lane_signoff_8` electrical |
-| Top slew | 0.32 ns | no pin over | `top_signoff_7` electrical |
+| Top slew | 0.32 ns | no pin over | `top_signoff_9` electrical |
 | Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_8` ir |
-| Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 18.5 |
-| Clock slew at TT | 60 ps | lane 59.3 ps; top 68.7 ps on one register of the south channel | `lane_signoff_8`, `top_signoff_7` |
-| Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 52.2 ps at SS (44 of 1,075 registers; TT and FF pass) | `lane_signoff_8`, `top_signoff_7` |
-| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 417.6 ps on `clk` and 417.4 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `make handoff` on `top_eco_7` |
+| Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 19.5 |
+| Clock slew at TT | 60 ps | lane 59.3 ps; top 41.7 ps | `lane_signoff_8`, `top_signoff_9` |
+| Port skew | 45.5 ps | lane 43.4 ps at SS, 50.0 ps at TT, 55.4 ps at FF; top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_signoff_8`, `top_signoff_9` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `make handoff` on `top_eco_10` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `lane_mutants_m20`, `top_mutants_m20`, `top_signoff_7` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_7` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `lane_mutants_m20`, `top_mutants_m20`, `top_signoff_9` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_9` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
-| Power at TT on the workload | none | lane 59.3 mW, block 274.0 mW (four lanes and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_7` power |
+| Power at TT on the workload | none | lane 59.3 mW, block 274.1 mW (four lanes and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_9` power |
 
 ## Status
 
@@ -83,47 +85,47 @@ The block is not signed off.
   the record.
 - The top was rebuilt on the lane's amended views (`top_route_6`), which
   carry the lane's derates in their checks and a slew limit on every pin, and
-  its ECO runs in two rounds (`runs/closure.rst`, sections 17 and 18). The
+  its ECO runs in five rounds (`runs/closure.rst`, sections 17 to 19). The
   first places its hold delay cells half way between driver and lane pin and
   routes every net globally again before the detailed route; the second
   repairs that routed layout on its own extraction and routes only the nets
-  it changed. Since commit 4963ccc the function session puts repeaters on
-  every output port net over 80 um, swaps a driver to a slower threshold
-  voltage where a hold miss has no room for a delay cell, and hands the
-  function mode's setup room to the shift session, which keeps its hold
-  repair off those paths (`top_eco_6`, `top_eco_7`, both 0 markers).
-- The top ends SIGNOFF OPEN in `top_signoff_7`, with 25 checks passing, among
-  them drc, lvs, routing, electrical (no pin over the slew limit), equiv,
-  rtl, bench, mutants, coverage and gate simulation. Hold passes at every
-  corner in both modes (+0.8 ps at FF in shift) and so does output setup.
-  Setup misses by 19.4 ps at SS on 21 endpoints (TNS -57.0 ps): the worst are
-  tracker requests from lane 1, the one-cycle lookup behind the lanes'
-  requests (C6, no RTL change made), then ring inputs behind the ECO's own
-  delay cells at -5.6 ps and less. Port skew misses at SS by 6.7 ps (52.2 ps,
-  44 of 1,075 port registers in the pass-through channels) and clock slew by
-  8.7 ps at TT on one south-channel register, both with the rebuilt top's
-  tree. Levels stays open while the lane is. The second round before this
-  change (`top_signoff_6`) read setup -85.0 ps behind the shift session's
-  hold buffers and 15 scan outputs over the slew limit. Each open row is in
+  it changed, with repeaters on every output port net over 80 um and the
+  function mode's setup room handed to the shift session. Since commit
+  ea12ba7 an edit round balances the clock regions on the extracted clock
+  wires (one BUFx12 stage ahead of the north channel's root), moves clock
+  sinks more than 60 um from their leaf to a nearer one, and moves critical
+  buffers out from behind wide buffers (the tracker request among them); two
+  more repair rounds follow on the routed result (commit 53890a9). Every
+  round's detailed route ended at 0 markers.
+- The top ends SIGNOFF OPEN in `top_signoff_9`, with 27 checks passing, among
+  them slack (setup +11.1 ps at SS, hold +1.65 ps at FF in shift), clocks
+  (port skew 40.5 ps, clock slew 41.7 ps), drc, lvs, routing, electrical,
+  equiv, rtl, bench, mutants, coverage and gate simulation. The tracker and
+  scheduler paths of C6 pass with no RTL change. Open are `ir` (a `tool:`
+  row, below) and `levels`, which stays open while the lane is. The third
+  round's layout (`top_signoff_8`) had read clocks passing and setup -12.1 ps
+  on scheduler paths that one of the edit round's load moves had loaded; it
+  read SIGNOFF FAIL, since its slack row had been taken out of
   `signoff/pending`.
 - Sign-off's IR analysis of the top draws each lane's current at the middle of
   its M6 straps, as its own current file shows (`runs/closure.rst`, sections
   11 and 16.5). Tried again on each ECO layout since, with every cell on its
   supplies, it still gives each lane one terminal at its middle and reads
-  4.48% on VDD and 6.28% on VSS (`top_signoff_7`). That row of
+  4.48% on VDD and 6.28% on VSS (`top_signoff_9`). That row of
   `signoff/pending` stays a `tool:` row, and the own combined map
   (`make check-ir-map`) stands in for it.
-- The own checks on the final top: scan shift through all 78 chains, the 37
-  layout targets, reset on the final netlist and the hand-off check pass.
-  Clock slew fails at TT on one sink (68.7 ps, a 105 um leaf wire in the south
-  channel, the same on the base layout). The combined IR map reads 2.75% at
-  1.25 times peak, within 3%. Flat timing fails: setup -31.2 ps at SS on
-  the tracker request, and some 25 ps worse than the top's own timing
-  through the lane's views on two lane inputs behind the ECO's delay cells
-  (-30.2 ps), since the views' input checks are scalars written with an
-  ideal edge at the pin and miss what a slow slew costs inside the lane; hold
-  -2.6 ps at FF (-3.2 ps in shift) on a lane 0 ring input
-  (`runs/closure.rst`, section 18.5).
+- The own checks on the final top (`runs/closure.rst`, section 19.5): scan
+  shift through all 78 chains, the 37 layout targets, clock slew at every
+  corner (41.7 ps at TT), reset on the final netlist and the combined IR map
+  (2.75% at 1.25 times peak, within 3%) pass. The hand-off check fails in the
+  shift mode at SS: the hand-off SDC now times the AXI registers in a plain
+  session (commit 2cd9d21), but the platform's clock gate view, whose arcs
+  carry conditions, reads the worst AXI hold 2.2 ps above sign-off's, which
+  times the gate without them. Flat timing fails: setup -31.3 ps at SS on
+  lane 2's `fill2_data[121]`, whose top input buffer drives a 188 ps slew into
+  the lane's first cell, since the lane views' input checks are scalars
+  written with an ideal edge at the pin; hold -1.9 ps at FF (-2.3 ps in
+  shift) on a lane 0 ring input. Both are listed misses.
 - The staging fill queue is down to the one entry it can use, proven by
   `make formal`, and the RTL is otherwise as frozen at commit 81f4fa6.
 
@@ -145,7 +147,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make formal` | the proofs of the staging fill queue (SymbiYosys) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
 | `make lane-final`, `make top-final` | each level to GDS |
-| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane keeps its routed wires and routes only the touched nets again; the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets |
+| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane keeps its routed wires and routes only the touched nets again; the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
 | `make check-rc LEVEL=lane WORK=...` | the global-route estimate of every net against sign-off's extraction, and the fit of the layer RC (`FIT=1`) |
 | `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
 | `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
