@@ -8,20 +8,42 @@
 # where the top's check of its hardened lanes looks for the lane's
 # verdict. Each level is signed off after its ECO, which repairs the
 # routed database (the eco variant, which both configurations judge),
-# and the top is built on the lane's views after the lane's ECO. Every
-# step runs, and the target fails if any failed.
+# and the top is built on the lane's views after the lane's ECO. The
+# lane's sign-off runs beside the top's build, which needs only the
+# lane's layout, and the top's sign-off starts once both are done.
+# After the own checks come the reset simulation of the final
+# netlists and the hand-off with its check. Every step runs, each
+# step's start and end go to build/signoff/steps.log, and the target
+# fails if any step failed.
+SIGNOFF_STEPS := build/signoff/steps.log
+
+# The lane's sign-off shares the machine with the top's 4-thread
+# stages, so it takes 10 of the 15 cores.
+SIGNOFF_LANE_JOBS ?= 10
+
+define signoff_step
+echo "$$(date -u +%FT%TZ) start $(1)" >>$(SIGNOFF_STEPS); \
+if $(2); then echo "$$(date -u +%FT%TZ) pass $(1)" >>$(SIGNOFF_STEPS); \
+else echo "$$(date -u +%FT%TZ) FAIL $(1)" >>$(SIGNOFF_STEPS); status=1; fi
+endef
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory lane-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory top-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	exit $$status
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_STEPS); status=0; \
+	$(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco); \
+	( $(call signoff_step,signoff-lane,$(MAKE) --no-print-directory signoff-lane >/dev/null); exit $$status ) & \
+	lane_signoff=$$!; \
+	$(call signoff_step,top-eco,$(MAKE) --no-print-directory top-eco); \
+	wait $$lane_signoff || status=1; \
+	$(call signoff_step,signoff-top,$(MAKE) --no-print-directory signoff-top); \
+	$(call signoff_step,checks,$(MAKE) --no-print-directory -k checks); \
+	$(call signoff_step,reset-netlists,$(MAKE) --no-print-directory check-reset-lane check-reset-top CHECK_RESET_SOURCE=netlist); \
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff); \
+	$(call signoff_step,handoff-check,$(MAKE) --no-print-directory handoff-check); \
+	cat $(SIGNOFF_STEPS); exit $$status
 
 signoff-lane:
 	@mkdir -p build/signoff
-	signoff run signoff/rse_lane.toml --out build/signoff/rse_lane | tee build/signoff/rse_lane.log
+	signoff run signoff/rse_lane.toml --out build/signoff/rse_lane -j $(SIGNOFF_LANE_JOBS) | tee build/signoff/rse_lane.log
 
 signoff-top:
 	@mkdir -p build/signoff
