@@ -90,6 +90,62 @@ foreach entry $::sram_clock_pins {
     [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }
 
+# ---- tree buffers to their loads -----------------------------------
+# The builder puts each inner buffer of the register tree at its
+# H-tree point, whatever the spread of its sinks. On the lane the
+# ingress input registers crowd the west edge, and four level-5
+# buffers sat 34 to 56 um east of their leaves' centroid, so that their
+# leaves hung on 50 um of branch wire (50 ps at FF) and the port
+# registers below them came out up to 55.4 ps after the mean at FF,
+# against 45.5 (lane_signoff_8). Each inner buffer farther than
+# CTS_CENTROID_REACH um from the centroid of its loads moves onto it,
+# the deepest level first, so that a parent follows its moved children;
+# its feed becomes a wire with one load. Detailed placement below
+# legalizes the moves.
+proc tree_level {name} {
+  if {[regexp {^clkbuf_(\d+)_} $name -> level]} {
+    return $level
+  }
+  return -1
+}
+if {[info exists ::env(CTS_CENTROID_REACH)]} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CTS_CENTROID_REACH) * $dbu}]
+  set inner {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_leaf_* $name] || ![string match clkbuf_*_clk_regs $name]} continue
+    if {[tree_level $name] < 0} continue
+    lappend inner [list [tree_level $name] $inst]
+  }
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 0 $inner] {
+    set inst [lindex $entry 1]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    if {$loads == 0} continue
+    set box [$inst getBBox]
+    set to_x [expr {$sum_x / $loads - [$box getDX] / 2.0}]
+    set to_y [expr {$sum_y / $loads - [$box getDY] / 2.0}]
+    lassign [$inst getLocation] x0 y0
+    set away [expr {hypot($to_x - $x0, $to_y - $y0)}]
+    if {$away <= $reach} continue
+    $inst setLocation [expr {int($to_x)}] [expr {int($to_y)}]
+    puts [format "cts_post: %s moved %.1f um to the centroid of its %d loads" \
+      [$inst getName] [expr {$away / $dbu}] $loads]
+    incr moved
+  }
+  puts "cts_post: $moved inner register-tree buffers moved to their loads"
+}
+
 # ---- port budgets with the tree ------------------------------------
 # Budgets count from the mean arrival at the registers, which is only
 # known now. SDC_FILE is unset in this stage.
@@ -211,6 +267,135 @@ if {[info exists ::env(CTS_BALANCE_GATED)] && $::env(CTS_BALANCE_GATED)} {
     estimate_parasitics -placement
     report_worst_slack -max
   }
+}
+
+# ---- early port registers -------------------------------------------
+# With the inner buffers on their loads, the port registers' latest
+# came out 31.2 ps after the mean at SS on placement parasitics, and
+# one gated parking header register (entry 33) 53.1 ps before it,
+# against 45.5. A port register more than CTS_PORT_EARLY ps before the
+# mean of the clock's registers at the slow corner gets a BUFx12 stage
+# ahead of its leaf buffer, which delays that leaf's other sinks with
+# it. Port registers are those that capture a timed path from a data
+# input or launch one to a data output, and those that the reset and
+# scan ports reach through buffers and inverters alone (the 790 that
+# sign-off counts on the lane).
+proc walk_registers {net direction registers_var {depth 0}} {
+  upvar $registers_var registers
+  if {$depth > 8} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$direction eq "in" && ![$iterm isInputSignal]} continue
+    if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+    if {[$master isSequential]} {
+      dict set registers [$inst getName] 1
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {$direction eq "in"} {
+        set next [[$inst findITerm Y] getNet]
+      } else {
+        set next [[$inst getFirstInput] getNet]
+      }
+      if {$next ne "NULL"} {
+        walk_registers $next $direction registers [expr {$depth + 1}]
+      }
+    }
+  }
+}
+
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set walked {^(rst_n|test_mode|scan_enable|scan_in|scan_out)}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp $walked [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp $walked [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path_end [find_timing_paths -from $inputs -to [all_registers -data_pins] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [$path_end pin]]
+    dict set registers [[$iterm getInst] getName] 1
+  }
+  foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to $outputs -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+      if {[regexp {/(Q|QN)$} [get_full_name $pin]]} {
+        dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(rst_n|scan_in|scan_out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    walk_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}] registers
+  }
+  return $registers
+}
+
+if {[info exists ::env(CTS_PORT_EARLY)]} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set port_insts [port_registers]
+  puts "cts_post: [dict size $port_insts] port registers"
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set delays 0
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set arrivals {}
+    set ports {}
+    foreach pin [all_registers -clock [get_clocks $::env(CTS_ROOT_PORT)] -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+      set arrival [late_arrival $pin]
+      if {$arrival eq ""} continue
+      lappend arrivals $arrival
+      if {[dict exists $port_insts [[$iterm getInst] getName]]} {
+        lappend ports [list $iterm $arrival]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offsets [lmap entry $ports {expr {[lindex $entry 1] - $mean}}]
+    puts [format "cts_post: %d port registers from %.1f to %.1f ps about the mean of %.1f ps" \
+      [llength $ports] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+    set leaves [dict create]
+    foreach entry $ports {
+      lassign $entry iterm arrival
+      if {$arrival >= $mean - $::env(CTS_PORT_EARLY)} continue
+      set leaf [[[$iterm getNet] getFirstOutput] getInst]
+      if {![dict exists $leaves [$leaf getName]]} {
+        puts [format "cts_post: %s %.1f ps before the mean of %.1f ps, below %s" \
+          [[$iterm getInst] getName] [expr {$mean - $arrival}] $mean [$leaf getName]]
+      }
+      dict set leaves [$leaf getName] $leaf
+    }
+    if {[dict size $leaves] == 0} break
+    dict for {name leaf} $leaves {
+      set input [$leaf getFirstInput]
+      set feed [$input getNet]
+      incr delays
+      set buffer [odb::dbInst_create $block $master port_early_delay_$delays]
+      set net [odb::dbNet_create $block port_early_delay_net_$delays]
+      $net setSigType CLOCK
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      lassign [$leaf getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+  }
+  puts "cts_post: $delays delay stages ahead of early port registers' leaves"
 }
 
 # ---- repair ------------------------------------------------------

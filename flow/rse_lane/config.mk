@@ -142,6 +142,15 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
                                 -root_buf BUFx16f_ASAP7_75t_L \
                                 -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export CTS_BALANCE_GATED      = 1
+# Inner register-tree buffers farther than this (um) from their loads'
+# centroid move onto it (cts_post.tcl). Moving the 27 such buffers of
+# lane_eco_5 took the worst port register from 64.6 to 34.2 ps after
+# the mean at FF on placement parasitics (239 to 0 port registers over
+# 45.5 ps).
+export CTS_CENTROID_REACH     = 15
+# A port register more than this (ps) before the mean at the slow
+# corner gets a BUFx12 stage ahead of its leaf (cts_post.tcl).
+export CTS_PORT_EARLY         = 38
 export CTS_ROOT_PORT          = clk
 export CTS_PORT_BUFFER        = BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
