@@ -201,6 +201,7 @@ foreach inst [$block getInsts] {
 # locks
 set locked {}
 set neighbours {}
+set beside {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
@@ -211,6 +212,9 @@ foreach inst [$block getInsts] {
       set free 1
       break
     }
+  }
+  if {$free} {
+    lappend beside $inst
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -269,8 +273,12 @@ foreach net [$block getNets] {
 # A cell beside the repairs keeps its place, yet its old wires can
 # leave a pin without an access point once new cells stand next to it
 # (DRT-1231 on the second-pass lane, ten minutes into routing). Every
-# net of a cell that was free to move is therefore routed again.
-foreach inst $neighbours {
+# signal net of a cell in the repairs' squares is therefore routed
+# again, whether it was free to move or held by its clock pin: a
+# register held so kept its wires and stopped the router with
+# DRT-1231 on its scan-enable pin, beside a new hold buffer, on the
+# lane whose register tree stands on its loads' centroids.
+foreach inst $beside {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
