@@ -11,11 +11,11 @@ CHECK_STAGE    ?= 6_final
 
 # ---- inputs --------------------------------------------------------
 # Each defaults to the level's final stage of the main run after its
-# ECO (the lane's eco variant, CHECK_VARIANT, and the top's last ECO
+# ECO (the lane's last ECO round, CHECK_VARIANT, and the top's last ECO
 # round, CHECK_TOP_VARIANT), and any can be given on make's command
 # line. The scan chains are the base run's, which the ECOs
 # leave as they are.
-CHECK_VARIANT     ?= eco
+CHECK_VARIANT     ?= $(LANE_FINAL_VARIANT)
 CHECK_TOP_VARIANT ?= $(TOP_FINAL_VARIANT)
 CHECK_LANE_DB     ?= $(CURDIR)/build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(CHECK_VARIANT)/$(CHECK_STAGE).odb
 CHECK_TOP_DB      ?= $(CURDIR)/build/rse_top/$(TOP_WORK)/results/asap7/rse_top/$(CHECK_TOP_VARIANT)/$(CHECK_STAGE).odb

@@ -9,11 +9,11 @@
 # ==================================================================
 
 # Each level's final database is its last ECO variant's where one
-# exists (the lane's eco, the top's TOP_FINAL_VARIANT), otherwise the
+# exists (the lane's LANE_FINAL_VARIANT, the top's TOP_FINAL_VARIANT), otherwise the
 # base run's. The hand-off builds no layout, so the levels must have
 # reached GDS before it runs.
 HANDOFF_VARIANT = $(if $(wildcard $(1)/results/asap7/$(2)/$(3)/6_final.odb),$(3),base)
-LANE_VARIANT   ?= $(call HANDOFF_VARIANT,$(LANE_BUILD)/$(LANE_WORK),rse_lane,eco)
+LANE_VARIANT   ?= $(call HANDOFF_VARIANT,$(LANE_BUILD)/$(LANE_WORK),rse_lane,$(LANE_FINAL_VARIANT))
 TOP_VARIANT    ?= $(call HANDOFF_VARIANT,$(TOP_BUILD)/$(TOP_WORK),rse_top,$(TOP_FINAL_VARIANT))
 HANDOFF_LANE    = $(LANE_BUILD)/$(LANE_WORK)/results/asap7/rse_lane/$(LANE_VARIANT)/6_final
 HANDOFF_TOP     = $(TOP_BUILD)/$(TOP_WORK)/results/asap7/rse_top/$(TOP_VARIANT)/6_final

@@ -132,7 +132,15 @@ endef
 # follow in the stock steps. Detailed routing keeps every wire that
 # the ECO left and routes only the nets it touched. The repair runs on
 # 3 threads and the stock steps on 6, so that its runs repeat exactly.
-LANE_ECO_RESULTS = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/eco
+#
+# A second round (variant eco2, the signed-off lane) repairs the routed
+# first round on its own extraction. The first round times the nets it
+# reroutes from their global routes, and on the lane whose register
+# tree stands on its loads' centroids it read +13.3 ps of setup where
+# sign-off then read -7.6 ps on two input paths through its own new
+# hold buffers (lane_signoff_10).
+LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
+LANE_FINAL_VARIANT := eco2
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
@@ -142,6 +150,19 @@ define lane_eco
 	  $(call LANE_SETTINGS,design corners routing,finishing) \
 	  --out $(call LANE_ECO_RESULTS,$(1))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1))/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1)
+endef
+
+# $(1) work folder
+define lane_eco2
+	@mkdir -p $(call LANE_ECO_RESULTS,$(1),eco2)
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/eco2.stamp \
+	  $(call LANE_FILES,$(call LANE_ECO_RESULTS,$(1))/6_final.odb $(call LANE_ECO_RESULTS,$(1))/6_final.sdc) \
+	  $(call LANE_FILES,flow/common/eco.tcl flow/common/eco_round2.tcl flow/common/extract.tcl) \
+	  $(call LANE_FILES,flow/rse_lane/func.sdc) \
+	  $(call LANE_SETTINGS,design corners routing,finishing) \
+	  --out $(call LANE_ECO_RESULTS,$(1),eco2)/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),eco2)/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1) \
+	       LANE_ECO_FROM=eco LANE_ECO_TO=eco2
 endef
 
 LANE_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -185,19 +206,29 @@ lane-final: lane-route
 
 lane-eco: lane-final
 	$(call lane_eco,$(LANE_WORK))
+	$(call lane_eco2,$(LANE_WORK))
 
 .PHONY: lane-eco-run
+# LANE_ECO_FROM names the variant read (base unless given) and
+# LANE_ECO_TO the variant written (eco unless given). A round on a
+# routed round runs eco_round2.tcl.
+LANE_ECO_FROM ?= base
+LANE_ECO_TO   ?= eco
+LANE_ECO_TCL   = flow/common/$(if $(filter-out base,$(LANE_ECO_FROM)),eco_round2.tcl,eco.tcl)
+LANE_ECO_IN    = $(LANE_BUILD)/$(LANE_ECO_WORK)/results/asap7/rse_lane/$(LANE_ECO_FROM)
+LANE_ECO_OUT   = $(call LANE_ECO_RESULTS,$(LANE_ECO_WORK),$(LANE_ECO_TO))
 lane-eco-run:
-	@mkdir -p $(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))
-	EXTRACT_DB=$(call LANE_RESULTS,$(LANE_ECO_WORK))/6_final.odb \
-	  EXTRACT_SPEF=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))/6_eco_base.spef \
+	@mkdir -p $(LANE_ECO_OUT)
+	EXTRACT_DB=$(LANE_ECO_IN)/6_final.odb \
+	  EXTRACT_SPEF=$(LANE_ECO_OUT)/6_eco_base.spef \
 	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  openroad -exit -no_init -threads 3 flow/common/extract.tcl
-	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),3) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-	  ECO_SPEF=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK))/6_eco_base.spef \
+	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),3) $(if $(filter-out base,$(LANE_ECO_FROM)),FLOW_VARIANT=$(LANE_ECO_FROM)) \
+	  run RUN_SCRIPT=$(CURDIR)/$(LANE_ECO_TCL) \
+	  ECO_SPEF=$(LANE_ECO_OUT)/6_eco_base.spef \
 	  ECO_SDC=$(CURDIR)/flow/rse_lane/func.sdc \
-	  ECO_RESULTS=$(call LANE_ECO_RESULTS,$(LANE_ECO_WORK)) RUN_LOG_NAME_STEM=6_eco
-	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),6) FLOW_VARIANT=eco \
+	  ECO_RESULTS=$(LANE_ECO_OUT) RUN_LOG_NAME_STEM=6_eco
+	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),6) FLOW_VARIANT=$(LANE_ECO_TO) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 lane-check:

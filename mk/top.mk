@@ -47,8 +47,8 @@ TOP_SDC        := flow/rse_top/flow.sdc flow/rse_top/func.sdc
 # the flow slow and fast. They come from the routed lane with its
 # extracted parasitics. With TOP_LANE_DB empty, the views already in
 # TOP_LANE_VIEWS are used as they are. The top holds the lane after its
-# ECO (make lane-eco), whose results lie in the eco variant.
-TOP_LANE_DB    ?= build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/eco/6_final.odb
+# ECO (make lane-eco), whose results lie in its last round's variant.
+TOP_LANE_DB    ?= build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(LANE_FINAL_VARIANT)/6_final.odb
 TOP_LANE_VIEWS ?= $(TOP_BUILD)/lane
 TOP_LANE_SDC   := flow/rse_lane/flow.sdc
 TOP_LANE_SPEF  ?= $(if $(TOP_LANE_DB),$(TOP_LANE_DB:.odb=.spef))
