@@ -190,7 +190,7 @@ pass (run record of the closure pass) carries every fix.
        gate), balanced by delay stages at the regions' roots, with the tree
        builder's own latency balance off.
      - ``flow/common/ocv_share.tcl``, sign-off ``clocks`` and ``slack``;
-       at the top see C13
+       at the top see C13, at the lane C14
    * - C2
      - Repair at placement and global route worked on an estimate far kinder
        than extraction.
@@ -281,3 +281,16 @@ pass (run record of the closure pass) carries every fix.
        ahead of them; two repair rounds on the routed result.
      - sign-off ``clocks`` and ``slack`` (``top_signoff_8``,
        ``top_signoff_9``), ``make check-clock-slew-top``
+   * - C14
+     - The lane's port registers missed their skew at TT and FF after three
+       trees: the tree builder placed the register tree's inner buffers at
+       their H-tree points, up to 56 um from their loads, and the west-end
+       port registers hung on 50 ps of branch wire at FF.
+     - The tree step moves each inner buffer more than 15 um from its loads'
+       centroid onto it, and gives a port register more than 38 ps before
+       the mean a delay stage. The lane's ECO runs a second round on the
+       routed first one, which also moves the one register left on an inner
+       tree net to a leaf.
+     - Sign-off ``clocks`` and ``slack`` (``lane_signoff_10``,
+       ``lane_timing_11``); port skew passes, one clock pin's slew is open
+       (run record of the closure pass, section 20)

@@ -81,3 +81,8 @@ top_signoff_8,rse_top,"full sign-off recorded (top_eco_9; SIGNOFF FAIL: slack fa
 top_eco_10,rse_top,"fourth ECO round on top_eco_9 (variant eco4, the signed-off layout; 9 buffers, 4 hold buffers, 33 cells resized; the shift session found no hold miss)",17.2 (ECO estimate; -12.1 before its repairs),0.0,0.6 (FF),n/a,0 (router; 44 min),block 391.5 x 313.2,53890a9,closure.rst
 top_signoff_9,rse_top,"full sign-off recorded (top_eco_10; SIGNOFF OPEN: ir levels; 27 passed, slack and clocks pass)",11.1 (sign-off; output scan_out[14]),0.0,1.65 (shift FF),n/a,0,block 391.5 x 313.2,53890a9,closure.rst
 flat_eco10,rse_top,"flat timing of top_eco_10 with lane_eco_5 (make check-flat-timing): setup -31.3 ps (fill2_data[121] behind the top's BUFx2 input buffer), hold -1.9 ps at FF (ring_in0_data[204])",-31.3 (flat),-137.8,-1.9 (FF),n/a,n/a,block 391.5 x 313.2,53890a9,closure.rst
+lane_route_5,rse_lane,"tree step on lane_route_4's placement with the register tree's inner buffers on their loads' centroids (29 moved) and one delay stage ahead of an early port register, then global and detailed route and GDS",n/a (judged after the ECO),n/a,n/a,0 (global route),0,core 332.7 x 67.0,217b197,closure.rst
+lane_eco_6,rse_lane,"first ECO round on lane_route_5, every signal net of a cell in the repairs' squares routed again (606 cells; 9574 wires removed)",13.3 (ECO estimate; -44.1 before its repairs),n/a,6.1 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,4f618cb,closure.rst
+lane_signoff_10,rse_lane,"full sign-off of lane_eco_6, not recorded (SIGNOFF FAIL: slack -7.6 ps on two input paths; clocks open: one clock pin at 60.62 ps of slew at TT; port skew 42.3/42.1/43.7 ps passes)",-7.6 (sign-off),-12.7,n/a,n/a,0,core 332.7 x 67.0,4f618cb,closure.rst
+lane_eco_7,rse_lane,"second ECO round on lane_eco_6's routed layout and extraction (variant eco2; 132 cells; 2728 wires removed)",12.5 (ECO estimate; -8.1 before its repairs),n/a,6.2 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,b39b87d,closure.rst
+lane_timing_11,rse_lane,"signoff --only timing,routing on lane_eco_7 (slack, electrical and routing pass; clocks open: one clock pin at 60.55 ps of slew at TT; port skew 42.2/42.3/43.9 ps passes)",passes (sign-off),0,passes,n/a,0,core 332.7 x 67.0,b39b87d,closure.rst

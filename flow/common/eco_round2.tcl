@@ -36,5 +36,64 @@ proc est::set_parasitics_src {source} {
   eco_round2_set_parasitics_src placement
   eco_round2_global_route -start_incremental
   set ::eco_round2_incremental 1
+  eco_round2_clock_sinks
+}
+
+# ---- registers on inner tree nets ----------------------------------
+# The tree builder left one register of ingress entry 10 on the
+# level-1 net of the entry's gated tree, beside 14 leaf buffers spread
+# over 50 um, and its clock pin saw 60.55 ps of slew at TT against 60
+# (lane_timing_11). A register whose clock net also drives two or more
+# of the tree's buffers moves to the output net of the nearest of them,
+# a leaf below the same gate. Its register keeps its place; both clock
+# nets lose their wires and are routed again, and the incremental
+# global route, already started, gives them new guides. The two nets'
+# extracted parasitics no longer fit their pins, so this session times
+# them without wire; sign-off times them extracted.
+proc eco_round2_clock_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $buffers] < 2 || ![llength $sinks]} continue
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 0
+      foreach buffer $buffers {
+        set box [$buffer getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      set target [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      foreach touched [list $net $target] {
+        set wire [$touched getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      utl::info FLW 936 [format "ECO second round: %s moved from %s to %s, %.1f um away" \
+        [[$iterm getInst] getName] [$net getName] [$target getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      incr moved
+    }
+  }
+  utl::info FLW 937 "ECO second round: $moved registers moved off inner tree nets"
 }
 source [file join [file dirname [info script]] eco.tcl]
