@@ -288,9 +288,8 @@ pass (run record of the closure pass) carries every fix.
        port registers hung on 50 ps of branch wire at FF.
      - The tree step moves each inner buffer more than 15 um from its loads'
        centroid onto it, and gives a port register more than 38 ps before
-       the mean a delay stage. The lane's ECO runs a second round on the
-       routed first one, which also moves the one register left on an inner
-       tree net to a leaf.
-     - Sign-off ``clocks`` and ``slack`` (``lane_signoff_10``,
-       ``lane_timing_11``); port skew passes, one clock pin's slew is open
-       (run record of the closure pass, section 20)
+       the mean a delay stage. The lane's ECO runs two more rounds on the
+       routed round before, which move the one register left on an inner
+       tree net to a leaf and split nets whose far loads are slow.
+     - Sign-off ``clocks``, ``slack`` and ``electrical`` (``lane_timing_13``;
+       run record of the closure pass, section 20)

@@ -133,14 +133,18 @@ endef
 # the ECO left and routes only the nets it touched. The repair runs on
 # 3 threads and the stock steps on 6, so that its runs repeat exactly.
 #
-# A second round (variant eco2, the signed-off lane) repairs the routed
-# first round on its own extraction. The first round times the nets it
+# A second round (variant eco2) repairs the routed first round on its
+# own extraction, and a third (variant eco3, the signed-off lane) the
+# routed second round on its own. The first round times the nets it
 # reroutes from their global routes, and on the lane whose register
 # tree stands on its loads' centroids it read +13.3 ps of setup where
 # sign-off then read -7.6 ps on two input paths through its own new
 # hold buffers (lane_signoff_10).
+# The second round times the nets it changes from their placement, and
+# its new 41-load repeater net came out of routing with 0.35 ns of slew
+# at FF against 0.32 (lane_timing_12), which the third round repairs.
 LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
-LANE_FINAL_VARIANT := eco2
+LANE_FINAL_VARIANT := eco3
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
@@ -153,16 +157,17 @@ define lane_eco
 endef
 
 # $(1) work folder
-define lane_eco2
-	@mkdir -p $(call LANE_ECO_RESULTS,$(1),eco2)
-	$(LANE_STAGE) $(LANE_BUILD)/$(1)/eco2.stamp \
-	  $(call LANE_FILES,$(call LANE_ECO_RESULTS,$(1))/6_final.odb $(call LANE_ECO_RESULTS,$(1))/6_final.sdc) \
+# $(1) work folder, $(2) variant read, $(3) variant written
+define lane_eco_round
+	@mkdir -p $(call LANE_ECO_RESULTS,$(1),$(3))
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/$(3).stamp \
+	  $(call LANE_FILES,$(call LANE_ECO_RESULTS,$(1),$(2))/6_final.odb $(call LANE_ECO_RESULTS,$(1),$(2))/6_final.sdc) \
 	  $(call LANE_FILES,flow/common/eco.tcl flow/common/eco_round2.tcl flow/common/extract.tcl) \
 	  $(call LANE_FILES,flow/rse_lane/func.sdc) \
 	  $(call LANE_SETTINGS,design corners routing,finishing) \
-	  --out $(call LANE_ECO_RESULTS,$(1),eco2)/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),eco2)/6_final.gds \
+	  --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1) \
-	       LANE_ECO_FROM=eco LANE_ECO_TO=eco2
+	       LANE_ECO_FROM=$(2) LANE_ECO_TO=$(3)
 endef
 
 LANE_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -206,7 +211,8 @@ lane-final: lane-route
 
 lane-eco: lane-final
 	$(call lane_eco,$(LANE_WORK))
-	$(call lane_eco2,$(LANE_WORK))
+	$(call lane_eco_round,$(LANE_WORK),eco,eco2)
+	$(call lane_eco_round,$(LANE_WORK),eco2,$(LANE_FINAL_VARIANT))
 
 .PHONY: lane-eco-run
 # LANE_ECO_FROM names the variant read (base unless given) and

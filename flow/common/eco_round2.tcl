@@ -96,4 +96,66 @@ proc eco_round2_clock_sinks {} {
   }
   utl::info FLW 937 "ECO second round: $moved registers moved off inner tree nets"
 }
+# ---- slow load pins that repair_design leaves -------------------------
+# The second round's repair_design made a BUFx24 repeater net of 40
+# loads from placement; routed, its far loads saw 0.35 ns of slew at FF
+# against 0.32 (lane_timing_12), and the third round's repair_design
+# then passed over those 20 load pins (it counted 5 violations where
+# the timer counted 20). After each repair_design call, every net with
+# a load pin over its slew limit therefore gets a BUFx12 repeater at the
+# centroid of its farther half of loads, which it then drives.
+set eco_round2_splits 0
+rename repair_design eco_round2_repair_design
+proc repair_design {args} {
+  eco_round2_repair_design {*}$args
+  eco_round2_split_slow_nets
+}
+proc eco_round2_split_slow_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [file join $::env(ECO_RESULTS) eco_slew_violators.rpt]
+  report_check_types -max_slew -violators > $report
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  close $file
+  set split 0
+  dict for {name net} $nets {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    if {[llength $loads] < 2} continue
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set x [expr {$sum_x / [llength $far] / $dbu}]
+    set y [expr {$sum_y / [llength $far] / $dbu}]
+    incr split
+    set count [incr ::eco_round2_splits]
+    insert_buffer -load_pins [lmap load $far {lindex $load 3}] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name eco_slew_split_$count -net_name eco_slew_split_net_$count
+    utl::info FLW 938 [format "ECO second round: %s split, %d of %d loads behind a BUFx12 at (%.1f, %.1f)" \
+      $name [llength $far] [llength $loads] $x $y]
+  }
+  utl::info FLW 939 "ECO second round: $split nets with slow load pins split"
+}
+
 source [file join [file dirname [info script]] eco.tcl]

@@ -49,11 +49,11 @@ to `top_eco_10`) with that of commit 53890a9, which kept the first two
 are estimates.
 
 Since then the lane's register tree stands on its loads and its ECO runs in
-two rounds (commits 217b197 to the closing commit of this stop,
-`runs/closure.rst`, section 20). The lane was built again from its placement
-with that flow (`lane_route_5`, `lane_eco_6`, `lane_eco_7`); the rows below
-that name `lane_signoff_10` or `lane_timing_11` are of that lane, and the
-other lane rows of `lane_eco_5`. The top has not yet been built on the new
+three rounds (commits 217b197 onward, `runs/closure.rst`, section 20). The
+lane was built again from its placement with that flow (`lane_route_5`, its
+ECO rounds `lane_eco_6`, `lane_eco_8` and `lane_eco_9`); the rows below that
+name `lane_timing_13` are of that lane's last round, and the other lane rows
+of `lane_eco_5`. The top has not yet been built on the new
 lane: its rows are of the top on `lane_eco_5`. A `make signoff` run from a
 clean clone builds both levels with the new flow; it had not finished at
 this commit.
@@ -71,8 +71,8 @@ this commit.
 | Top slew | 0.32 ns | no pin over | `top_signoff_9` electrical |
 | Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_8` ir |
 | Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 19.5 |
-| Clock slew at TT | 60 ps | lane 60.55 ps on one register clock pin (59.3 ps before the tree on its loads); top 41.7 ps | `lane_timing_11` (`lane_signoff_8`), `top_signoff_9` |
-| Port skew | 45.5 ps | lane 42.2 ps at SS, 42.3 ps at TT, 43.9 ps at FF (43.4, 50.0 and 55.4 ps before the tree on its loads); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_timing_11` (`lane_signoff_8`), `top_signoff_9` |
+| Clock slew at TT | 60 ps | lane 46.99 ps (59.3 ps before the tree on its loads); top 41.7 ps | `lane_timing_13` (`lane_signoff_8`), `top_signoff_9` |
+| Port skew | 45.5 ps | lane 42.5 ps at SS, 42.0 ps at TT, 43.7 ps at FF (43.4, 50.0 and 55.4 ps before the tree on its loads); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_timing_13` (`lane_signoff_8`), `top_signoff_9` |
 | Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `make handoff` on `top_eco_10` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
 | Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `lane_mutants_m20`, `top_mutants_m20`, `top_signoff_9` |
@@ -99,16 +99,20 @@ The block is not signed off.
   FF. Since commit 217b197 the tree step moves each such buffer onto its
   loads' centroid and gives a port register more than 38 ps before the mean
   a delay stage (`runs/closure.rst`, section 20). On the lane built with it,
-  port skew passes at every corner for the first time (43.9 ps at FF in
-  `lane_timing_11`). The lane's ECO now runs two rounds: the first round's
+  port skew passes at every corner for the first time (43.7 ps at FF in
+  `lane_timing_13`). The lane's ECO now runs three rounds: the first round's
   router had stopped on a pin with no access point (fixed in commit
   4f618cb), and its estimate read +13.3 ps where sign-off read -7.6 ps on two
   input paths (`lane_signoff_10`, a full run that passed every other check
-  but clocks); the second round repairs the routed first round on its own
-  extraction, and setup passes. Clocks stay open on one register clock pin
-  with 60.55 ps of slew at TT, which the tree builder left on an inner net of
-  an ingress entry's gated tree; the second round now moves such a register
-  to the nearest leaf, and that run was under way at this commit.
+  but clocks). The later rounds repair the routed round before them on its
+  own extraction; the second also moves the one register that the tree
+  builder left on an inner tree net to the nearest leaf (its clock pin had
+  60.55 ps of slew at TT), and the third splits a repeater net whose far
+  loads saw 0.35 ns of slew at FF. On the third round's layout
+  `lane_timing_13` reads slack, clocks, electrical and routing passing; the
+  lane's other checks have not been run on it, and the release run's
+  `make signoff` judges it in full. `rse_lane:clocks` has left
+  `signoff/pending`.
 - The top was rebuilt on the lane's amended views (`top_route_6`), which
   carry the lane's derates in their checks and a slew limit on every pin, and
   its ECO runs in five rounds (`runs/closure.rst`, sections 17 to 19). The
@@ -173,7 +177,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make formal` | the proofs of the staging fill queue (SymbiYosys) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
 | `make lane-final`, `make top-final` | each level to GDS |
-| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs two rounds, each keeping its routed wires and routing only the touched nets again, the second on the routed first round's extraction (the signed-off lane is variant `eco2`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
+| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs three rounds, each keeping its routed wires and routing only the touched nets again, the later ones on the routed round before them (the signed-off lane is variant `eco3`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
 | `make check-rc LEVEL=lane WORK=...` | the global-route estimate of every net against sign-off's extraction, and the fit of the layer RC (`FIT=1`) |
 | `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
 | `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
