@@ -81,6 +81,29 @@ proc port_slacks {} {
   return $slacks
 }
 set derated [port_slacks]
+
+# ---- input slew in the setup checks --------------------------------
+# The view is written with an ideal edge at every input, since the
+# driving cells are dropped, so its setup checks leave out what a slow
+# edge at the pin costs inside the block. Flat timing read a lane input
+# 25 ps worse than the top through the views, where a top delay cell
+# drove 119 ps into the pin and the lane's first cell took 169 ps at
+# that slew. Each input's setup check therefore becomes a table over
+# the transition at the pin: the derated setup slack is taken with each
+# transition of the index at every input, and each entry takes what the
+# derates and that transition cost the worst path through the input.
+# Hold stays at the ideal edge, where the path inside is fastest.
+set slew_index {0 40 80 160 320}
+set slewed [dict create]
+foreach transition $slew_index {
+  set_input_transition $transition [all_inputs -no_clocks]
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      dict set slewed [get_full_name $port] $edge $transition [get_property $port slack_max_$edge]
+    }
+  }
+}
+set_input_transition 0 [all_inputs -no_clocks]
 unset_timing_derate
 set nominal [port_slacks]
 
@@ -104,6 +127,44 @@ dict for {port figures} $derated {
 }
 utl::info FLW 951 [format "views: derates cost %d inputs' checks up to %.1f ps (%s)" \
   [dict size $shares] {*}$largest]
+
+# What the derates and each transition cost an input's setup check:
+# the slack without derates at the ideal edge less the derated slack at
+# that transition, never below zero. An input with no timed setup path
+# keeps its check as written.
+set slew_costs [dict create]
+set slew_largest {0 none}
+dict for {port edges} $slewed {
+  foreach edge {rise fall} {
+    set plain [dict get $nominal $port slack_max_$edge]
+    set costs {}
+    foreach transition $slew_index {
+      set slack [dict get $edges $edge $transition]
+      if {$slack eq "INF" || $plain eq "INF"} {
+        set costs {}
+        break
+      }
+      if {![string is double -strict $slack] || ![string is double -strict $plain]} {
+        utl::error FLW 956 "views: setup slack of $port ($edge, $transition ps) reads '$slack' and '$plain'"
+      }
+      set cost [expr {max(0.0, $plain - $slack)}]
+      lappend costs $cost
+      if {$transition == [lindex $slew_index 0] && abs($cost - [dict get $shares $port slack_max_$edge]) > 0.01} {
+        utl::error FLW 957 "views: $port ($edge) costs $cost ps at the ideal edge, and the derates' share reads\
+          [dict get $shares $port slack_max_$edge]"
+      }
+    }
+    if {[llength $costs] > 0} {
+      dict set slew_costs $port $edge $costs
+      set spread [expr {[lindex $costs end-1] - [lindex $costs 0]}]
+      if {$spread > [lindex $slew_largest 0]} {
+        set slew_largest [list $spread "$port $edge"]
+      }
+    }
+  }
+}
+utl::info FLW 958 [format "views: %d inputs' setup checks take the transition at the pin; from 0 to %d ps it costs up to %.1f ps (%s)" \
+  [dict size $slew_costs] [lindex $slew_index end-1] {*}$slew_largest]
 if {[dict size $shares] == 0} {
   utl::error FLW 952 "views: no input has a timed path to a register"
 }
@@ -125,12 +186,14 @@ foreach file $::env(VIEW_LIBS) {
 }
 
 # ---- amended view --------------------------------------------------
-# Each input's setup
-# and hold constraints take their share of the derates and each pin
-# the slew limit. Only scalar or table constraints of setup and hold
-# (and recovery and removal) checks are known here; any other check
+# Each input's setup and hold constraints take their share of the
+# derates and each pin the slew limit; a scalar setup check of an input
+# with a timed path becomes a table over the transition at the pin
+# (template input_slew_check). Only scalar or table constraints of
+# setup and hold (and recovery and removal) checks are known here; any
+# other check, or a setup table where the transition is to be added,
 # stops the session.
-proc amend_view {file shares slew_limit} {
+proc amend_view {file shares slew_limit slew_costs slew_index} {
   set in [open $file]
   set lines [split [read $in] \n]
   close $in
@@ -138,8 +201,19 @@ proc amend_view {file shares slew_limit} {
   set pin ""
   set type ""
   set group ""
+  set slewed ""
   set amended 0
+  set tables 0
+  set template 0
+  set index [join [lmap t $slew_index {format %.5f $t}] ", "]
   foreach line $lines {
+    if {!$template && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+      lappend out "${indent}lu_table_template(input_slew_check) \{"
+      lappend out "${indent}  variable_1 : constrained_pin_transition;"
+      lappend out "${indent}  index_1(\"$index\");"
+      lappend out "${indent}\}"
+      set template 1
+    }
     if {[regexp {^\s*bus\(} $line]} {
       set pin ""
     } elseif {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
@@ -151,9 +225,22 @@ proc amend_view {file shares slew_limit} {
       lappend out "${indent}max_transition : $slew_limit;"
       continue
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> group]} {
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(([^)]*)\)} $line -> indent group kind]} {
+      set slewed ""
+      if {[string match setup_* $type] && [dict exists $slew_costs $pin $group]} {
+        if {$kind ne "scalar"} {
+          utl::error FLW 959 "views: the setup check of $pin ($group) is a table ($kind), to which amend_view cannot add the transition"
+        }
+        set slewed [dict get $slew_costs $pin $group]
+        set line "${indent}${group}_constraint(input_slew_check) \{"
+      }
     } elseif {$group ne "" && [regexp {^\s*\}} $line]} {
       set group ""
+      set slewed ""
+    } elseif {$group ne "" && $slewed ne "" && [regexp {^(\s*)values\("\s*([-+0-9.eE]+)\s*"\);} $line -> indent value]} {
+      set line "${indent}values(\"[join [lmap cost $slewed {format %.5f [expr {$value + $cost}]}] {, }]\");"
+      incr amended
+      incr tables
     } elseif {$group ne "" && [regexp {^\s*(values\(|")} $line]} {
       switch -glob $type {
         setup_* - recovery_* { set side max }
@@ -178,15 +265,25 @@ proc amend_view {file shares slew_limit} {
     }
     lappend out $line
   }
+  if {!$template} {
+    utl::error FLW 960 "views: $file has no lu_table_template, ahead of which input_slew_check would go"
+  }
   set handle [open $file w]
   puts -nonewline $handle [join $out \n]
   close $handle
-  return $amended
+  return [list $amended $tables]
 }
 
-set amended [amend_view $view $shares $slew_limit]
+lassign [amend_view $view $shares $slew_limit $slew_costs $slew_index] amended tables
+set checks 0
+dict for {port edges} $slew_costs {
+  incr checks [dict size $edges]
+}
+if {$tables < $checks} {
+  utl::error FLW 961 "views: $tables setup tables written for $checks timed input edges"
+}
 utl::info FLW 955 "views: $amended constraint lines of $view take the derates' share,\
-  every pin a slew limit of $slew_limit"
+  $tables setup checks a table over the transition at the pin, every pin a slew limit of $slew_limit"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
