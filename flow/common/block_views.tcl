@@ -82,28 +82,59 @@ proc port_slacks {} {
 }
 set derated [port_slacks]
 
-# ---- input slew in the setup checks --------------------------------
-# The view is written with an ideal edge at every input, since the
-# driving cells are dropped, so its setup checks leave out what a slow
-# edge at the pin costs inside the block. Flat timing read a lane input
-# 25 ps worse than the top through the views, where a top delay cell
-# drove 119 ps into the pin and the lane's first cell took 169 ps at
-# that slew. Each input's setup check therefore becomes a table over
-# the transition at the pin: the derated setup slack is taken with each
-# transition of the index at every input, and each entry takes what the
-# derates and that transition cost the worst path through the input.
-# Hold stays at the ideal edge, where the path inside is fastest.
-set slew_index {0 40 80 160 320}
-set slewed [dict create]
-foreach transition $slew_index {
-  set_input_transition $transition [all_inputs -no_clocks]
-  foreach port [all_inputs -no_clocks] {
-    foreach edge {rise fall} {
-      dict set slewed [get_full_name $port] $edge $transition [get_property $port slack_max_$edge]
+
+# ---- transitions at the pins ----------------------------------------
+# The view is written with an ideal edge at every pin, since the driving
+# cells are dropped, so it leaves out what a slow edge costs inside the
+# block. Flat timing read a lane input 25 ps worse in setup than the top
+# through the views, where a top delay cell drove 119 ps into the pin
+# and the lane's first cell took 169 ps at that slew; and the 28 ps edge
+# that the top's tree gives the lane's clock pin at FF made every input's
+# hold 5.6 ps worse than the view's. The checks and the clock to output
+# arcs therefore become tables: over the clock pin's transition (index
+# clock_index) and, for setup, over the data pin's (slew_index). Each
+# entry is taken with those transitions at every pin of the block: the
+# derated slack of each input's checks and of each output's paths.
+set slew_index  {0 40 80 160 320}
+set clock_index {0 25 50 100}
+set data_ports  [all_inputs -no_clocks]
+set data_names  [lmap port $data_ports {get_full_name $port}]
+set clock_ports {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $data_names [get_full_name $port]] < 0} {
+    lappend clock_ports $port
+  }
+}
+if {[llength $clock_ports] == 0} {
+  utl::error FLW 962 "views: the block has no clock input"
+}
+set setup_at  [dict create]
+set hold_at   [dict create]
+set output_at [dict create]
+foreach clock_transition $clock_index {
+  set_input_transition $clock_transition $clock_ports
+  foreach transition $slew_index {
+    set_input_transition $transition $data_ports
+    foreach port $data_ports {
+      set pin [get_full_name $port]
+      foreach edge {rise fall} {
+        dict set setup_at $pin $edge $clock_transition $transition [get_property $port slack_max_$edge]
+        if {$transition == 0} {
+          dict set hold_at $pin $edge $clock_transition [get_property $port slack_min_$edge]
+        }
+      }
+    }
+    if {$transition == 0} {
+      foreach port [all_outputs] {
+        foreach edge {rise fall} {
+          dict set output_at [get_full_name $port] $edge $clock_transition [get_property $port slack_max_$edge]
+        }
+      }
     }
   }
 }
-set_input_transition 0 [all_inputs -no_clocks]
+set_input_transition 0 $clock_ports
+set_input_transition 0 $data_ports
 unset_timing_derate
 set nominal [port_slacks]
 
@@ -127,46 +158,144 @@ dict for {port figures} $derated {
 }
 utl::info FLW 951 [format "views: derates cost %d inputs' checks up to %.1f ps (%s)" \
   [dict size $shares] {*}$largest]
+if {[dict size $shares] == 0} {
+  utl::error FLW 952 "views: no input has a timed path to a register"
+}
 
-# What the derates and each transition cost an input's setup check:
-# the slack without derates at the ideal edge less the derated slack at
-# that transition, never below zero. An input with no timed setup path
-# keeps its check as written.
-set slew_costs [dict create]
-set slew_largest {0 none}
-dict for {port edges} $slewed {
+proc slack_value {slack what} {
+  if {![string is double -strict $slack]} {
+    utl::error FLW 956 "views: $what reads '$slack'"
+  }
+  return $slack
+}
+
+# What the derates and the transitions cost an input's check: the slack
+# without derates at ideal edges less the derated slack at those
+# transitions, never below zero, so that no entry lies below the check
+# as written. Setup takes a row a clock transition and a column a data
+# transition, hold a value a clock transition at the ideal data edge,
+# where the path inside is fastest. An input whose check has no timed
+# path at some entry keeps that check as written.
+set setup_costs [dict create]
+set hold_costs  [dict create]
+set setup_largest {0 none}
+set hold_largest  {0 none}
+dict for {port edges} $setup_at {
   foreach edge {rise fall} {
     set plain [dict get $nominal $port slack_max_$edge]
+    set rows {}
+    foreach clock_transition $clock_index {
+      set row {}
+      foreach transition $slew_index {
+        set slack [dict get $edges $edge $clock_transition $transition]
+        if {$slack eq "INF" || $plain eq "INF"} {
+          set rows {}
+          break
+        }
+        set cost [expr {max(0.0, [slack_value $plain "setup slack of $port ($edge)"] -
+          [slack_value $slack "setup slack of $port ($edge) at $clock_transition/$transition ps"])}]
+        lappend row $cost
+      }
+      if {[llength $row] < [llength $slew_index]} {
+        set rows {}
+        break
+      }
+      lappend rows $row
+    }
+    if {[llength $rows] == 0} {
+      continue
+    }
+    set ideal [lindex $rows 0 0]
+    if {abs($ideal - [dict get $shares $port slack_max_$edge]) > 0.01} {
+      utl::error FLW 957 "views: $port ($edge) costs $ideal ps at ideal edges, and the derates' share reads\
+        [dict get $shares $port slack_max_$edge]"
+    }
+    dict set setup_costs $port $edge $rows
+    set spread [expr {[lindex $rows 0 end-1] - $ideal}]
+    if {$spread > [lindex $setup_largest 0]} {
+      set setup_largest [list $spread "$port $edge"]
+    }
+  }
+}
+dict for {port edges} $hold_at {
+  foreach edge {rise fall} {
+    set plain [dict get $nominal $port slack_min_$edge]
     set costs {}
-    foreach transition $slew_index {
-      set slack [dict get $edges $edge $transition]
+    foreach clock_transition $clock_index {
+      set slack [dict get $edges $edge $clock_transition]
       if {$slack eq "INF" || $plain eq "INF"} {
         set costs {}
         break
       }
-      if {![string is double -strict $slack] || ![string is double -strict $plain]} {
-        utl::error FLW 956 "views: setup slack of $port ($edge, $transition ps) reads '$slack' and '$plain'"
-      }
-      set cost [expr {max(0.0, $plain - $slack)}]
-      lappend costs $cost
-      if {$transition == [lindex $slew_index 0] && abs($cost - [dict get $shares $port slack_max_$edge]) > 0.01} {
-        utl::error FLW 957 "views: $port ($edge) costs $cost ps at the ideal edge, and the derates' share reads\
-          [dict get $shares $port slack_max_$edge]"
-      }
+      lappend costs [expr {max(0.0, [slack_value $plain "hold slack of $port ($edge)"] -
+        [slack_value $slack "hold slack of $port ($edge) at $clock_transition ps"])}]
     }
-    if {[llength $costs] > 0} {
-      dict set slew_costs $port $edge $costs
-      set spread [expr {[lindex $costs end-1] - [lindex $costs 0]}]
-      if {$spread > [lindex $slew_largest 0]} {
-        set slew_largest [list $spread "$port $edge"]
-      }
+    if {[llength $costs] == 0} {
+      continue
+    }
+    dict set hold_costs $port $edge $costs
+    set spread [expr {[lindex $costs 1] - [lindex $costs 0]}]
+    if {$spread > [lindex $hold_largest 0]} {
+      set hold_largest [list $spread "$port $edge"]
     }
   }
 }
-utl::info FLW 958 [format "views: %d inputs' setup checks take the transition at the pin; from 0 to %d ps it costs up to %.1f ps (%s)" \
-  [dict size $slew_costs] [lindex $slew_index end-1] {*}$slew_largest]
-if {[dict size $shares] == 0} {
-  utl::error FLW 952 "views: no input has a timed path to a register"
+
+# What the clock pin's transition adds to each output's clock to output
+# arcs: the derated slack of its paths at the ideal clock edge less that
+# at each clock transition.
+set output_delays [dict create]
+set output_largest {0 none}
+dict for {port edges} $output_at {
+  foreach edge {rise fall} {
+    set base [dict get $edges $edge 0]
+    if {$base eq "INF"} {
+      continue
+    }
+    set delays {}
+    foreach clock_transition $clock_index {
+      set slack [dict get $edges $edge $clock_transition]
+      lappend delays [expr {[slack_value $base "output slack of $port ($edge)"] -
+        [slack_value $slack "output slack of $port ($edge) at $clock_transition ps"]}]
+    }
+    dict set output_delays $port $edge $delays
+    if {[lindex $delays 1] > [lindex $output_largest 0]} {
+      set output_largest [list [lindex $delays 1] "$port $edge"]
+    }
+  }
+}
+
+# The clock tree path arcs of the clock pin take the largest and the
+# smallest change of the inputs' hold slack, which the clock's latency
+# inside sets.
+set latency_min {}
+set latency_max {}
+foreach clock_transition $clock_index {
+  set low ""
+  set high ""
+  dict for {port edges} $hold_at {
+    foreach edge {rise fall} {
+      set base [dict get $edges $edge 0]
+      set slack [dict get $edges $edge $clock_transition]
+      if {$base eq "INF" || $slack eq "INF"} {
+        continue
+      }
+      set shift [expr {$base - $slack}]
+      if {$low eq "" || $shift < $low} { set low $shift }
+      if {$high eq "" || $shift > $high} { set high $shift }
+    }
+  }
+  lappend latency_min $low
+  lappend latency_max $high
+}
+utl::info FLW 958 [format "views: %d inputs' setup checks take both transitions, up to %.1f ps (%s) at %d ps at the pin;\
+  %d inputs' hold checks the clock's, up to %.1f ps (%s) at %d ps; %d output edges up to %.1f ps (%s) at %d ps; latency %+.1f to %+.1f ps at %d ps" \
+  [dict size $setup_costs] {*}$setup_largest [lindex $slew_index end-1] \
+  [dict size $hold_costs] {*}$hold_largest [lindex $clock_index 1] \
+  [dict size $output_delays] {*}$output_largest [lindex $clock_index 1] \
+  [lindex $latency_min 1] [lindex $latency_max 1] [lindex $clock_index 1]]
+if {[dict size $setup_costs] == 0 || [dict size $hold_costs] == 0} {
+  utl::error FLW 963 "views: no input check took the transitions"
 }
 
 # ---- slew limit at the pins ----------------------------------------
@@ -185,105 +314,240 @@ foreach file $::env(VIEW_LIBS) {
   }
 }
 
+
 # ---- amended view --------------------------------------------------
-# Each input's setup and hold constraints take their share of the
-# derates and each pin the slew limit; a scalar setup check of an input
-# with a timed path becomes a table over the transition at the pin
-# (template input_slew_check). Only scalar or table constraints of
-# setup and hold (and recovery and removal) checks are known here; any
-# other check, or a setup table where the transition is to be added,
-# stops the session.
-proc amend_view {file shares slew_limit slew_costs slew_index} {
+# Each pin takes the slew limit. Each input's setup check becomes a
+# table over the clock and the data pin's transitions (template
+# input_slew_check), its hold check one over the clock's
+# (clock_slew_check), each entry with what the derates and those
+# transitions cost; each output's clock to output delay one over the
+# clock's transition and the load (a template <load template>_clock a
+# load template), and the clock pin's tree path arcs one over its
+# transition (clock_slew_delay). A check with no timed path keeps its
+# derates' share. Only scalar setup and hold checks, scalar tree path
+# arcs and load-indexed output delays are known here; any other form
+# of these stops the session.
+proc index_text {values} {
+  return [join [lmap value $values {format %.5f $value}] ", "]
+}
+
+proc amend_group {head body pin type} {
+  upvar 1 setup_costs setup_costs hold_costs hold_costs output_delays output_delays
+  upvar 1 latency_min latency_min latency_max latency_max shares shares
+  upvar 1 clock_index clock_index slew_index slew_index load_templates load_templates
+  upvar 1 amended amended tables tables written written
+  regexp {^(\s*)(\w+)\(([^)]*)\)} $head -> indent group kind
+  set scalar_value ""
+  set values_line ""
+  set index_line ""
+  foreach line $body {
+    if {[regexp {^\s*values\(\s*"\s*([-+0-9.eE]+)\s*"\s*\)\s*;} $line -> value]} {
+      set scalar_value $value
+    }
+    if {[regexp {^\s*values\(} $line]} { set values_line $line }
+    if {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} { set index_line $index }
+  }
+  set edge [expr {[string match rise* $group] || [string match cell_rise $group] ? "rise" : "fall"}]
+  set inner "$indent  "
+  switch -glob -- "$group/$type" {
+    rise_constraint/setup_* - fall_constraint/setup_* {
+      if {[dict exists $setup_costs $pin $edge]} {
+        if {$kind ne "scalar" || $scalar_value eq ""} {
+          utl::error FLW 959 "views: the setup check of $pin ($edge) is not a scalar ($kind)"
+        }
+        set rows [lmap row [dict get $setup_costs $pin $edge] {
+          index_text [lmap cost $row {expr {$scalar_value + $cost}}]
+        }]
+        incr tables
+        dict set written setup $pin $edge 1
+        return [list "$indent${group}(input_slew_check) \{" \
+          "${inner}values(\"[join $rows {", "}]\");" "$indent\}"]
+      }
+    }
+    rise_constraint/hold_* - fall_constraint/hold_* {
+      if {[dict exists $hold_costs $pin $edge]} {
+        if {$kind ne "scalar" || $scalar_value eq ""} {
+          utl::error FLW 959 "views: the hold check of $pin ($edge) is not a scalar ($kind)"
+        }
+        set row [index_text [lmap cost [dict get $hold_costs $pin $edge] {expr {$scalar_value + $cost}}]]
+        incr tables
+        dict set written hold $pin $edge 1
+        return [list "$indent${group}(clock_slew_check) \{" "${inner}values(\"$row\");" "$indent\}"]
+      }
+    }
+    cell_rise/rising_edge - cell_fall/rising_edge - cell_rise/falling_edge - cell_fall/falling_edge {
+      if {[dict exists $output_delays $pin $edge]} {
+        if {![dict exists $load_templates $kind] || $index_line eq "" ||
+            ![regexp {^\s*values\("([^"]*)"\)\s*;} $values_line -> loads_values]} {
+          utl::error FLW 959 "views: the output delay of $pin ($edge) is not a load table ($kind)"
+        }
+        set base [split [string map {" " ""} $loads_values] ,]
+        set rows [lmap delay [dict get $output_delays $pin $edge] {
+          index_text [lmap value $base {expr {$value + $delay}}]
+        }]
+        incr tables
+        dict set written output $pin $edge 1
+        return [list "$indent${group}(${kind}_clock) \{" \
+          "${inner}index_1(\"[index_text $clock_index]\");" "${inner}index_2(\"$index_line\");" \
+          "${inner}values(\"[join $rows {", "}]\");" "$indent\}"]
+      }
+    }
+    cell_rise/min_clock_tree_path - cell_fall/min_clock_tree_path -
+    cell_rise/max_clock_tree_path - cell_fall/max_clock_tree_path {
+      if {$kind ne "scalar" || $scalar_value eq ""} {
+        utl::error FLW 959 "views: the tree path arc of $pin ($group) is not a scalar ($kind)"
+      }
+      set shifts [expr {[string match min_* $type] ? $latency_min : $latency_max}]
+      incr tables
+      return [list "$indent${group}(clock_slew_delay) \{" \
+        "${inner}values(\"[index_text [lmap shift $shifts {expr {$scalar_value + $shift}}]]\");" "$indent\}"]
+    }
+  }
+  # Any other constraint: the derates' share, as before.
+  if {[regexp {^(rise|fall)_constraint$} $group]} {
+    switch -glob $type {
+      setup_* - recovery_* { set side max }
+      hold_* - removal_*   { set side min }
+      default { utl::error FLW 954 "views: $pin has a $type check, which amend_view does not know" }
+    }
+    set share 0.0
+    if {[dict exists $shares $pin slack_${side}_$edge]} {
+      set share [dict get $shares $pin slack_${side}_$edge]
+    }
+    set out [list $head]
+    foreach line $body {
+      if {[regexp {^\s*(values\(|")} $line]} {
+        set fields [regexp -all -inline -indices {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $line]
+        set prefix [string first "(" $line]
+        foreach range [lreverse $fields] {
+          lassign $range from to
+          if {$from < $prefix && [string match "*values(*" $line]} {
+            continue
+          }
+          set value [string range $line $from $to]
+          set line [string replace $line $from $to [format %.5f [expr {$value + $share}]]]
+        }
+        incr amended
+      }
+      lappend out $line
+    }
+    return $out
+  }
+  return [concat [list $head] $body]
+}
+
+proc amend_view {file slew_limit} {
+  upvar 1 setup_costs setup_costs hold_costs hold_costs output_delays output_delays
+  upvar 1 latency_min latency_min latency_max latency_max shares shares
+  upvar 1 clock_index clock_index slew_index slew_index
   set in [open $file]
   set lines [split [read $in] \n]
   close $in
+  # The load templates, for their clock-indexed twins.
+  set load_templates [dict create]
+  set name ""
+  foreach line $lines {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> name]} {
+    } elseif {$name ne "" && [regexp {^\s*variable_1\s*:\s*(\w+)\s*;} $line -> variable]} {
+      if {$variable ne "total_output_net_capacitance"} { set name "" }
+    } elseif {$name ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+      dict set load_templates $name $index
+      set name ""
+    }
+  }
+  set amended 0
+  set tables 0
+  set written [dict create setup {} hold {} output {}]
   set out {}
   set pin ""
   set type ""
-  set group ""
-  set slewed ""
-  set amended 0
-  set tables 0
   set template 0
-  set index [join [lmap t $slew_index {format %.5f $t}] ", "]
+  set head ""
+  set body {}
+  set depth 0
   foreach line $lines {
+    if {$head ne ""} {
+      if {[regexp {^\s*\}} $line]} {
+        set out [concat $out [amend_group $head $body $pin $type]]
+        set head ""
+        set body {}
+        continue
+      }
+      lappend body $line
+      continue
+    }
     if {!$template && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
-      lappend out "${indent}lu_table_template(input_slew_check) \{"
-      lappend out "${indent}  variable_1 : constrained_pin_transition;"
-      lappend out "${indent}  index_1(\"$index\");"
-      lappend out "${indent}\}"
+      lappend out "${indent}lu_table_template(input_slew_check) \{" \
+        "${indent}  variable_1 : related_pin_transition;" \
+        "${indent}  variable_2 : constrained_pin_transition;" \
+        "${indent}  index_1(\"[index_text $clock_index]\");" \
+        "${indent}  index_2(\"[index_text $slew_index]\");" "${indent}\}"
+      lappend out "${indent}lu_table_template(clock_slew_check) \{" \
+        "${indent}  variable_1 : related_pin_transition;" \
+        "${indent}  index_1(\"[index_text $clock_index]\");" "${indent}\}"
+      lappend out "${indent}lu_table_template(clock_slew_delay) \{" \
+        "${indent}  variable_1 : input_net_transition;" \
+        "${indent}  index_1(\"[index_text $clock_index]\");" "${indent}\}"
+      dict for {name index} $load_templates {
+        lappend out "${indent}lu_table_template(${name}_clock) \{" \
+          "${indent}  variable_1 : input_net_transition;" \
+          "${indent}  variable_2 : total_output_net_capacitance;" \
+          "${indent}  index_1(\"[index_text $clock_index]\");" \
+          "${indent}  index_2(\"$index\");" "${indent}\}"
+      }
       set template 1
     }
     if {[regexp {^\s*bus\(} $line]} {
       set pin ""
     } elseif {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
       set type ""
-      set group ""
     } elseif {[regexp {^\s*direction\s*:\s*(input|output|inout)\s*;} $line] && $pin ne ""} {
       lappend out $line
       regexp {^(\s*)} $line -> indent
       lappend out "${indent}max_transition : $slew_limit;"
       continue
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
-    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(([^)]*)\)} $line -> indent group kind]} {
-      set slewed ""
-      if {[string match setup_* $type] && [dict exists $slew_costs $pin $group]} {
-        if {$kind ne "scalar"} {
-          utl::error FLW 959 "views: the setup check of $pin ($group) is a table ($kind), to which amend_view cannot add the transition"
-        }
-        set slewed [dict get $slew_costs $pin $group]
-        set line "${indent}${group}_constraint(input_slew_check) \{"
-      }
-    } elseif {$group ne "" && [regexp {^\s*\}} $line]} {
-      set group ""
-      set slewed ""
-    } elseif {$group ne "" && $slewed ne "" && [regexp {^(\s*)values\("\s*([-+0-9.eE]+)\s*"\);} $line -> indent value]} {
-      set line "${indent}values(\"[join [lmap cost $slewed {format %.5f [expr {$value + $cost}]}] {, }]\");"
-      incr amended
-      incr tables
-    } elseif {$group ne "" && [regexp {^\s*(values\(|")} $line]} {
-      switch -glob $type {
-        setup_* - recovery_* { set side max }
-        hold_* - removal_*   { set side min }
-        default { utl::error FLW 954 "views: $pin has a $type check, which amend_view does not know" }
-      }
-      set share 0.0
-      if {[dict exists $shares $pin slack_${side}_$group]} {
-        set share [dict get $shares $pin slack_${side}_$group]
-      }
-      set fields [regexp -all -inline -indices {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $line]
-      set prefix [string first "(" $line]
-      foreach range [lreverse $fields] {
-        lassign $range from to
-        if {$from < $prefix && [string match "*values(*" $line]} {
-          continue
-        }
-        set value [string range $line $from $to]
-        set line [string replace $line $from $to [format %.5f [expr {$value + $share}]]]
-      }
-      incr amended
+    } elseif {$pin ne "" && [regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line]} {
+      set head $line
+      set body {}
+      continue
     }
     lappend out $line
   }
   if {!$template} {
-    utl::error FLW 960 "views: $file has no lu_table_template, ahead of which input_slew_check would go"
+    utl::error FLW 960 "views: $file has no lu_table_template, ahead of which the transition templates would go"
   }
   set handle [open $file w]
   puts -nonewline $handle [join $out \n]
   close $handle
-  return [list $amended $tables]
+  return [list $amended $tables $written]
 }
 
-lassign [amend_view $view $shares $slew_limit $slew_costs $slew_index] amended tables
-set checks 0
-dict for {port edges} $slew_costs {
-  incr checks [dict size $edges]
+lassign [amend_view $view $slew_limit] amended tables written
+# Each costed edge should find its check or arc in the view. Those that
+# don't (write_timing_model wrote no check for them, or an output's
+# timed path starts at an input) are counted and named, and a view in
+# which no input check took its table stops the session.
+foreach {kind costs} [list setup $setup_costs hold $hold_costs output $output_delays] {
+  set missing {}
+  set found 0
+  dict for {port edges} $costs {
+    dict for {edge value} $edges {
+      if {[dict exists $written $kind $port $edge]} {
+        incr found
+      } else {
+        lappend missing "$port $edge"
+      }
+    }
+  }
+  utl::info FLW 964 [format "views: %d %s edges took their table, %d timed ones have none in the view%s" \
+    $found $kind [llength $missing] [expr {[llength $missing] ? " ([join [lrange $missing 0 4] {, }] ...)" : ""}]]
+  if {$kind ne "output" && $found == 0} {
+    utl::error FLW 961 "views: no $kind check of the view took its table"
+  }
 }
-if {$tables < $checks} {
-  utl::error FLW 961 "views: $tables setup tables written for $checks timed input edges"
-}
-utl::info FLW 955 "views: $amended constraint lines of $view take the derates' share,\
-  $tables setup checks a table over the transition at the pin, every pin a slew limit of $slew_limit"
+utl::info FLW 955 "views: $amended constraint lines of $view take the derates' share, $tables checks and arcs\
+  a table over the transitions, every pin a slew limit of $slew_limit"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
