@@ -22,13 +22,44 @@ set ::sram_clock_pins [lmap entry $::sram_clock_pins {
 # halfway up the column drives one more at the middle of each pair of
 # lanes, and each of those drives two lane pins. The spine starts at
 # the clock port's buffer, beside the register tree's root.
-proc lane_insertion {lib} {
+# The view's clock tree path arcs are tables over the clock pin's
+# transition (clock_slew_delay), so the insertion is read at the slew
+# that the lane's pin sees, between or beyond the index points as the
+# timer reads a table.
+proc lane_table_value {text arc slew} {
+  set pattern [string cat $arc {;.*?cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
+  if {![regexp $pattern $text -> kind values]} {
+    utl::error FLW 966 "cts_post: the lane view's clock pin has no $arc arc"
+  }
+  set values [split [string map {" " ""} $values] ,]
+  if {$kind eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set pattern [string cat {lu_table_template\(} $kind {\) \{[^\}]*index_1\("([^"]+)"\)}]
+  if {![regexp $pattern $text -> index]} {
+    utl::error FLW 967 "cts_post: the lane view has no template $kind"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  if {[llength $index] != [llength $values] || [llength $index] < 2} {
+    utl::error FLW 968 "cts_post: the lane view's $arc table does not fit its template $kind"
+  }
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc lane_insertion {lib slew} {
   set file [open $lib]
   set text [read $file]
   close $file
+  set header [string range $text 0 [string first {pin(} $text]]
   set chunk [string range $text [string first {pin("clk")} $text] end]
-  regexp {min_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $chunk -> early
-  regexp {max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $chunk -> late
+  set early [lane_table_value "$header$chunk" min_clock_tree_path $slew]
+  set late  [lane_table_value "$header$chunk" max_clock_tree_path $slew]
   expr {($early + $late) / 2.0}
 }
 
@@ -106,7 +137,7 @@ foreach {pair first second} {south 0 1 north 2 3} {
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
 report_worst_slack -max
-set insertion [lane_insertion $::env(LANE_LIB_SLOW)]
+set lane_lib $::env(LANE_LIB_SLOW)
 set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == rse_lane"] -filter "name == clk"]
 
 proc register_mean {} {
@@ -122,10 +153,11 @@ proc register_mean {} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-proc lane_mean {pins insertion} {
+proc lane_mean {pins lib} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [late_arrival $pin] + $insertion}]
+    set slew [get_property $pin slew_max]
+    set sum [expr {$sum + [late_arrival $pin] + [lane_insertion $lib $slew]}]
   }
   expr {$sum / [llength $pins]}
 }
@@ -234,7 +266,7 @@ set stages 0
 while {$stages < 16} {
   report_worst_slack -max
   set top_mean [register_mean]
-  set lane_mean [lane_mean $lane_pins $insertion]
+  set lane_mean [lane_mean $lane_pins $lane_lib]
   puts [format "cts_post: top registers %.1f ps, lane registers %.1f ps at SS" $top_mean $lane_mean]
   if {abs($top_mean - $lane_mean) <= 12.0} break
   if {$lane_mean < $top_mean} {
