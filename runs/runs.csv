@@ -88,5 +88,6 @@ lane_eco_7,rse_lane,"second ECO round on lane_eco_6's routed layout and extracti
 lane_timing_11,rse_lane,"signoff --only timing,routing on lane_eco_7 (slack, electrical and routing pass; clocks open: one clock pin at 60.55 ps of slew at TT; port skew 42.2/42.3/43.9 ps passes)",passes (sign-off),0,passes,n/a,0,core 332.7 x 67.0,b39b87d,closure.rst
 lane_eco_8,rse_lane,"second ECO round again with the register on an inner tree net moved to a leaf (variant eco2; 132 cells; 2728 wires removed and the two clock nets)",12.5 (ECO estimate; -8.1 before its repairs),n/a,6.2 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,b5ff178,closure.rst
 lane_timing_12,rse_lane,"signoff --only timing,routing on lane_eco_8 (clocks pass in full: port skew 42.3/42.2/43.9 ps, clock slew 46.99 ps at TT; read FAIL on its stale pending row; electrical fails: 20 load pins of one repeater net at 0.35 ns of slew at FF)",1.6 (sign-off),0,4.4,n/a,0,core 332.7 x 67.0,b5ff178,closure.rst
-lane_eco_9,rse_lane,"third ECO round on lane_eco_8's routed layout and extraction (variant eco3; slow load pins split behind a BUFx12: one net; 40 cells; 975 wires removed)",20.2 (ECO estimate; 0.4 before its repairs),n/a,7.2 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,the commit after b5ff178,closure.rst
-lane_timing_13,rse_lane,"signoff --only timing,routing on lane_eco_9 (slack, electrical, routing, sdc, constrained and exceptions pass; clocks pass in full: port skew 42.5/42.0/43.7 ps, clock slew 46.99 ps at TT; read FAIL on clocks only for its stale pending row rse_lane:clocks, since removed)",20.2 (sign-off),0,9.2,n/a,0,core 332.7 x 67.0,the commit after b5ff178,closure.rst
+lane_eco_9,rse_lane,"third ECO round on lane_eco_8's routed layout and extraction (variant eco3; slow load pins split behind a BUFx12: one net; 40 cells; 975 wires removed)",20.2 (ECO estimate; 0.4 before its repairs),n/a,7.2 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,86faa86,closure.rst
+lane_timing_13,rse_lane,"signoff --only timing,routing on lane_eco_9 (slack, electrical, routing, sdc, constrained and exceptions pass; clocks pass in full: port skew 42.5/42.0/43.7 ps, clock slew 46.99 ps at TT; read FAIL on clocks only for its stale pending row rse_lane:clocks, since removed)",20.2 (sign-off),0,9.2,n/a,0,core 332.7 x 67.0,86faa86,closure.rst
+lane_signoff_15,rse_lane,"full sign-off of lane_eco_9 with --record, 56 min on 6 cores: SIGNOFF PASS, 28 checks passed (port skew 42.5/42.0/43.7 ps, clock slew 46.99 ps at TT, power 59.11 mW)",20.2 (sign-off),0,9.2,n/a,0 (router and deck),core 332.7 x 67.0,86faa86,closure.rst
