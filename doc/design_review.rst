@@ -291,5 +291,18 @@ pass (run record of the closure pass) carries every fix.
        the mean a delay stage. The lane's ECO runs two more rounds on the
        routed round before, which move the one register left on an inner
        tree net to a leaf and split nets whose far loads are slow.
-     - Sign-off ``clocks``, ``slack`` and ``electrical`` (``lane_timing_13``;
+     - Sign-off in full (``lane_signoff_15``: SIGNOFF PASS, 28 checks;
        run record of the closure pass, section 20)
+   * - C15
+     - The lane's views were written with an ideal edge at every pin, so the
+       top's timing through them left out what a real edge costs inside the
+       lane: 12.9 ps of setup at the median for a 40 ps edge at a data
+       input, and 5.2 ps of hold and of clock to output delay at FF for the
+       25 ps edge that the top's spine gives the clock pin. Flat timing read
+       the top 25 ps worse in setup and 3.6 ps worse in hold than the views.
+     - Setup checks as tables over the clock and data pins' transitions,
+       hold checks, clock to output arcs and the clock pin's tree path arcs
+       over the clock pin's; the top's tree step reads the lane's insertion
+       at each lane pin's slew.
+     - ``make check-flat-timing`` and sign-off ``slack`` on the top built on
+       these views (run record of the closure pass, section 21)
