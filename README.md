@@ -35,84 +35,79 @@ specification, section 8.1, from `scripts/cell_count.py`.
 ## Targets and results
 
 The table gives each target with the figure measured on the latest layouts
-and the run that measured it. The lane was built from an empty build folder
-with the flow of commit 0d9e950 and the targets that `make signoff` runs
-(`runs/closure.rst`, section 13). It (`lane_route_4`, its ECO `lane_eco_5`)
-repeats the closure lane figure for figure and was judged in full in
-`lane_signoff_8` and `lane_signoff_9`. The top was rebuilt on that lane's
-amended views and its GDS (`top_route_6`, flow of commit 09e4b69). Its
-ECO's first two rounds (`top_eco_6`, `top_eco_7`) ran with `make top-eco` of
-commit 4963ccc, and its edit round and third and fourth rounds (`top_eco_8`
-to `top_eco_10`) with that of commit 53890a9, which kept the first two
-(`runs/closure.rst`, sections 16 to 19). It was judged in full in
-`top_signoff_9`. Figures that rest on the typical-only SRAM views
-are estimates.
+and the run that measured it. Figures that rest on the typical-only SRAM
+views are estimates.
 
-Since then the lane's register tree stands on its loads and its ECO runs in
-three rounds (commits 217b197 onward, `runs/closure.rst`, section 20). The
-lane was built again from its placement with that flow (`lane_route_5`, its
-ECO rounds `lane_eco_6`, `lane_eco_8` and `lane_eco_9`); the rows below that
-name `lane_timing_13` are of that lane's last round, and the other lane rows
-of `lane_eco_5`. The top has not yet been built on the new
-lane: its rows are of the top on `lane_eco_5`. A `make signoff` run from a
-clean clone builds both levels with the new flow; it had not finished at
-this commit.
+The lane rows are of the lane built with the flow of commit 86faa86: its
+register tree on its loads and its ECO in three rounds (`lane_route_5`, its
+rounds `lane_eco_6`, `lane_eco_8` and `lane_eco_9`; `runs/closure.rst`,
+section 20). It was judged in full in `lane_signoff_15`, which reads SIGNOFF
+PASS.
+
+The top rows are of the top built on the lane before it (`lane_eco_5`): the
+top of `top_route_6` with its ECO in five rounds (`top_eco_6` to
+`top_eco_10`, flows of commits 4963ccc and 53890a9; `runs/closure.rst`,
+sections 16 to 19), judged in full in `top_signoff_9`. The top is being
+built again on the lane of `lane_signoff_15`, with the lane's views written
+as tables over the pins' transitions (section 21); that build had not
+finished at this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_8` bench |
-| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_8` bench |
-| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_8`, `top_signoff_9` |
-| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_8`, `top_signoff_9` |
-| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_8`, `top_signoff_9` routing and drc |
-| Lane slack at every corner | 0 ps | setup +0.02 ps (SS), hold +0.84 ps (FF) (estimate) | `lane_signoff_8` |
+| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_15` bench |
+| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_15` bench |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_15`, `top_signoff_9` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_15`, `top_signoff_9` |
+| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_15`, `top_signoff_9` routing and drc |
+| Lane slack at every corner | 0 ps | setup +20.2 ps (SS), hold +9.2 ps (FF) (estimate) | `lane_signoff_15` |
 | Top slack at every corner | 0 ps | setup +11.1 ps (SS, output `scan_out[14]`; registers +21.6 ps), hold +1.7 ps at FF (+1.65 ps in shift) (estimate) | `top_signoff_9` |
-| Lane slew | 0.32 ns | no pin over | `lane_signoff_8` electrical |
+| Lane slew | 0.32 ns | no pin over | `lane_signoff_15` electrical |
 | Top slew | 0.32 ns | no pin over | `top_signoff_9` electrical |
-| Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_8` ir |
+| Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_15` ir |
 | Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 19.5 |
-| Clock slew at TT | 60 ps | lane 46.99 ps (59.3 ps before the tree on its loads); top 41.7 ps | `lane_timing_13` (`lane_signoff_8`), `top_signoff_9` |
-| Port skew | 45.5 ps | lane 42.5 ps at SS, 42.0 ps at TT, 43.7 ps at FF (43.4, 50.0 and 55.4 ps before the tree on its loads); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_timing_13` (`lane_signoff_8`), `top_signoff_9` |
-| Mean port-register arrival at SS | budget in specification 5.4 | lane 338.7 ps from its clock pin, top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_8`, `make handoff` on `top_eco_10` |
+| Clock slew at TT | 60 ps | lane 46.99 ps (59.3 ps before the tree on its loads, `lane_signoff_8`); top 41.7 ps | `lane_signoff_15`, `top_signoff_9` |
+| Port skew | 45.5 ps | lane 42.5 ps at SS, 42.0 ps at TT, 43.7 ps at FF (43.4, 50.0 and 55.4 ps before the tree on its loads, `lane_signoff_8`); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_signoff_15`, `top_signoff_9` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 368.6 ps from its clock pin (420 ps budgeted), top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_15`, `make handoff` on `top_eco_10` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_8`, `lane_mutants_m20`, `top_mutants_m20`, `top_signoff_9` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_8`, `top_signoff_9` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_15`, `top_mutants_m20`, `top_signoff_9` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_15`, `top_signoff_9` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
-| Power at TT on the workload | none | lane 59.3 mW, block 274.1 mW (four lanes and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_8`, `top_signoff_9` power |
+| Power at TT on the workload | none | lane 59.11 mW, block 274.1 mW (four lanes of `lane_eco_5` at 59.26 mW and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_15`, `top_signoff_9` power |
 
 ## Status
 
 The block is not signed off.
 
-- The lane of `lane_eco_5`, rebuilt from an empty build folder, ended
-  SIGNOFF OPEN in `lane_signoff_9` with 27 checks passing, among them slack
-  (setup +0.02 ps, hold +0.84 ps), electrical, drc, lvs, ir, rtl, mutants,
-  coverage and gate simulation. Clocks stayed open: port skew at TT
-  (50.0 ps) and FF (55.4 ps) against 45.5 ps, while SS passed, after three
-  different trees (`runs/closure.rst`, section 14). Its first full run,
-  `lane_signoff_8`, on the same layout, read SIGNOFF FAIL on a random
-  comparison of the rtl check that the rerun and `lane_signoff_9` passed;
-  that miss is listed in the record.
-- The cause was the tree builder's placement of the register tree's inner
-  buffers at their H-tree points, up to 56 um from the centroid of their
-  loads, so that the west-end port registers hung on 50 ps of branch wire at
-  FF. Since commit 217b197 the tree step moves each such buffer onto its
-  loads' centroid and gives a port register more than 38 ps before the mean
-  a delay stage (`runs/closure.rst`, section 20). On the lane built with it,
-  port skew passes at every corner for the first time (43.7 ps at FF in
-  `lane_timing_13`). The lane's ECO now runs three rounds: the first round's
-  router had stopped on a pin with no access point (fixed in commit
-  4f618cb), and its estimate read +13.3 ps where sign-off read -7.6 ps on two
-  input paths (`lane_signoff_10`, a full run that passed every other check
-  but clocks). The later rounds repair the routed round before them on its
-  own extraction; the second also moves the one register that the tree
-  builder left on an inner tree net to the nearest leaf (its clock pin had
-  60.55 ps of slew at TT), and the third splits a repeater net whose far
-  loads saw 0.35 ns of slew at FF. On the third round's layout
-  `lane_timing_13` reads slack, clocks, electrical and routing passing; the
-  lane's other checks have not been run on it, and the release run's
-  `make signoff` judges it in full. `rse_lane:clocks` has left
-  `signoff/pending`.
+- **`rse_lane` is signed off: SIGNOFF PASS in `lane_signoff_15`**, with 28
+  checks passed and no pending row (setup +20.2 ps at SS, hold +9.2 ps at
+  FF, port skew 43.7 ps at FF, clock slew 46.99 ps at TT). The lane's own
+  scan, layout, clock slew and netlist reset checks pass on the same layout
+  (`runs/closure.rst`, section 20.7).
+- The lane of `lane_eco_5` before it ended SIGNOFF OPEN in `lane_signoff_9`:
+  port skew at TT (50.0 ps) and FF (55.4 ps) against 45.5 ps, after three
+  trees (section 14). The cause was the tree builder's placement of the
+  register tree's inner buffers at their H-tree points, up to 56 um from the
+  centroid of their loads, so that the west-end port registers hung on 50 ps
+  of branch wire at FF. Since commit 217b197 the tree step moves each such
+  buffer onto its loads' centroid and gives a port register more than 38 ps
+  before the mean a delay stage (section 20). The lane's ECO runs three
+  rounds: the first round's router had stopped on a pin with no access point
+  (fixed in commit 4f618cb), and its estimate read +13.3 ps where sign-off
+  read -7.6 ps on two input paths (`lane_signoff_10`). The later rounds
+  repair the routed round before them on its own extraction; the second
+  also moves the one register that the tree builder left on an inner tree
+  net to the nearest leaf, and the third splits a repeater net whose far
+  loads saw 0.35 ns of slew at FF. An earlier full run on the layout of
+  `lane_eco_5`, `lane_signoff_8`, read SIGNOFF FAIL on a random comparison
+  of the rtl check that its rerun passed; that miss is listed in the record.
+- The lane's views were written with an ideal edge at every pin, so the
+  top's timing through them left out what a real edge costs inside the lane
+  (`runs/closure.rst`, section 21): 12.9 ps of setup at the median for a
+  40 ps edge at a data input, and 5.2 ps of hold and of clock to output delay
+  at FF for the top's clock edge at the lane's clock pin. Since commit
+  5a6a835 the views' checks and clock to output arcs are tables over the
+  clock and data pins' transitions. The top rows below are of the top built
+  on the earlier views and lane.
 - The top was rebuilt on the lane's amended views (`top_route_6`), which
   carry the lane's derates in their checks and a slew limit on every pin, and
   its ECO runs in five rounds (`runs/closure.rst`, sections 17 to 19). The
@@ -131,8 +126,10 @@ The block is not signed off.
   them slack (setup +11.1 ps at SS, hold +1.65 ps at FF in shift), clocks
   (port skew 40.5 ps, clock slew 41.7 ps), drc, lvs, routing, electrical,
   equiv, rtl, bench, mutants, coverage and gate simulation. The tracker and
-  scheduler paths of C6 pass with no RTL change. Open are `ir` (a `tool:`
-  row, below) and `levels`, which stays open while the lane is. The third
+  scheduler paths of C6 pass with no RTL change. Open were `ir` (a `tool:`
+  row, below) and `levels`, open while the lane was. The lane now passes, but
+  on a new layout, so `levels` is judged again only on the top rebuilt on
+  it. The third
   round's layout (`top_signoff_8`) had read clocks passing and setup -12.1 ps
   on scheduler paths that one of the edit round's load moves had loaded; it
   read SIGNOFF FAIL, since its slack row had been taken out of
