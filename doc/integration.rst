@@ -163,9 +163,9 @@ Clock          Mode            SS ps        TT ps        FF ps
 The AXI registers sit within 2 ps of the core registers at SS: the top's
 register tree is built a region at a time (the west column, the two channels
 and the AXI gate's branch), and delay stages at the region roots bring the
-regions' means together. Within each lane the registers sit 338.7 ps (SS),
-261.8 ps (TT) and 219.8 ps (FF) after the lane's clock pin
-(``lane_signoff_9``), and the lanes' clock pins hang on a BUFx16f spine from
+regions' means together. Within each lane the registers sit 368.6 ps (SS),
+285.6 ps (TT) and 239.9 ps (FF) after the lane's clock pin at an ideal edge
+(``lane_signoff_15``), and the lanes' clock pins hang on a BUFx16f spine from
 the block's clock pin.
 
 The clock pin's load and the arcs of the timing models include the whole
@@ -177,6 +177,25 @@ SRAMs) cost its worst path inside the block, rise and fall apart, and every
 pin carries the cell libraries' slew limit of 320 ps. A derate that the next
 level sets on checks as well (``set_timing_derate`` without a delay type)
 counts that share a second time.
+
+Since commit 5a6a835 the models' checks and clock to output arcs depend on
+the transitions at the pins, as the block's paths inside do: each input's
+setup check is a table over the clock pin's transition (0 to 100 ps) and
+the input's own (0 to 320 ps), each hold check and each clock to output
+delay a table over the clock pin's transition, and the clock pin's tree path
+arcs likewise. Each entry was taken with those transitions at every pin of
+the block, derated. On the lane, a 40 ps edge at a data input costs its
+setup check about 13 ps, and a 25 ps edge at the clock pin delays the
+lane's registers by 5 to 7 ps.
+
+``write_timing_model`` writes no check or arc for a port timed on the
+generated clock ``clk_axi``, so the top's models carry none for the
+AXI4-Lite port's inputs and outputs, nor for ``irq``: written from the
+layout of ``top_eco_10``, the slow model left 71 timed inputs without a check
+and 43 timed outputs without an arc, all of them AXI4-Lite pins but ``irq``
+and one scan output. Those ports are timed from the hand-off SDC with the
+netlist and its parasitics, not from the models; this is a listed gap of
+the hand-off.
 
 4. Resets
 =========
