@@ -91,3 +91,4 @@ lane_timing_12,rse_lane,"signoff --only timing,routing on lane_eco_8 (clocks pas
 lane_eco_9,rse_lane,"third ECO round on lane_eco_8's routed layout and extraction (variant eco3; slow load pins split behind a BUFx12: one net; 40 cells; 975 wires removed)",20.2 (ECO estimate; 0.4 before its repairs),n/a,7.2 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,86faa86,closure.rst
 lane_timing_13,rse_lane,"signoff --only timing,routing on lane_eco_9 (slack, electrical, routing, sdc, constrained and exceptions pass; clocks pass in full: port skew 42.5/42.0/43.7 ps, clock slew 46.99 ps at TT; read FAIL on clocks only for its stale pending row rse_lane:clocks, since removed)",20.2 (sign-off),0,9.2,n/a,0,core 332.7 x 67.0,86faa86,closure.rst
 lane_signoff_15,rse_lane,"full sign-off of lane_eco_9 with --record, 56 min on 6 cores: SIGNOFF PASS, 28 checks passed (port skew 42.5/42.0/43.7 ps, clock slew 46.99 ps at TT, power 59.11 mW)",20.2 (sign-off),0,9.2,n/a,0 (router and deck),core 332.7 x 67.0,86faa86,closure.rst
+top_route_7,rse_top,"detailed route and GDS from synthesis on the lane of lane_signoff_15 and its views over the pins' transitions (tree step: top registers 482.5 ps, lanes 491.2 ps at SS; global route -17.1 ps at SS, -2.6 ps at FF)",-114.1 (ECO's extraction),-68843.1,-29.9 (FF),0 (global route),0,block 391.5 x 313.2,a983ce4,closure.rst

@@ -1,0 +1,83 @@
+.. ------------------------------------------------------------------
+.. release_1_0.rst    release 1.0: make signoff from a clean checkout
+.. ------------------------------------------------------------------
+
+=====================================
+Release 1.0: ``make signoff``, clean
+=====================================
+
+1. What the release run is
+==========================
+
+Release 1.0 is one ``make signoff`` from a clean clone of the release commit
+into an empty build folder, with an empty HOME and nothing taken from any
+other build. ``make signoff`` builds the lane to GDS with its three ECO
+rounds, signs the lane off beside the top's build, builds the top on the
+lane's views to GDS with its five ECO rounds, signs the top off, and then
+runs the own checks, the reset simulation of the final netlists, the
+hand-off and the hand-off check. Each step's start and end go to
+``build/signoff/steps.log``. Every stage is kept by the content of its
+inputs, not by dates, so a run that a session end stops goes on from its
+last finished stage when ``make signoff`` is called again in the same
+clone; no stage of another build is copied in.
+
+**State at this commit: the release run has not finished, and release 1.0
+has no verdict.** Section 4 gives how far it got.
+
+2. Earlier attempts
+===================
+
+Four earlier attempts were started and stopped, each on a clean clone into
+an empty build folder. None of them is the release run, and no stage of
+theirs was kept.
+
+=========================== ================================================
+Clone at                    Why it was stopped
+=========================== ================================================
+65c293b                     the lane's clock tree step changed under it
+                            (commit 217b197)
+217b197                     the lane's ECO route changed under it (4f618cb)
+4f618cb, fast-forwarded to  it built the lane from synthesis to GDS; its
+b39b87d and b5ff178         ECO was stopped twice, when a lane defect was
+                            found: the input-path setup miss of
+                            ``lane_signoff_10``, then the slew miss of
+                            ``lane_timing_12`` (``runs/closure.rst``,
+                            sections 20.4 to 20.6)
+=========================== ================================================
+
+3. The run
+==========
+
+The release run is a clean clone of commit **86faa86**, with its build
+folder emptied at 12:33:27 UTC on 2026-12-27. The clone was not changed
+after that.
+
+================================= =================== ==========================
+Part                              Start (UTC)         State
+================================= =================== ==========================
+``make signoff``, first call      12:33:27            stopped by the session's
+                                                      end in the lane's global
+                                                      route, after synthesis,
+                                                      floorplan, placement and
+                                                      the clock tree
+``make signoff``, second call     13:43:27            the stages above kept by
+                                                      their stamps; going on
+================================= =================== ==========================
+
+Stage ends of the lane in the second call: global route 13:57:44, detailed
+route 14:32:31, finishing 14:36:24, first ECO round 15:09:13. Its netlists
+and DEF equal those of the main build of the same commit stage for stage
+as far as the first ECO round (``6_final.v`` and ``6_final.def`` of the base
+layout and ``6_final.v`` of the first round have the same SHA-256 in both
+builds).
+
+4. Verdicts
+===========
+
+Not yet: the release run had not reached the lane's sign-off when this
+record was written.
+
+5. Own checks and their durations
+=================================
+
+Not yet run in the release run.
