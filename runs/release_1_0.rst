@@ -65,11 +65,13 @@ Part                              Start (UTC)         State
 ================================= =================== ==========================
 
 Stage ends of the lane in the second call: global route 13:57:44, detailed
-route 14:32:31, finishing 14:36:24, first ECO round 15:09:13. Its netlists
-and DEF equal those of the main build of the same commit stage for stage
-as far as the first ECO round (``6_final.v`` and ``6_final.def`` of the base
-layout and ``6_final.v`` of the first round have the same SHA-256 in both
-builds).
+route 14:32:31, finishing 14:36:24, first ECO round 15:09:13; ``lane-eco``
+passed at 15:54:38, and ``signoff-lane`` and ``top-eco`` started then. Its
+netlists and DEF equal those of the main build of the same commit stage for
+stage: ``6_final.v`` and ``6_final.def`` of the base layout and of the third
+ECO round, and ``6_final.v`` of the first, have the same SHA-256 in both
+builds. The release lane is therefore the layout that ``lane_signoff_15``
+signed off in the main build.
 
 4. Verdicts
 ===========
