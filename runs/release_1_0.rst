@@ -48,36 +48,68 @@ b39b87d and b5ff178         ECO was stopped twice, when a lane defect was
 3. The run
 ==========
 
-The release run is a clean clone of commit **86faa86**, with its build
-folder emptied at 12:33:27 UTC on 2026-12-27. The clone was not changed
-after that.
+The release run is a clean clone in a folder of its own, whose build folder
+was emptied at 12:33:27 UTC on 2026-12-27, when the clone was at commit
+**86faa86**. Since sign-off's record check compares a
+run's figures with ``runs/signoff.csv`` of the commit it runs on, and the
+lane's lock check compares the locked limits with the folder beside the
+clone, the run was taken forward as below. No stage of another build was
+copied in; each fast-forward kept only the stages whose inputs' content it
+did not change.
 
-================================= =================== ==========================
-Part                              Start (UTC)         State
-================================= =================== ==========================
-``make signoff``, first call      12:33:27            stopped by the session's
-                                                      end in the lane's global
-                                                      route, after synthesis,
-                                                      floorplan, placement and
-                                                      the clock tree
-``make signoff``, second call     13:43:27            the stages above kept by
-                                                      their stamps; going on
-================================= =================== ==========================
+========================= ========== =======================================
+Call of ``make signoff``  Start      Clone at, and what happened
+(UTC)
+========================= ========== =======================================
+first                     12:33:27   86faa86; stopped by the session's end in
+                                     the lane's global route, after
+                                     synthesis, floorplan, placement and the
+                                     clock tree
+second                    13:43:27   86faa86; the stages above kept; the
+                                     lane built to its third ECO round
+                                     (``lane-eco`` passed at 15:54:38).
+                                     ``signoff-lane`` read **SIGNOFF FAIL**
+                                     for ``rse_lane`` at 16:25:01, with 27
+                                     checks passed and ``record`` failed:
+                                     ``setup_slack_ns`` read 0.020171
+                                     against 1.8e-05 recorded, since the
+                                     figures of 86faa86's ``runs/signoff.csv``
+                                     were those of the earlier lane. Stopped
+                                     at 16:47 in the top's synthesis
+third                     16:47:35   fast-forwarded to 1faff4b, which records
+                                     the lane's figures of ``lane_signoff_15``
+                                     and writes the views over the pins'
+                                     transitions; every lane stage kept by
+                                     its stamp. The lock check read N/A,
+                                     since no locked limits lay beside the
+                                     clone; stopped at 16:48
+fourth                    16:49:18   1faff4b, with the locked limits linked
+                                     beside the clone; the lane's stages
+                                     kept (``lane-eco`` passed at 16:49:42),
+                                     the lane's sign-off and the top's build
+                                     from its views started at 16:49:42
+========================= ========== =======================================
 
 Stage ends of the lane in the second call: global route 13:57:44, detailed
-route 14:32:31, finishing 14:36:24, first ECO round 15:09:13; ``lane-eco``
-passed at 15:54:38, and ``signoff-lane`` and ``top-eco`` started then. Its
-netlists and DEF equal those of the main build of the same commit stage for
-stage: ``6_final.v`` and ``6_final.def`` of the base layout and of the third
-ECO round, and ``6_final.v`` of the first, have the same SHA-256 in both
-builds. The release lane is therefore the layout that ``lane_signoff_15``
-signed off in the main build.
+route 14:32:31, finishing 14:36:24, first ECO round 15:09:13. Its netlists
+and DEF equal those of the main build of the same commit stage for stage:
+``6_final.v`` and ``6_final.def`` of the base layout and of the third ECO
+round, and ``6_final.v`` of the first, have the same SHA-256 in both builds.
+The release lane is therefore the layout that ``lane_signoff_15`` signed off
+in the main build.
+
+The top's figures in ``runs/signoff.csv`` are still those of
+``top_signoff_9``, so the release run's top sign-off can only pass its
+record check once the top built on the new lane and views has been signed
+off with ``--record`` in the main build and the clone taken forward to that
+commit, before the run reaches the top's sign-off.
 
 4. Verdicts
 ===========
 
-Not yet: the release run had not reached the lane's sign-off when this
-record was written.
+Not yet. The fourth call's lane sign-off and top build were running when
+this record was written; the second call's lane verdict above was read on
+the stale record of 86faa86 and is not a release verdict.
 
 5. Own checks and their durations
 =================================
