@@ -108,6 +108,14 @@ The block is not signed off.
   5a6a835 the views' checks and clock to output arcs are tables over the
   clock and data pins' transitions. The top rows below are of the top built
   on the earlier views and lane.
+- The top is being built again on the signed-off lane and the new views
+  (`top_route_7`, section 21.3). Its ECO's second round stopped at -88.6 ps
+  of setup at SS on a lane scan output to a south-edge port, where the lane's
+  clock to output arc reads 32.6 ps more than before and the top's output
+  buffer and single repeater take 313 ps; the lanes' input paths took 1,036
+  hold delay cells at FF (590 before), since the lane's tree scales less
+  between the corners than the top's. The rest of that build, its sign-off
+  and its own checks had not run at this commit.
 - The top was rebuilt on the lane's amended views (`top_route_6`), which
   carry the lane's derates in their checks and a slew limit on every pin, and
   its ECO runs in five rounds (`runs/closure.rst`, sections 17 to 19). The
@@ -155,6 +163,30 @@ The block is not signed off.
   shift) on a lane 0 ring input. Both are listed misses.
 - The staging fill queue is down to the one entry it can use, proven by
   `make formal`, and the RTL is otherwise as frozen at commit 81f4fa6.
+
+## Release 1.0
+
+Release 1.0 is not made yet. Its run, `make signoff` once on a clean clone,
+is recorded in `runs/release_1_0.rst` as far as it has gone: the lane it
+built from an empty build folder equals, netlist and DEF, the lane that
+`lane_signoff_15` signed off, and the top's build, both levels' sign-off in
+that run, the own checks and the hand-off had not finished at this commit.
+
+- Signed off: `rse_lane` (SIGNOFF PASS, `lane_signoff_15`).
+- Not signed off: `rse_top`, which has not yet been judged on the signed-off
+  lane.
+- Pending row `rse_top:ir`: sign-off's IR analysis of the top draws each
+  lane's current at one point in the lane's middle, so its 4.48% on VDD and
+  6.28% on VSS is not the block's drop; the own combined map stands in for it
+  (2.75% at 1.25 times peak on the earlier top, within 3%).
+- Listed misses on the earlier top (`top_eco_10`): flat timing (setup
+  -31.3 ps, hold -1.9 ps, which the views over the pins' transitions
+  address) and the hand-off check's shift hold at SS (2.2 ps off sign-off's).
+  The top's timing models carry no check or arc for the AXI4-Lite port and
+  `irq`.
+- Estimates: every figure on a path through an SRAM (both levels' slack), and
+  power and IR drop, rest on the SRAMs' typical-only views and stated
+  figures.
 
 ## Tools
 
