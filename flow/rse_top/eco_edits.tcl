@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------
-# eco_edits.tcl    clock and fan-out edits ahead of the ECO's last round
+# eco_edits.tcl    clock, fan-out and wire edits ahead of the last rounds
 # ------------------------------------------------------------------
 
 # The session reads a routed top with its extracted parasitics in the
-# function mode, makes three kinds of edit that timing repair does not
-# make, legalizes the new cells, removes the wires of the nets they
+# function mode, makes five kinds of edit that timing repair does not
+# make, legalizes the new and moved cells, removes the wires of the nets they
 # touch and routes those globally. The ECO's function and shift
 # sessions (eco.tcl) follow on its database.
 #
@@ -28,6 +28,8 @@
 #      buffer on a failing path whose input hangs on such a net moves
 #      to the wide buffer's own input net, which carries the same
 #      signal, if its endpoint's slack improves.
+#   4. Delay cells beside the lane inputs that they drive.
+#   5. Lane outputs to far ports, rebuffered along the margins.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -362,12 +364,176 @@ dict for {name entry} $bypasses {
 utl::info FLW 981 "edits: $added_stages region stages, $moved_sinks clock sinks moved,\
   $bypassed loads moved ahead of wide buffers"
 
+# ==================================================================
+# 4. delay cells at lane inputs
+# ==================================================================
+
+# Hold repair puts a delay cell half way between a net's driver and its
+# load, so on a lane input the weak cell drives the rest of the wire.
+# On the second round (top_slack_11) an HB2xp67 drove 11.9 fF into
+# u_lane1/ring_in_data[138] in 130.6 ps with a 224 ps edge, and the
+# lane's setup check, a table over that edge, read 65 ps. A delay cell
+# that alone drives a lane input from farther than pin_reach um moves
+# beside the pin, so that its driver takes the wire.
+set pin_reach 8.0
+set moved [dict create]
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "rse_lane"} continue
+  set box [$lane getBBox]
+  foreach iterm [$lane getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {![string match HB* [$master getName]] || [distance $iterm $cell] <= $pin_reach} continue
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - [$master getWidth] - $dbu}] [expr {$y - [$master getHeight] / 2}]] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] [expr {$y - [$master getHeight] / 2}]] \
+      [list [expr {$y - [$box yMin]}] [expr {$x - [$master getWidth] / 2}] [expr {[$box yMin] - [$master getHeight] - $dbu}]] \
+      [list [expr {[$box yMax] - $y}] [expr {$x - [$master getWidth] / 2}] [expr {[$box yMax] + $dbu}]]]
+    lassign [lindex [lsort -integer -index 0 $gaps] 0] - new_x new_y
+    $cell setLocation [expr {round($new_x)}] [expr {round($new_y)}]
+    dict set moved [$cell getName] 1
+  }
+}
+utl::info FLW 984 "edits: [dict size $moved] delay cells moved beside the lane inputs they drive"
+
+# ==================================================================
+# 5. lane outputs to far ports
+# ==================================================================
+
+# A lane's scan outputs leave its east end and reach ports on the south
+# edge, over the lanes below, where no cell can stand. Repair left lane
+# 0's scan_out[16] (the lane's own arc 834.0 ps into 18.0 fF) on a
+# chain of three BUFx12f through the channels, the last driving 37.9
+# fF over lane 3 to the port in 105.2 ps plus 44.0 ps of wire, and
+# setup missed by 82.0 ps at SS (top_slack_11). Such a chain, from a
+# lane pin to a port farther than port_reach um, is laid again with a
+# repeater beside the pin and repeaters every port_step um down the
+# east margin and along the south margin, where cells can stand.
+set port_reach 120.0
+set port_step  40.0
+set port_cell  BUFx12f_ASAP7_75t_L
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rse_lane"} {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+set lanes_east  [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
+set lanes_south [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+set core [$block getCoreArea]
+set margin_x [expr {($lanes_east + [$core xMax]) / 2}]
+set margin_y [expr {($lanes_south + [$core yMin]) / 2}]
+
+# Buffers from a port back to a lane pin, or empty where the chain
+# branches or starts anywhere else
+proc port_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  while {1} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      return {}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "rse_lane"} {
+      return [list $driver $chain]
+    }
+    if {![is_buffer $inst] || [llength $chain] > 16} {
+      return {}
+    }
+    lappend chain $inst
+    set net [[$inst getFirstInput] getNet]
+  }
+}
+
+set rebuilt 0
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set found [port_chain $bterm]
+  if {![llength $found]} continue
+  lassign $found lane_pin chain
+  lassign [$bterm getFirstPinLocation] - port_x port_y
+  lassign [$lane_pin getAvgXY] - pin_x pin_y
+  set length [expr {abs($port_x - $pin_x) + abs($port_y - $pin_y)}]
+  if {$length <= $port_reach * $dbu} continue
+  if {$pin_x < $lanes_east - $dbu || $port_y > [$core yMin]} {
+    utl::warn FLW 985 "edits: [$bterm getName] runs [expr {$length / $dbu}] um from a lane pin off the east end or to a port off the south edge, left as it is"
+    continue
+  }
+  # path: beside the pin, down the east margin, along the south margin
+  set corners [list [list $pin_x $pin_y] [list $margin_x $pin_y] [list $margin_x $margin_y] \
+    [list $port_x $margin_y]]
+  set legs {}
+  set total 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $total $leg]
+    set total [expr {$total + $leg}]
+  }
+  set first [lindex $legs 0 3]
+  set rest [expr {$total - $first}]
+  set count [expr {max([llength $chain] - 1, int(ceil($rest / ($port_step * $dbu))) - 1)}]
+  set stops [list $first]
+  for {set i 1} {$i <= $count} {incr i} {
+    lappend stops [expr {$first + $i * $rest / ($count + 1)}]
+  }
+  set points {}
+  foreach stop $stops {
+    foreach leg $legs {
+      lassign $leg from to start size
+      if {$stop <= $start + $size} break
+    }
+    set share [expr {$size > 0 ? ($stop - $start) / $size : 0.0}]
+    lappend points [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+                         [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+  }
+
+  # The chain's own buffers, resized, take the points nearest the pin
+  # (removing them upsets the global router's incremental mode), and
+  # new ones the rest, from the port back.
+  set kept [lreverse $chain]
+  foreach inst $kept point [lrange $points 0 [expr {[llength $kept] - 1}]] {
+    lassign $point x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    dict set moved [$inst getName] 1
+    if {[[$inst getMaster] getName] ne $port_cell} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$port_cell] 0]
+    }
+  }
+  set load [get_ports [$bterm getName]]
+  foreach point [lreverse [lrange $points [llength $kept] end]] {
+    lassign $point x y
+    set name edit_port_$repeaters
+    set buffer [insert_buffer -buffer_cell $port_cell -load_pins $load \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+    incr repeaters
+  }
+  utl::info FLW 986 [format "edits: %s rebuffered from %s over %.1f um, %d buffers moved, %d added" \
+    [$bterm getName] [[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName] \
+    [expr {$total / $dbu}] [llength $kept] [expr {[llength $points] - [llength $kept]}]]
+  incr rebuilt
+}
+utl::info FLW 987 "edits: $rebuilt lane output port nets rebuffered, $repeaters repeaters added"
+
 # ---- legalization --------------------------------------------------
-# Only new cells move; every other cell is locked.
+# Only new and moved cells move; every other cell is locked.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $placed [$inst getName]]} {
+  if {[dict exists $placed [$inst getName]] && ![dict exists $moved [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
