@@ -374,8 +374,12 @@ utl::info FLW 981 "edits: $added_stages region stages, $moved_sinks clock sinks 
 # u_lane1/ring_in_data[138] in 130.6 ps with a 224 ps edge, and the
 # lane's setup check, a table over that edge, read 65 ps. A delay cell
 # that alone drives a lane input from farther than pin_reach um moves
-# beside the pin, so that its driver takes the wire.
+# beside the pin, so that its driver takes the wire. It stands
+# pin_clearance um clear of the lane's edge, since cells within 2 um of
+# the lanes' M4 pins had stalled the detailed route at M4 to M6 shorts
+# (top_eco_2), and the legalizer may move it by a site or two.
 set pin_reach 8.0
+set pin_clearance [expr {3 * $dbu}]
 set moved [dict create]
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "rse_lane"} continue
@@ -391,11 +395,13 @@ foreach lane [$block getInsts] {
     set master [$cell getMaster]
     if {![string match HB* [$master getName]] || [distance $iterm $cell] <= $pin_reach} continue
     lassign [$iterm getAvgXY] found x y
+    set width  [$master getWidth]
+    set height [$master getHeight]
     set gaps [list \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - [$master getWidth] - $dbu}] [expr {$y - [$master getHeight] / 2}]] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] [expr {$y - [$master getHeight] / 2}]] \
-      [list [expr {$y - [$box yMin]}] [expr {$x - [$master getWidth] / 2}] [expr {[$box yMin] - [$master getHeight] - $dbu}]] \
-      [list [expr {[$box yMax] - $y}] [expr {$x - [$master getWidth] / 2}] [expr {[$box yMax] + $dbu}]]]
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $width - $pin_clearance}] [expr {$y - $height / 2}]] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $pin_clearance}] [expr {$y - $height / 2}]] \
+      [list [expr {$y - [$box yMin]}] [expr {$x - $width / 2}] [expr {[$box yMin] - $height - $pin_clearance}]] \
+      [list [expr {[$box yMax] - $y}] [expr {$x - $width / 2}] [expr {[$box yMax] + $pin_clearance}]]]
     lassign [lindex [lsort -integer -index 0 $gaps] 0] - new_x new_y
     $cell setLocation [expr {round($new_x)}] [expr {round($new_y)}]
     dict set moved [$cell getName] 1
