@@ -551,6 +551,46 @@ foreach inst $locked {
 check_placement -verbose
 
 # ---- wires to route again ------------------------------------------
+# A cell beside a new or moved one keeps its place, yet its old wires
+# can leave a pin with no access point: the first route of these edits
+# stopped with DRT-1231 on u_tracker.entry_chunk[28][1]'s D pin in its
+# third pass. Every signal net of a cell that shares a square micron
+# with a new or moved cell is therefore routed again, as in the lane's
+# ECO.
+proc squares {box} {
+  global dbu
+  set found {}
+  for {set x [expr {[$box xMin] / $dbu}]} {$x <= [$box xMax] / $dbu} {incr x} {
+    for {set y [expr {[$box yMin] / $dbu}]} {$y <= [$box yMax] / $dbu} {incr y} {
+      lappend found $x,$y
+    }
+  }
+  return $found
+}
+proc is_moved {inst} {
+  global placed
+  set name [$inst getName]
+  expr {![dict exists $placed $name] || [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]}
+}
+set open [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![is_moved $inst]} continue
+  foreach square [squares [$inst getBBox]] {
+    dict set open $square 1
+  }
+}
+set beside [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [is_moved $inst]} continue
+  foreach square [squares [$inst getBBox]] {
+    if {[dict exists $open $square]} {
+      dict set beside [$inst getName] 1
+      break
+    }
+  }
+}
+utl::info FLW 988 "edits: [dict size $beside] cells beside new or moved cells have their signal nets routed again"
+
 set ripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -559,8 +599,8 @@ foreach net [$block getNets] {
   if {!$dirty} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![dict exists $placed [$inst getName]]
-          || [lrange [dict get $placed [$inst getName]] 1 2] ne [$inst getLocation]} {
+      if {[is_moved $inst]
+          || ([$net getSigType] ne "CLOCK" && [dict exists $beside [$inst getName]])} {
         set dirty 1
         break
       }
