@@ -22,8 +22,10 @@
 # An edit round (variant eco3e, TOP_ECO_EDITS) then runs one session,
 # eco_edits.tcl, which balances the clock regions on the second round's
 # extracted clock wires, moves clock sinks far from their leaf to a
-# nearer one and takes critical loads out from behind wide buffers, and
-# routes the nets it touched. Repair needs those clock nets routed and
+# nearer one, takes critical loads out from behind wide buffers, moves
+# delay cells beside the lane inputs they drive and lays the lanes'
+# scan outputs to the south ports along the margins, and then routes
+# every signal net again. Repair needs those clock nets routed and
 # extracted: in one session with the edits, their old SPEF entries no
 # longer fitted their pins, and setup read -40.8 ps where it had read
 # -19.4 ps before them. The third round (variant eco3) repairs the edit

@@ -4,8 +4,8 @@
 
 # The session reads a routed top with its extracted parasitics in the
 # function mode, makes five kinds of edit that timing repair does not
-# make, legalizes the new and moved cells, removes the wires of the nets they
-# touch and routes those globally. The ECO's function and shift
+# make, legalizes the new and moved cells, removes every signal wire and
+# routes all nets globally again. The ECO's function and shift
 # sessions (eco.tcl) follow on its database.
 #
 #   1. Clock regions balanced on extracted wires. The tree step put
@@ -551,46 +551,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # ---- wires to route again ------------------------------------------
-# A cell beside a new or moved one keeps its place, yet its old wires
-# can leave a pin with no access point: the first route of these edits
-# stopped with DRT-1231 on u_tracker.entry_chunk[28][1]'s D pin in its
-# third pass. Every signal net of a cell that shares a square micron
-# with a new or moved cell is therefore routed again, as in the lane's
-# ECO.
-proc squares {box} {
-  global dbu
-  set found {}
-  for {set x [expr {[$box xMin] / $dbu}]} {$x <= [$box xMax] / $dbu} {incr x} {
-    for {set y [expr {[$box yMin] / $dbu}]} {$y <= [$box yMax] / $dbu} {incr y} {
-      lappend found $x,$y
-    }
-  }
-  return $found
-}
 proc is_moved {inst} {
   global placed
   set name [$inst getName]
   expr {![dict exists $placed $name] || [lrange [dict get $placed $name] 1 2] ne [$inst getLocation]}
 }
-set open [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![is_moved $inst]} continue
-  foreach square [squares [$inst getBBox]] {
-    dict set open $square 1
-  }
-}
-set beside [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [is_moved $inst]} continue
-  foreach square [squares [$inst getBBox]] {
-    if {[dict exists $open $square]} {
-      dict set beside [$inst getName] 1
-      break
-    }
-  }
-}
-utl::info FLW 988 "edits: [dict size $beside] cells beside new or moved cells have their signal nets routed again"
-
 set ripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -599,8 +564,7 @@ foreach net [$block getNets] {
   if {!$dirty} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[is_moved $inst]
-          || ([$net getSigType] ne "CLOCK" && [dict exists $beside [$inst getName]])} {
+      if {[is_moved $inst]} {
         set dirty 1
         break
       }
@@ -615,8 +579,25 @@ foreach net [$block getNets] {
     utl::info FLW 982 "edits: net $name to route again ([$net getSigType])"
   }
 }
+
+# Routed along their old neighbours' wires, the edits' nets stopped the
+# detailed route twice with DRT-1231, a pin with no access point (D of
+# u_tracker.entry_chunk[28][1], in the third pass), also when every
+# signal net of a cell beside a new or moved one was routed again. As in
+# the first ECO round's check session (eco.tcl), every signal wire is
+# therefore removed, the clock wires stay, and all nets are routed
+# globally again before the detailed route.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+}
 global_route -end_incremental -verbose
-utl::info FLW 983 "edits: $ripped nets to route again"
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 983 "edits: $ripped nets lost their wires, and every signal net is routed again"
 
 # names as the tree builder gave them
 foreach name $escaped_insts {
