@@ -52,6 +52,10 @@ TOP_LANE_DB    ?= build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(LANE_FINA
 TOP_LANE_VIEWS ?= $(TOP_BUILD)/lane
 TOP_LANE_SDC   := flow/rse_lane/flow.sdc
 TOP_LANE_SPEF  ?= $(if $(TOP_LANE_DB),$(TOP_LANE_DB:.odb=.spef))
+
+# The top's GDS merges the same lane round's layout. The flow reads it
+# from the environment, and each stage that writes a GDS hashes it.
+export LANE_GDS := $(CURDIR)/build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(LANE_FINAL_VARIANT)/6_final.gds
 TOP_PRINT       = $(shell $(call TOP_ORFS,main,$(TOP_LANE_VIEWS)) print-$(1) | sed -n 's/^$(1): //p')
 
 # $(1) corner, $(2) the platform's library list of that corner
@@ -160,6 +164,7 @@ define top_finish
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/finish.stamp \
 	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/5_route.odb $(call TOP_RESULTS,$(1))/5_route.sdc) \
 	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib flow/rse_top/final_rc.tcl) \
+	  $(call TOP_FILES,$(LANE_GDS)) \
 	  $(call TOP_SETTINGS,design corners routing,finishing) \
 	  --out $(call TOP_RESULTS,$(1))/6_final.odb --out $(call TOP_RESULTS,$(1))/6_final.gds \
 	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) do-finish do-gds

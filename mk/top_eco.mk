@@ -49,7 +49,7 @@ define top_eco
 	  $(call TOP_FILES,$(2)/rse_lane.lef $(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib) \
 	  $(call TOP_FILES,flow/rse_top/eco.tcl flow/common/extract.tcl flow/rse_top/func.sdc flow/rse_top/shift.sdc) \
 	  $(call TOP_FILES,flow/rse_top/fastroute.tcl flow/rse_top/detail_route.tcl flow/rse_top/final_rc.tcl) \
-	  $(if $(5),$(call TOP_FILES,flow/rse_top/eco_edits.tcl)) \
+	  $(if $(5),$(call TOP_FILES,flow/rse_top/eco_edits.tcl),$(call TOP_FILES,$(LANE_GDS))) \
 	  $(call TOP_SETTINGS,design corners routing finishing,detailed route) \
 	  --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.odb $(if $(5),,--out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.gds) \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-round \

@@ -34,7 +34,9 @@ export LANE_VIEWS      ?= $(TOP_ROOT)/build/rse_top/lane
 export LANE_LEF        ?= $(LANE_VIEWS)/rse_lane.lef
 export LANE_LIB_SLOW   ?= $(LANE_VIEWS)/rse_lane_slow.lib
 export LANE_LIB_FAST   ?= $(LANE_VIEWS)/rse_lane_fast.lib
-export LANE_GDS        ?= $(TOP_ROOT)/build/rse_lane/$(or $(LANE_WORK),main)/results/asap7/rse_lane/eco/6_final.gds
+# The lane's GDS is its last ECO round's (eco3, LANE_FINAL_VARIANT in
+# mk/lane.mk), which mk/top.mk passes in the environment.
+export LANE_GDS        ?= $(TOP_ROOT)/build/rse_lane/$(or $(LANE_WORK),main)/results/asap7/rse_lane/eco3/6_final.gds
 
 # ---- top SRAMs ---------------------------------------------------
 TOP_RAMS                = fakeram_256x64 fakeram7_256x32
