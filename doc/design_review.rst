@@ -306,3 +306,32 @@ pass (run record of the closure pass) carries every fix.
        at each lane pin's slew.
      - ``make check-flat-timing`` and sign-off ``slack`` on the top built on
        these views (run record of the closure pass, section 21)
+   * - C16
+     - The top's hold delay cells drove the lanes' inputs from half way
+       along the wire, and the lane's own delay cells and buffers stand up
+       to 97 um behind its input pins, which the views give up to 29.35 fF
+       (``fill_data``, 9.67 fF at the median). A lane input's setup check,
+       a table over the edge at the pin, read up to 65 ps, and 26 ring and
+       fill inputs missed setup by up to 51.5 ps at SS.
+     - The top's edit round moves such delay cells beside the pin. A buffer
+       at each lane input pin, which would make the pins light, is open.
+     - sign-off ``slack`` (``top_slack_11``; the closure pass's run record,
+       section 22)
+   * - C17
+     - Lane 0's scan outputs reach their south-edge ports over lanes 1 to
+       3, where no cell can stand, and leave the lane 423 ps after their
+       register's clock at SS, since nine of the lane's 17 chains end at
+       ingress registers at its west end. One such output missed setup by
+       82.0 ps at SS.
+     - The top's edit round lays each such chain along the east and south
+       margins with a repeater every 40 um. Faster scan outputs inside the
+       lane, and a lane budget for them derived from the top's route, are
+       open.
+     - sign-off ``slack`` (``top_slack_11``; section 22)
+   * - C18
+     - Extracted, the lanes' registers sit 54 ps after the top's at SS and
+       46 ps at FF, where the tree step had balanced them to 8.7 ps on its
+       estimates. The lanes' input paths take delay cells at FF, and their
+       scan outputs and tracker requests lose the same time in setup.
+     - Open: the balance of the two levels' trees on extracted arrivals.
+     - sign-off ``slack`` (``top_slack_11``; section 22)

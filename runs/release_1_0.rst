@@ -87,7 +87,14 @@ fourth                    16:49:18   1faff4b, with the locked limits linked
                                      beside the clone; the lane's stages
                                      kept (``lane-eco`` passed at 16:49:42),
                                      the lane's sign-off and the top's build
-                                     from its views started at 16:49:42
+                                     from its views started at 16:49:42.
+                                     ``signoff-lane`` read **SIGNOFF PASS**
+                                     for ``rse_lane`` at 17:26:15, 29 checks
+                                     passed, ``lock`` and ``record`` among
+                                     them. The top was built to its base
+                                     GDS; stopped at 18:40 in its first ECO
+                                     round's detailed route, to free the
+                                     memory that the main build's top needed
 ========================= ========== =======================================
 
 Stage ends of the lane in the second call: global route 13:57:44, detailed
@@ -104,12 +111,25 @@ record check once the top built on the new lane and views has been signed
 off with ``--record`` in the main build and the clone taken forward to that
 commit, before the run reaches the top's sign-off.
 
+The top's base layout of the fourth call (synthesis to GDS) has the same
+netlist, DEF and lane views, by SHA-256, as the main build at 1faff4b.
+
 4. Verdicts
 ===========
 
-Not yet. The fourth call's lane sign-off and top build were running when
-this record was written; the second call's lane verdict above was read on
-the stale record of 86faa86 and is not a release verdict.
+================ ============================================================
+Level            Verdict in the release run
+================ ============================================================
+``rse_lane``     **SIGNOFF PASS** at 1faff4b (fourth call, 17:26:15, 36.5 min
+                 on 10 cores; figures equal to ``lane_signoff_15``'s)
+``rse_top``      none. The top built on the new lane and views misses setup
+                 at SS (``top_slack_11``, ``runs/closure.rst`` section 22),
+                 and the flow that builds it is still changing, so the
+                 release top is built once that flow is fixed
+================ ============================================================
+
+The second call's lane verdict above was read on the stale record of 86faa86
+and is not a release verdict.
 
 5. Own checks and their durations
 =================================

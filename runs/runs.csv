@@ -92,3 +92,12 @@ lane_eco_9,rse_lane,"third ECO round on lane_eco_8's routed layout and extractio
 lane_timing_13,rse_lane,"signoff --only timing,routing on lane_eco_9 (slack, electrical, routing, sdc, constrained and exceptions pass; clocks pass in full: port skew 42.5/42.0/43.7 ps, clock slew 46.99 ps at TT; read FAIL on clocks only for its stale pending row rse_lane:clocks, since removed)",20.2 (sign-off),0,9.2,n/a,0,core 332.7 x 67.0,86faa86,closure.rst
 lane_signoff_15,rse_lane,"full sign-off of lane_eco_9 with --record, 56 min on 6 cores: SIGNOFF PASS, 28 checks passed (port skew 42.5/42.0/43.7 ps, clock slew 46.99 ps at TT, power 59.11 mW)",20.2 (sign-off),0,9.2,n/a,0 (router and deck),core 332.7 x 67.0,86faa86,closure.rst
 top_route_7,rse_top,"detailed route and GDS from synthesis on the lane of lane_signoff_15 and its views over the pins' transitions (tree step: top registers 482.5 ps, lanes 491.2 ps at SS; global route -17.1 ps at SS, -2.6 ps at FF)",-114.1 (ECO's extraction),-68843.1,-29.9 (FF),0 (global route),0,block 391.5 x 313.2,a983ce4,closure.rst
+top_eco_11,rse_top,"first ECO round on top_route_7's routed layout and extraction (variant eco1; 1036 delay cells in its function session; every signal net routed again)",-193.5 (ECO estimate after its global route; -114.1 extracted before its repairs),-68843.1 (before its repairs),-15.0 (ECO estimate),0 (global route),0 (router),block 391.5 x 313.2,a983ce4,closure.rst
+top_eco_12,rse_top,"second ECO round on top_eco_11's routed layout and extraction (variant eco; setup repair stopped on scan_out[26])",-88.6 (ECO estimate; -88.9 extracted before its repairs),-325.8,7.0 (ECO estimate),0 (global route),0 (router),block 391.5 x 313.2,a983ce4,closure.rst
+top_slack_11,rse_top,"signoff --only slack,clocks on top_eco_12 (clocks pass; slack fails: scan_out[26] -82.0 ps output setup at SS and ring_in1_data[138] -51.5 ps into lane 1; 26 and 4 endpoints; hold +1.0 ps)",-82.0 (sign-off),-655.0,1.0,n/a,n/a,block 391.5 x 313.2,a983ce4,closure.rst
+top_signoff_10,rse_top,"full sign-off recorded of top_eco_12 (-D variant=eco; 77 min on 6 cores): SIGNOFF FAIL, 24 passed (levels, clocks, equiv, rtl, bench, mutants, coverage, gatesim, routing pass); failed slack (as top_slack_11), electrical (3 pins at up to 0.34 ns of slew at SS), drc and lvs (the top's GDS held the lane's first ECO round, not eco3); ir open (tool: row)",-82.0 (sign-off),-655.0,1.0,n/a,0 (router),block 391.5 x 313.2,a983ce4,closure.rst
+top_eco_13,rse_top,"edit round with delay cells beside lane inputs and lane scan outputs along the margins (variant eco3e, 09644f2): 534 delay cells moved 1 um clear of the lanes' edges; stopped in its detailed route's first pass, since cells within 2 um of the lanes' pins had stalled top_eco_2",n/a,n/a,n/a,0 (global route),not finished,block 391.5 x 313.2,09644f2,closure.rst
+top_eco_14,rse_top,"edit round again with the delay cells 3 um clear (b7f74a7; 1324 nets routed again): its detailed route stopped in the third pass with DRT-1231 (no access point on u_tracker.entry_chunk[28][1]/D)",n/a,n/a,n/a,0 (global route),stopped (DRT-1231; 90 markers),block 391.5 x 313.2,b7f74a7,closure.rst
+top_eco_15,rse_top,"edit round again with every signal net of a cell beside a new or moved cell routed again (3c57a07; 3910 nets): stopped again with DRT-1231 on the same pin",n/a,n/a,n/a,0 (global route),stopped (DRT-1231),block 391.5 x 313.2,3c57a07,closure.rst
+top_eco_16,rse_top,"edit round again with every signal wire removed and all nets routed globally again (eb4267a): 534 delay cells moved, 34 scan output chains laid along the margins with 124 new repeaters",-67.0 (next round's extraction before its repairs; -88.9 on top_eco_12's),-616.6,0.0 (FF),0 (global route),0 (router),block 391.5 x 313.2,eb4267a,closure.rst
+flat_eco2,rse_top,"make check-flat-timing on top_eco_12 with the netlists and parasitics of top_signoff_10 and lane_signoff_15 (45 of 46 pass; fails on setup at SS; agrees with sign-off through the views within 1.8 ps)",-83.8 (flat),-659.6,1.0 (FF),n/a,n/a,block 391.5 x 313.2,a983ce4,closure.rst
