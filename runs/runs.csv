@@ -101,3 +101,8 @@ top_eco_14,rse_top,"edit round again with the delay cells 3 um clear (b7f74a7; 1
 top_eco_15,rse_top,"edit round again with every signal net of a cell beside a new or moved cell routed again (3c57a07; 3910 nets): stopped again with DRT-1231 on the same pin",n/a,n/a,n/a,0 (global route),stopped (DRT-1231),block 391.5 x 313.2,3c57a07,closure.rst
 top_eco_16,rse_top,"edit round again with every signal wire removed and all nets routed globally again (eb4267a): 534 delay cells moved, 34 scan output chains laid along the margins with 124 new repeaters",-67.0 (next round's extraction before its repairs; -88.9 on top_eco_12's),-616.6,0.0 (FF),0 (global route),0 (router),block 391.5 x 313.2,eb4267a,closure.rst
 flat_eco2,rse_top,"make check-flat-timing on top_eco_12 with the netlists and parasitics of top_signoff_10 and lane_signoff_15 (45 of 46 pass; fails on setup at SS; agrees with sign-off through the views within 1.8 ps)",-83.8 (flat),-659.6,1.0 (FF),n/a,n/a,block 391.5 x 313.2,a983ce4,closure.rst
+top_eco_17,rse_top,"third ECO round on top_eco_16's routed layout and extraction (variant eco3; GDS merged with the lane's eco3)",-38.0 (ECO estimate; -67.0 extracted before its repairs),-80.7,10.1 (ECO estimate),0 (global route),0 (router),block 391.5 x 313.2,eb4267a,closure.rst
+top_signoff_11,rse_top,"full sign-off recorded of top_eco_17 (-D variant=eco3; 66 min on 8 cores): SIGNOFF FAIL, 26 passed (lvs, drc, levels, clocks pass); failed slack (scan_out[12] -32.0 ps output setup, pass_in[471] -12.4 ps) and electrical (4 pins at up to 0.3415 ns); ir open (tool: row)",-32.0 (sign-off),-89.7,1.8,n/a,0 (router and deck),block 391.5 x 313.2,eb4267a,closure.rst
+top_eco_18,rse_top,"fourth ECO round on top_eco_17's routed layout and extraction (variant eco4, the layout make top-eco ends on)",-29.9 (ECO estimate; -29.9 extracted before its repairs),-68.9,10.0 (ECO estimate),0 (global route),0 (router),block 391.5 x 313.2,eb4267a,closure.rst
+top_slack_12,rse_top,"signoff --only slack,electrical,clocks on top_eco_18 (electrical and clocks pass; slack fails on 4 of lane 0's scan outputs alone, scan_out[12] -32.7 ps); own checks on the same layout: layout 37/37, clock slew 12/12, scan 3/3, reset netlist 2/2",-32.7 (sign-off),-80.1,1.7,n/a,n/a,block 391.5 x 313.2,eb4267a,closure.rst
+flat_eco4,rse_top,"make check-flat-timing on top_eco_18 with the netlists and parasitics of top_slack_12 and lane_signoff_15 (45 of 46 pass; fails on setup at SS; within 0.2 ps of sign-off through the views)",-32.9 (flat),-81.0,1.7 (FF),n/a,n/a,block 391.5 x 313.2,eb4267a,closure.rst

@@ -15,16 +15,16 @@ rse_lane,timed_endpoints,47558
 rse_lane,wire_length_um,568115
 rse_top,bench_lane_gbps_min,281.63
 rse_top,bench_reduce_latency_cycles,8
-rse_top,cell_area_um2,4695.24
+rse_top,cell_area_um2,4751.04
 rse_top,core_area_um2,121100
 rse_top,die_area_um2,122618
 rse_top,excepted_endpoints,8
 rse_top,exceptions,8
-rse_top,hold_slack_ns,0.001001
+rse_top,hold_slack_ns,0.001759
 rse_top,max_delays_ns,0.909
 rse_top,period_ns,0.909
-rse_top,power_mw,274.016
-rse_top,setup_slack_ns,-0.081982
+rse_top,power_mw,274.063
+rse_top,setup_slack_ns,-0.032039
 rse_top,synth_cells,25138
 rse_top,timed_endpoints,23924
-rse_top,wire_length_um,493395
+rse_top,wire_length_um,492067

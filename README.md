@@ -12,8 +12,9 @@ stages.
 
 ![routed top](runs/images/rse_top_route.png)
 
-The picture shows the routed top after its ECO (`top_eco_10`, built on the
-lane's amended views with the flow of commit 53890a9): the M8 and M9 supply
+The picture shows the routed top after its third ECO round on the
+signed-off lane (variant `eco3`, built with the flow of commit eb4267a and
+judged in `top_signoff_11`): the M8 and M9 supply
 meshes over the four lanes, which are stacked north to south, the top logic
 with its two SRAMs in the west column, the ring pins on the west and east
 edges and the pass-through bus on the north and south edges.
@@ -47,10 +48,12 @@ PASS.
 The top rows are of the top built on the lane before it (`lane_eco_5`): the
 top of `top_route_6` with its ECO in five rounds (`top_eco_6` to
 `top_eco_10`, flows of commits 4963ccc and 53890a9; `runs/closure.rst`,
-sections 16 to 19), judged in full in `top_signoff_9`. The top is being
-built again on the lane of `lane_signoff_15`, with the lane's views written
-as tables over the pins' transitions (section 21); that build had not
-finished at this commit.
+sections 16 to 19), judged in full in `top_signoff_9`. The top built again
+on the lane of `lane_signoff_15`, with the lane's views written as tables
+over the pins' transitions, was judged in full on its third ECO round in
+`top_signoff_11` and in sign-off's timing groups on its fourth in
+`top_slack_12` (SIGNOFF FAIL; sections 21 and 22); where its figures
+differ, the rows give both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,11 +61,11 @@ finished at this commit.
 | Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_15` bench |
 | Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_15`, `top_signoff_9` |
 | Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_15`, `top_signoff_9` |
-| Routing | no violation | 0 router and deck markers at both levels | `lane_signoff_15`, `top_signoff_9` routing and drc |
+| Routing | no violation | 0 router and deck markers at both levels, also on the signed-off lane | `lane_signoff_15`, `top_signoff_9`, `top_signoff_11` routing and drc |
 | Lane slack at every corner | 0 ps | setup +20.2 ps (SS), hold +9.2 ps (FF) (estimate) | `lane_signoff_15` |
-| Top slack at every corner | 0 ps | setup +11.1 ps (SS, output `scan_out[14]`; registers +21.6 ps), hold +1.7 ps at FF (+1.65 ps in shift) (estimate) | `top_signoff_9` |
+| Top slack at every corner | 0 ps | setup +11.1 ps (SS, output `scan_out[14]`; registers +21.6 ps), hold +1.7 ps at FF (+1.65 ps in shift) (estimate); on the signed-off lane setup -32.7 ps (SS, output `scan_out[12]` from lane 0; registers pass), hold +1.7 ps (estimate) | `top_signoff_9`, `top_slack_12` |
 | Lane slew | 0.32 ns | no pin over | `lane_signoff_15` electrical |
-| Top slew | 0.32 ns | no pin over | `top_signoff_9` electrical |
+| Top slew | 0.32 ns | no pin over, also on the signed-off lane | `top_signoff_9`, `top_slack_12` electrical |
 | Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_15` ir |
 | Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 19.5 |
 | Clock slew at TT | 60 ps | lane 46.99 ps (59.3 ps before the tree on its loads, `lane_signoff_8`); top 41.7 ps | `lane_signoff_15`, `top_signoff_9` |
@@ -108,14 +111,28 @@ The block is not signed off.
   5a6a835 the views' checks and clock to output arcs are tables over the
   clock and data pins' transitions. The top rows below are of the top built
   on the earlier views and lane.
-- The top is being built again on the signed-off lane and the new views
-  (`top_route_7`, section 21.3). Its ECO's second round stopped at -88.6 ps
-  of setup at SS on a lane scan output to a south-edge port, where the lane's
-  clock to output arc reads 32.6 ps more than before and the top's output
-  buffer and single repeater take 313 ps; the lanes' input paths took 1,036
-  hold delay cells at FF (590 before), since the lane's tree scales less
-  between the corners than the top's. The rest of that build, its sign-off
-  and its own checks had not run at this commit.
+- The top has been built again on the signed-off lane and the new views
+  (`top_route_7`; `runs/closure.rst`, sections 21.3 and 22). Its fourth ECO
+  round misses setup at SS on four of lane 0's scan outputs alone
+  (`scan_out[12]` -32.7 ps, `top_slack_12`), with electrical and clocks
+  passing; the third round, judged in full in `top_signoff_11`, reads
+  SIGNOFF FAIL with 26 checks passed (DRC, LVS and `levels` among them) and
+  slack and electrical failing. The lane's own arc to those scan outputs
+  takes 423 ps after its register's clock, since nine of its 17 chains end
+  at ingress registers at its west end, and the top's route over the lanes
+  below takes the rest. On the way, the second round (`top_signoff_10`)
+  had missed setup on 26 lane inputs behind hold delay cells that drove the
+  lanes' heavy input pins (up to 29.35 fF), and DRC and LVS on a flow defect:
+  the top's GDS merged the lane's first ECO round, not its third (fixed in
+  commit 36ae982). The edit round now moves such delay cells beside the lane
+  pins, lays the lanes' scan outputs to the south ports along the margins
+  and routes every signal net again, after its detailed route twice stopped
+  on a pin with no access point (commits 09644f2 to eb4267a). Flat timing
+  agrees with sign-off through the views within 1.8 ps (`flat_eco2`, `flat_eco4`).
+  Faster scan outputs inside the lane, buffers at the lane's input pins and
+  the two levels' trees balanced on extracted arrivals (the lanes' registers
+  sit 54 ps after the top's at SS) are open, and need the lane and then the
+  top built again.
 - The top was rebuilt on the lane's amended views (`top_route_6`), which
   carry the lane's derates in their checks and a slew limit on every pin, and
   its ECO runs in five rounds (`runs/closure.rst`, sections 17 to 19). The
@@ -173,8 +190,9 @@ built from an empty build folder equals, netlist and DEF, the lane that
 that run, the own checks and the hand-off had not finished at this commit.
 
 - Signed off: `rse_lane` (SIGNOFF PASS, `lane_signoff_15`).
-- Not signed off: `rse_top`, which has not yet been judged on the signed-off
-  lane.
+- Not signed off: `rse_top`. On the signed-off lane it misses setup on four
+  of lane 0's scan outputs (-32.7 ps, `top_slack_12`; `top_signoff_11` reads
+  SIGNOFF FAIL), so the release run has not built its top yet.
 - Pending row `rse_top:ir`: sign-off's IR analysis of the top draws each
   lane's current at one point in the lane's middle, so its 4.48% on VDD and
   6.28% on VSS is not the block's drop; the own combined map stands in for it
