@@ -92,14 +92,21 @@ module rse_egress
   assign ring_out_tx_ready = tx_ready_q;
   assign link_up           = tx_ready_q & rx_ready_q;
 
+  // The link state of the next cycle, which the same edge loads into
+  // the two ready registers.
+  logic link_up_next;
+
+  assign link_up_next = enable & ring_out_rx_ready;
+
   // ---- OUT register ----------------------------------------------
   // A flit that meets a link that is down is dropped, since the sender
-  // sends nothing while its egress link is down.
+  // sends nothing while its egress link is down. The register shows the
+  // flit only in a cycle in which the link is up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= tx_valid_q & link_up;
+      ring_out_valid <= tx_valid_q & link_up_next;
     end
   end
 
@@ -109,6 +116,9 @@ module rse_egress
   end
 
   // ---- credit transport, east to west ----------------------------
+  // up_west_q is the link state of its own cycle, loaded at the west
+  // side from the next cycle's state, so that DEC spends no credit in a
+  // cycle in which the link is down.
   logic up_west_q;
   logic credit_west_q;
 
@@ -117,7 +127,7 @@ module rse_egress
       up_west_q     <= 1'b0;
       credit_west_q <= 1'b0;
     end else begin
-      up_west_q     <= link_up;
+      up_west_q     <= link_up_next;
       credit_west_q <= credit_in_q & link_up;
     end
   end
@@ -126,14 +136,19 @@ module rse_egress
   // A credit in the transport register is usable in the same cycle, so
   // the loop from DEC to DEC is 11 cycles.
   // The nonzero flag is registered beside the count, so DEC sees no
-  // compare behind the counter.
+  // compare behind the counter. The count holds at most CREDITS; a
+  // credit beyond it is a fault, flagged once and lost.
   logic [CREDIT_W-1:0] count_q;
   logic [CREDIT_W:0]   count_sum;
+  logic                count_over;
+  logic [CREDIT_W-1:0] count_next;
   logic                nonzero_q;
 
-  assign credit_ok = nonzero_q | credit_west_q;
-  assign count_sum = (CREDIT_W + 1)'(count_q) + (CREDIT_W + 1)'(credit_west_q)
-                   + (CREDIT_W + 1)'(rd_park) - (CREDIT_W + 1)'(enter);
+  assign credit_ok  = up_west_q & (nonzero_q | credit_west_q);
+  assign count_sum  = (CREDIT_W + 1)'(count_q) + (CREDIT_W + 1)'(credit_west_q)
+                    + (CREDIT_W + 1)'(rd_park) - (CREDIT_W + 1)'(enter);
+  assign count_over = count_sum > (CREDIT_W + 1)'(CREDITS);
+  assign count_next = count_over ? CREDIT_W'(CREDITS) : count_sum[CREDIT_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !up_west_q) begin
@@ -141,9 +156,9 @@ module rse_egress
       nonzero_q    <= 1'b0;
       credit_error <= 1'b0;
     end else begin
-      count_q      <= count_sum[CREDIT_W-1:0];
-      nonzero_q    <= count_sum[CREDIT_W-1:0] != '0;
-      credit_error <= count_sum > (CREDIT_W + 1)'(CREDITS);
+      count_q      <= count_next;
+      nonzero_q    <= count_next != '0;
+      credit_error <= count_over;
     end
   end
 

@@ -54,8 +54,13 @@ module rse_ingress
     end
   end
 
+  // The link state of the next cycle, which the same edge loads into
+  // the two ready registers.
+  logic link_up_next;
+
   assign ring_in_rx_ready = rx_ready_q;
   assign link_up          = rx_ready_q & tx_ready_q;
+  assign link_up_next     = enable & ring_in_tx_ready;
 
   // ---- IN register -----------------------------------------------
   logic              in_valid_q;
@@ -229,6 +234,9 @@ module rse_ingress
   // ---- credits ---------------------------------------------------
   // While the link is down the owed count tracks the free places, and
   // after the link comes up the credits wait 8 cycles before they flow.
+  // The credit register shows a credit only in a cycle in which the
+  // link is up; a credit held back at a link down stays owed, since the
+  // owed count is rebuilt from the free places.
   logic [COUNT_W-1:0] owed_q;
   logic [3:0]         wait_q;
   logic               credit_q;
@@ -250,7 +258,7 @@ module rse_ingress
     end else begin
       owed_q   <= owed_q + COUNT_W'(leave) - COUNT_W'(send);
       wait_q   <= wait_done ? wait_q : wait_q + 1'b1;
-      credit_q <= send;
+      credit_q <= send & link_up_next;
     end
   end
 
