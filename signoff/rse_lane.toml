@@ -120,10 +120,16 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["func"]
 input_ns  = [0.0, 0.250]
-output_ns = [0.0, 0.250]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

@@ -84,10 +84,14 @@ set_output_delay {*}$outside -max 300 $control_out
 set_output_delay {*}$outside -min   0 $control_out
 
 # Test ports come straight from the block's pins through the west
-# column; scan_out leaves at the east edge.
+# column; scan_out leaves at the east edge. The scan outputs of the
+# northern lane reach their south-edge ports down the block's east and
+# south margins, some 280 um that take about 210 ps with repeaters, and
+# the lanes' registers are clocked about 50 ps after the top's. With
+# the block's 227 ps outside that makes 500 ps.
 set test_in  [get_ports {test_mode scan_enable scan_in[*]}]
 set test_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max 250 $test_in
 set_input_delay  {*}$outside -min   0 $test_in
-set_output_delay {*}$outside -max 250 $test_out
+set_output_delay {*}$outside -max 500 $test_out
 set_output_delay {*}$outside -min   0 $test_out
