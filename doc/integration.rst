@@ -370,6 +370,8 @@ BIST_RESULT 0x001C   [3:0] lane L failed, [4] descriptor SRAM failed,
 A test is started and read in the steps below.
 
 1. Stop the ring and fill traffic and read ``STATUS`` until ``TRK_IDLE`` is 1.
+   A chunk that is partly counted when the test starts is lost, also when
+   ``TRK_IDLE`` reads 1.
 2. Write 0x00000004 to ``IRQ_ENABLE`` to be told of the end on ``irq``, or
    leave it at 0 and poll.
 3. Write 0x00000100 to ``CTRL``. This disables all lanes and starts the test

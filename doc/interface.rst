@@ -836,7 +836,8 @@ below hold at the lane's ports and at the block's ports of the lane.
   of reset and has been enabled for 8 cycles. They follow the lane's bit of
   ``CTRL.LANE_EN``, the lane's ``csr_enable``, two cycles late when it falls
   and ten cycles late when it rises, so a ready that falls stays 0 for at
-  least 8 cycles (the specification, section 3.8).
+  least 8 cycles (the specification, section 3.8). The 8 cycles also start
+  again when the lane leaves a core reset.
 - The ingress link is up in cycle n when ``ring_in_rx_ready`` is 1 and edge n
   sampled ``ring_in_tx_ready`` at 1. The egress link is up in cycle n when
   ``ring_out_tx_ready`` is 1 and edge n sampled ``ring_out_rx_ready`` at 1.
@@ -980,13 +981,15 @@ and its valid signal is 1 from the AXI edge that ends them.
    * - Register at 0x0000 to 0x002C, any access answered with ``DECERR``, any
        write with a partial strobe
      - 2 AXI cycles
-   * - Descriptor write, performed or refused
+   * - Descriptor write of word 0, or refused
      - 3 AXI cycles
+   * - Descriptor write of word 1, performed
+     - 3 AXI cycles or more
    * - Descriptor read
      - 4 AXI cycles or more
 
-A descriptor read takes longer when the tracker reads the descriptor SRAM at
-the same time (section 4). With ``axi_bready`` and ``axi_rready`` held at 1
+A descriptor read or a performed word-1 write takes longer when the tracker
+reads the descriptor SRAM at the same time (section 4). With ``axi_bready`` and ``axi_rready`` held at 1
 and the next access presented at once, a register access completes every 5 AXI
 cycles.
 
@@ -1091,8 +1094,9 @@ The fields behave as described below.
   stays 1 until the next start. It rises 2,565 core cycles after the AXI edge
   that accepts the write of ``BIST_START``, a time set by the March C- of the
   256-word top SRAMs. ``BIST_FAIL`` is 1 when ``BIST_RESULT`` is not 0, and is
-  final once ``BIST_DONE`` is 1. ``TRK_IDLE`` is 1 when the tracker holds no
-  entry and no phase completion is pending.
+  final once ``BIST_DONE`` is 1. ``TRK_IDLE`` is 1 when no tracker entry in
+  flops is in use and no phase completion is pending. A count written back to
+  the arrival-state SRAM does not hold it at 0.
 
 ``IRQ_STATUS``
   ``BIST`` is cleared by writing 1 to bit 2. The end of a test in the same
@@ -1119,7 +1123,9 @@ The fields behave as described below.
 ``DONE``
   A read returns the head of the done queue and pops it when ``VALID`` is 1.
   Bits 30:24 read 0. The next read returns the next entry. A write does not
-  pop.
+  pop. The queue keeps every completion only while the block completes no
+  more than one chunk every 10 core cycles, the rate at which ``DONE`` can be
+  read.
 
 ``BIST_RESULT``
   The bits are cleared at the start of a test and hold their value until the
@@ -1248,7 +1254,7 @@ free. Cycles are core cycles.
      - The slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` at
        0 from the first AXI edge that sees the core domain in reset until it
        has left reset. An access accepted before and not answered is answered
-       with ``SLVERR`` at that edge. Such a write may or may not have been
+       with ``SLVERR`` at the next AXI edge. Such a write may or may not have been
        performed, and the reset clears whatever it wrote except a descriptor
        word in the SRAM.
    * - Traffic during an AXI reset
@@ -1294,7 +1300,9 @@ edge r the first that samples it at 1 again.
      - After the reset
    * - ``ring_inL_rx_ready``, ``ring_outL_tx_ready``, ``fillL_ready``
      - 0 from cycle e+5.
-     - 1 from cycle r+6 with ``LANE_EN`` at its reset value 0xF.
+     - ``ring_inL_rx_ready``, ``ring_outL_tx_ready``: 1 from cycle r+14, and
+       ``fillL_ready`` from cycle r+6, with ``LANE_EN`` at its reset value
+       0xF.
    * - ``ring_inL_credit``, ``ring_outL_valid``
      - 0 from cycle e+5. Every flit in the lane, buffered, parked or in the
        pipeline, is discarded, and so are staged chunks and fill progress.
@@ -1313,7 +1321,8 @@ edge r the first that samples it at 1 again.
      - Raised for a waiting access from the first AXI edge at or after edge
        r+6.
    * - ``axi_bvalid``, ``axi_rvalid``
-     - An accepted access not yet answered is answered with ``SLVERR``.
+     - An accepted access not yet answered is answered with ``SLVERR`` from
+       the second AXI edge at or after edge e+4.
      - As in function.
    * - ``irq``
      - 0 from the first AXI edge at or after edge e+5.
