@@ -238,7 +238,11 @@ leaves an empty slot in the stages after RD.
 The egress keeps the count of credits that the next hop has granted. It is 0
 while the egress link is down, rises by one for each cycle with
 ``ring_out_credit`` at 1, and falls by one for each flit that enters DEC. A flit
-that parks gives its credit back in RD.
+that parks gives its credit back in RD. The count holds at most 16, and a
+credit beyond 16 raises the lane's fault for one cycle and is lost. DEC and the
+egress ports follow the link state of their own cycle, so no flit enters DEC
+and none is shown on ``ring_out_valid`` in a cycle in which the egress link is
+down.
 
 3.8 Link start
 --------------
@@ -246,8 +250,9 @@ that parks gives its credit back in RD.
 Each ring link has a ready signal in each direction. The sender drives
 ``ring_out_tx_ready`` and the receiver ``ring_in_rx_ready``. Each is 1 when the
 lane is out of reset and has been enabled for 8 cycles, so a ready that falls
-stays 0 for at least 8 cycles and both ends see the link go down. A link is up at an end when its own ready and
-the registered ready of the other end are both 1.
+stays 0 for at least 8 cycles and both ends see the link go down. The 8 cycles
+also start again when the lane leaves a core reset. A link is up at an end
+when its own ready and the registered ready of the other end are both 1.
 
 - While its egress link is down, a sender holds zero credits, ignores
   ``ring_out_credit`` and sends nothing.
@@ -370,6 +375,11 @@ Under these rules the parking buffer can always drain. If the head needs a
 parking entry and none is free, every parked flit belongs to a chunk that is
 either staged or will be staged in the bank that the next read frees, so
 releases continue and the head's chunk is staged in turn.
+
+The figures of section 1.1 are for chunks of 128 flits. Chunk phases shorter
+than 8 flits on all four lanes hold the lanes below one flit per cycle and
+above the 11-cycle bound, because each chunk phase takes two descriptor SRAM
+reads and the SRAM serves one read a cycle for the block.
 
 4.6 Scheduler
 -------------
