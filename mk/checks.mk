@@ -4,7 +4,7 @@
 
 .PHONY: checks check-scan-lane check-scan-top check-reset-lane check-reset-top \
         check-flat-timing check-layout-top check-layout-lane check-clock-slew-lane check-clock-slew-top \
-        check-ir-map checks-placed-spef checks-selftest
+        check-ir-map check-vt-lane check-vt-top checks-placed-spef checks-selftest
 
 CHECKS         := $(CURDIR)/build/checks
 CHECK_STAGE    ?= 6_final
@@ -34,7 +34,8 @@ CHECK_TOP_SIGNOFF  ?= build/signoff/rse_top
 CHECK_LANE_SIGNOFF ?= build/signoff/rse_lane
 
 checks: check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-timing \
-        check-layout-top check-layout-lane check-clock-slew-lane check-clock-slew-top check-ir-map
+        check-layout-top check-layout-lane check-clock-slew-lane check-clock-slew-top check-ir-map \
+        check-vt-lane check-vt-top
 
 # ==================================================================
 # scan and reset
@@ -98,6 +99,16 @@ check-layout-lane:
 	python3 scripts/check_layout.py --level lane --odb $(CHECK_LANE_DB) \
 	  --synth $(call LANE_REPORTS,$(LANE_WORK))/synth_stat.txt --config $(LANE_CONFIG) \
 	  --report $(CHECKS)/layout_lane/summary.txt
+
+# The SLVT share of each level's final layout, after its ECO, whose
+# repairs may swap cells to SLVT.
+check-vt-lane:
+	python3 scripts/vt_share.py --level lane --odb $(CHECK_LANE_DB) --limit $(LANE_SLVT_MAX) \
+	  --out $(CHECKS)/vt_lane
+
+check-vt-top:
+	python3 scripts/vt_share.py --level top --odb $(CHECK_TOP_DB) --limit $(TOP_SLVT_MAX) \
+	  --out $(CHECKS)/vt_top
 
 # ==================================================================
 # power grid

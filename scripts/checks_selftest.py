@@ -216,6 +216,26 @@ def stacked_drop(folder):
     return ["ir_map.py", "--maps", maps, "--out", folder / "ir_map"]
 
 
+def slvt_lane(folder):
+    """The placed lane with every cell that has an SLVT twin swapped to
+    it."""
+    script = folder / "slvt.tcl"
+    script.write_text(f"""read_db {LANE_DB}
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {{
+  set name [[$inst getMaster] getName]
+  if {{![regsub {{_ASAP7_75t_[LR]$}} $name _ASAP7_75t_SL twin]}} continue
+  set master [$db findMaster $twin]
+  if {{$master ne "NULL"}} {{ $inst swapMaster $master }}
+}}
+write_db {folder / 'slvt.odb'}
+""")
+    subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4", script],
+                   capture_output=True, timeout=600, check=True)
+    return ["vt_share.py", "--level", "lane", "--odb", folder / "slvt.odb", "--limit", "28",
+            "--out", folder / "vt"]
+
+
 # Each case gives the text that its failure must print, so that a
 # check which merely cannot run does not count as caught.
 CASES = [
@@ -227,6 +247,7 @@ CASES = [
     ("check_layout_link", hold_cell_to_wrong_lane, "with no pin of their lane on the net: ['fill0_chunk[2]'"),
     ("clock_slew", no_clock_tree, "sinks over"),
     ("ir_map", stacked_drop, "over the limit of"),
+    ("vt_share", slvt_lane, "cells, above 28"),
 ]
 
 
