@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl    last repairs on the routed lane, wires kept
+# eco.tcl    last repairs on the routed lane, clock wires kept
 # ------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -90,17 +90,6 @@ foreach line [split [read $rc_file] \n] {
 close $rc_file
 
 # ---- state before the edits ----------------------------------------
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # A change of threshold voltage keeps every pin shape, so it needs no
 # new wire.
 proc footprint {master} {
@@ -118,12 +107,6 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] \
     [list [footprint [$inst getMaster]] [$inst getOrient] {*}[$inst getLocation]]
-}
-set connected [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connected [$net getName] [net_pins $net]
-  }
 }
 
 # ---- repairs -----------------------------------------------------
@@ -200,8 +183,6 @@ foreach inst [$block getInsts] {
 
 # locks
 set locked {}
-set neighbours {}
-set beside {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
@@ -213,9 +194,6 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {$free} {
-    lappend beside $inst
-  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $placed [$inst getName]]} {
@@ -225,8 +203,6 @@ foreach inst [$block getInsts] {
   if {!$free} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } else {
-    lappend neighbours $inst
   }
 }
 
@@ -238,58 +214,26 @@ foreach inst $locked {
 check_placement -verbose
 
 # ---- wires to route again ------------------------------------------
-# A net loses its wire when a cell on it is new, resized or moved, or
-# when its pins changed. Every other wire stays as routed.
-set dirty [dict create]
+# A cell beside the repairs keeps its place, yet old wires next to new
+# cells can leave a pin with no access point: the router stopped with
+# DRT-1231 on a register's scan-enable pin whose own net had not
+# changed, also with every signal net of the repairs' squares routed
+# again. As at the top, every signal wire is therefore removed, the
+# clock wires stay, and all nets are routed globally again.
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name]} {
-    lassign [dict get $placed $name] old_footprint old_orient x y
-    lassign [$inst getLocation] new_x new_y
-    if {$old_footprint eq [footprint [$inst getMaster]]
-        && $old_orient eq [$inst getOrient] && $x == $new_x && $y == $new_y} {
-      continue
-    }
-    if {$x != $new_x || $y != $new_y} {
-      incr moved
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial]
-      && (![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net])} {
-    dict set dirty $name $net
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] old_footprint old_orient x y
+  lassign [$inst getLocation] new_x new_y
+  if {$x != $new_x || $y != $new_y} {
+    incr moved
   }
 }
 
-# A cell beside the repairs keeps its place, yet its old wires can
-# leave a pin without an access point once new cells stand next to it
-# (DRT-1231 on the second-pass lane, ten minutes into routing). Every
-# signal net of a cell in the repairs' squares is therefore routed
-# again, whether it was free to move or held by its clock pin: a
-# register held so kept its wires and stopped the router with
-# DRT-1231 on its scan-enable pin, beside a new hold buffer, on the
-# lane whose register tree stands on its loads' centroids.
-foreach inst $beside {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-
-# removal
 set ripped 0
-dict for {name net} $dirty {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -299,6 +243,7 @@ dict for {name net} $dirty {
 utl::info FLW 932 "ECO: $changed new or resized cells, $moved moved, $ripped wires removed"
 
 global_route -end_incremental -verbose
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 report_eco "after global routing"
 
 # names as the tree builder gave them
