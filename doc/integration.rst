@@ -326,10 +326,10 @@ top. The chains are listed below.
 Chains         Count    Flops a chain    Port bits
 ============== ======== ================ ==================================
 Top            10       409              0 to 9
-Lane L         17       667 or 668       10 + 17L to 26 + 17L
+Lane L         17       659 or 660       10 + 17L to 26 + 17L
 ============== ======== ================ ==================================
 
-A pattern takes 668 shift cycles. The test controls are static pins at the
+A pattern takes 660 shift cycles. The test controls are static pins at the
 south edge.
 
 =============== =============== ================ ===========================

@@ -523,20 +523,21 @@ every flop, because SDFH has only QN. The top's ``scan_in`` and
 lane L, 78 bits in all.
 
 A level with F flops needs at least F / 700 chains, rounded up, because no
-chain may hold more than 700 flops. The counts below follow from that rule.
+chain may hold more than 700 flops. The table below gives the counts of the
+delivered layouts, from their scan checks (``make check-scan-lane``,
+``make check-scan-top``).
 
-======== ======================== =========== ======== ====================
-Level    Flops after scan swap    F / 700     Chains   Flops a chain
-======== ======================== =========== ======== ====================
-Lane     11,349 (first synthesis) 16.2        17       667 or 668
-Top      4,090 (``top_route_3``)  5.8         10       409
-======== ======================== =========== ======== ====================
+======== ===================== =========== ======== ====================
+Level    Scan flops            F / 700     Chains   Flops a chain
+======== ===================== =========== ======== ====================
+Lane     11,216                16.0        17       659 or 660
+Top      4,090                 5.8         10       409
+======== ===================== =========== ======== ====================
 
-Sixteen lane chains would hold 710 flops each, so the lane has 17. The final
-lane (``lane_signoff_5``) holds 11,354 scan flops in chains of 667 and 668.
-The top keeps the 10 chains of its port map although 6 would do, because its
-chains then stay shorter than the lanes' chains, which set the shift length of
-668 cycles.
+Sixteen lane chains would hold 701 flops each, so the lane has 17. The top
+keeps the 10 chains of its port map although 6 would do, because its chains
+then stay shorter than the lanes' chains, which set the shift length of 660
+cycles.
 
 8. Floorplan
 ============
