@@ -103,6 +103,9 @@ module rse_tb
   logic [LANES-1:0]              dma_run  = '0;
   logic [LANES-1:0]              out_take;
 
+  logic [LANES-1:0]              link_watch   = '0;
+  logic [LANES-1:0]              extra_credit = '0;
+
   logic                          link_valid;
   logic [HDR_W-1:0]              link_hdr;
   logic [FLIT_W-1:0]             link_data;
@@ -204,7 +207,7 @@ module rse_tb
       in_hdr[l]       = source_hdr[l];
       in_data[l]      = source_data[l];
       in_tx_ready[l]  = source_tx_ready[l];
-      out_credit[l]   = sink_credit[l];
+      out_credit[l]   = sink_credit[l] || extra_credit[l];
       out_rx_ready[l] = sink_rx_ready[l];
       out_take[l]     = sink_take[l];
     end
@@ -436,6 +439,45 @@ module rse_tb
 
   rse_tb_reference u_reference ();
 
+  // ---- link rules ------------------------------------------------
+  // The verdict and error ports of each lane are read inside the block,
+  // where the lane partition has them as ports.
+  logic [LANES-1:0]              lane_verdict_valid;
+  logic [LANES-1:0][CHUNK_W-1:0] lane_verdict_chunk;
+  logic [LANES-1:0][1:0]         lane_verdict_kind;
+  logic [LANES-1:0]              lane_error;
+
+  assign lane_verdict_valid = {dut.u_lane3.trk_req_valid, dut.u_lane2.trk_req_valid,
+                               dut.u_lane1.trk_req_valid, dut.u_lane0.trk_req_valid};
+  assign lane_verdict_chunk = {dut.u_lane3.trk_req_chunk, dut.u_lane2.trk_req_chunk,
+                               dut.u_lane1.trk_req_chunk, dut.u_lane0.trk_req_chunk};
+  assign lane_verdict_kind  = {dut.u_lane3.trk_req_kind, dut.u_lane2.trk_req_kind,
+                               dut.u_lane1.trk_req_kind, dut.u_lane0.trk_req_kind};
+  assign lane_error         = {dut.u_lane3.csr_error, dut.u_lane2.csr_error,
+                               dut.u_lane1.csr_error, dut.u_lane0.csr_error};
+
+  rse_tb_link_watch u_watch (
+    .clk           (clk),
+    .edge_count    (edge_count),
+    .watch         (link_watch),
+    .in_valid      (in_valid),
+    .in_hdr        (in_hdr),
+    .in_data       (in_data),
+    .in_tx_ready   (in_tx_ready),
+    .out_credit    (out_credit),
+    .out_rx_ready  (out_rx_ready),
+    .out_take      (out_take),
+    .in_credit     (seen_in_credit),
+    .in_rx_ready   (seen_in_rx_ready),
+    .out_valid     (seen_out_valid),
+    .out_hdr       (seen_out_hdr),
+    .out_tx_ready  (seen_out_tx_ready),
+    .verdict_valid (lane_verdict_valid),
+    .verdict_chunk (lane_verdict_chunk),
+    .verdict_kind  (lane_verdict_kind),
+    .lane_error    (lane_error)
+  );
+
   // ---- bench state -----------------------------------------------
   string  test_name;
   int     seed;
@@ -474,7 +516,7 @@ module rse_tb
 
   function automatic int total_errors();
     int sum;
-    sum = failures + u_axi.errors + u_scoreboard.errors + u_pass.errors;
+    sum = failures + u_axi.errors + u_scoreboard.errors + u_pass.errors + u_watch.errors;
     sum += g_lane[0].u_source.errors + g_lane[1].u_source.errors;
     sum += g_lane[2].u_source.errors + g_lane[3].u_source.errors;
     sum += g_lane[0].u_sink.errors + g_lane[1].u_sink.errors;
@@ -582,6 +624,15 @@ module rse_tb
     g_lane[1].u_dma.clear();
     g_lane[2].u_dma.clear();
     g_lane[3].u_dma.clear();
+  endfunction
+
+  function automatic int sink_outstanding(int lane);
+    case (lane)
+      0:       return g_lane[0].u_sink.outstanding;
+      1:       return g_lane[1].u_sink.outstanding;
+      2:       return g_lane[2].u_sink.outstanding;
+      default: return g_lane[3].u_sink.outstanding;
+    endcase
   endfunction
 
   function automatic void sink_stall(int lane, int percent);
@@ -3656,6 +3707,414 @@ module rse_tb
     return 1'b0;
   endfunction
 
+  // ---- ring link -------------------------------------------------
+  // The link watch judges every flit of the lane against the link
+  // rules. Flits that the rules let go are taken off the scoreboard,
+  // and a flit that the lane discarded at ingress is sent again, since
+  // its chunk is done only once each of its flits has had a verdict.
+  // Returns the number of flits dropped after DEC. The link tests send
+  // AG flits only, whose headers leave unchanged.
+  function automatic int link_account(int lane);
+    int dropped;
+    dropped = u_watch.check_flits(lane);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < u_watch.arrivals(lane); k++) begin
+      logic [HDR_W-1:0]  hdr;
+      logic [FLIT_W-1:0] data;
+      int                number;
+      if (u_watch.taken_of(lane, k)) begin
+        continue;
+      end
+      hdr    = u_watch.hdr_of(lane, k);
+      data   = u_watch.data_of(lane, k);
+      number = int'(hdr[HDR_CHUNK_LSB +: CHUNK_W]);
+      if (hdr[HDR_PHASE_BIT] != PHASE_AG) begin
+        fail($sformatf("lane %0d lost RS flit %h in a link test", lane, hdr));
+        continue;
+      end
+      u_scoreboard.lose(lane, hdr, !u_watch.written_of(lane, k));
+      if (!u_watch.written_of(lane, k) && done_wanted.exists(number)) begin
+        u_scoreboard.expect_flit(lane, done_wanted[number], hdr, data, '0, 1'b0, hdr, data);
+        source_push(lane, hdr, data, 0, 0);
+      end
+    end
+    return dropped;
+  endfunction
+
+  task automatic link_drain(int lane, int limit);
+    longint start;
+    start = edge_count;
+    while (source_pending(lane) != 0 && edge_count < start + limit) begin
+      edges(1);
+    end
+    if (source_pending(lane) != 0) begin
+      fail($sformatf("lane %0d still had %0d flits to send after %0d cycles", lane,
+                     source_pending(lane), limit));
+    end
+    edges(64);
+  endtask
+
+  // AG chunks one after another at line rate
+  task automatic send_ag_chunks(int lane, int count, int length);
+    int ids[$];
+    /*verilator unroll_disable*/
+    for (int c = 0; c < count; c++) begin
+      ids.push_back(new_chunk(lane, length, c[0], 1'b0, 1'b1, 0));
+    end
+    program_all(ids);
+    foreach (ids[c]) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < length; i++) begin
+        send(ids[c], i, PHASE_AG);
+      end
+    end
+  endtask
+
+  // ---- egress link down ------------------------------------------
+  // Lane 1 carries AG flits at one per cycle, and its next hop holds
+  // ring_out1_rx_ready at 0 from cycle down-1 for 20 cycles, so edge
+  // down is the first to sample it at 0. The six flits in DEC in cycles
+  // down-6 to down-1 meet the link down in TX or OUT and are dropped.
+  // The one before them leaves in cycle down-1, and the next hop, whose
+  // own ingress link is down in cycle down, discards it. The flits
+  // sampled at edges down-1 and down, and all later ones, wait in the
+  // ingress buffer for the next hop's new credits and then leave once
+  // each, in order.
+  task automatic test_link_drop();
+    localparam int LANE = 1;
+    localparam int DOWN = 20;
+    int     dropped;
+    longint down;
+    longint credited;
+    longint last_left;
+
+    link_watch[LANE] = 1'b1;
+    power_up();
+    send_ag_chunks(LANE, 3, 64);
+    wait_sent(LANE, 80);
+    edges(1);
+
+    // next hop ready low
+    sink_run[LANE] <= 1'b0;
+    down = edge_count + 2;
+    while (edge_count < down + DOWN - 2) begin
+      edges(1);
+    end
+    sink_run[LANE] <= 1'b1;
+    link_drain(LANE, 2000);
+    dropped  = link_account(LANE);
+    credited = u_watch.first_out_credit(LANE, down + DOWN);
+    $display("link drop: egress link down in cycles %0d to %0d, first credit in cycle %0d, %0d flits dropped after DEC",
+             down, down + DOWN - 1, credited, dropped);
+    if (credited < 0) begin
+      fail($sformatf("the next hop of lane %0d granted no credit after cycle %0d", LANE,
+                     down + DOWN));
+    end
+
+    // flits around the link down
+    /*verilator unroll_disable*/
+    for (longint sampled = down - 8; sampled <= down; sampled++) begin
+      int     k;
+      longint dec;
+      longint left;
+      longint want;
+      k = u_watch.arrival_at(LANE, sampled);
+      if (k < 0) begin
+        fail($sformatf("no flit was sampled on ring_in%0d at edge %0d, the stream fell below one a cycle",
+                       LANE, sampled));
+        continue;
+      end
+      dec  = u_watch.dec_of(LANE, k);
+      left = u_watch.shown_of(LANE, k);
+      if (sampled <= down - 2) begin
+        want = (sampled == down - 8) ? down - 1 : -1;
+        if (dec != sampled + 1) begin
+          fail($sformatf("flit sampled at edge %0d entered DEC in cycle %0d, not at once", sampled,
+                         dec));
+        end else if (left != want) begin
+          fail($sformatf("flit sampled at edge %0d, in DEC in cycle %0d, was %s, expected %s with the link down from cycle %0d",
+                         sampled, dec, u_watch.on_ring_out(left), u_watch.on_ring_out(want),
+                         down));
+        end
+      end else if (dec <= credited || left < 0) begin
+        fail($sformatf("flit sampled at edge %0d, in the ingress buffer at the link down, entered DEC in cycle %0d and was %s, expected DEC after the first credit in cycle %0d and then one exit",
+                       sampled, dec, u_watch.on_ring_out(left), credited));
+      end
+    end
+
+    // no DEC without a credit, one exit each, in order
+    last_left = -1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < u_watch.arrivals(LANE); k++) begin
+      longint dec;
+      longint left;
+      dec  = u_watch.dec_of(LANE, k);
+      left = u_watch.shown_of(LANE, k);
+      if (dec >= down && dec <= credited) begin
+        fail($sformatf("flit sampled at edge %0d entered DEC in cycle %0d, while lane %0d held no egress credit (link down from cycle %0d, first credit in cycle %0d)",
+                       u_watch.edge_of(LANE, k), dec, LANE, down, credited));
+      end
+      if (u_watch.edge_of(LANE, k) >= down - 1 && left < 0) begin
+        fail($sformatf("flit sampled at edge %0d, in the ingress buffer at the link down, never left lane %0d",
+                       u_watch.edge_of(LANE, k), LANE));
+      end
+      if (left >= 0) begin
+        if (left <= last_left) begin
+          fail($sformatf("flit sampled at edge %0d left in cycle %0d, after a later flit in cycle %0d",
+                         u_watch.edge_of(LANE, k), left, last_left));
+        end
+        last_left = left;
+      end
+    end
+    if (dropped != 6) begin
+      fail($sformatf("lane %0d dropped %0d flits after DEC, expected the 6 of DEC cycles %0d to %0d",
+                     LANE, dropped, down - 6, down - 1));
+    end
+    run_traffic(4000);
+    check_idle();
+  endtask
+
+  // ---- ring_out_valid with the link down -------------------------
+  // Lane 2 carries AG flits at one per cycle. Its next hop holds
+  // ring_out2_rx_ready at 0 from cycle cut for 12 cycles, so the egress
+  // link is down from cut+1. Later a CTRL write clears LANE_EN bit 2 for
+  // a few cycles, which takes ring_out2_tx_ready to 0 from cycle fall.
+  // The link watch checks ring_out2_valid against the egress link in
+  // every cycle of the run, and the run checks that flits were between
+  // DEC and ring_out at both link downs.
+  task automatic test_link_valid();
+    localparam int LANE = 2;
+    localparam int DOWN = 12;
+    longint cut;
+    longint cleared;
+    longint fall;
+    int     dropped;
+
+    link_watch[LANE] = 1'b1;
+    power_up();
+    send_ag_chunks(LANE, 4, 64);
+    wait_sent(LANE, 60);
+    edges(1);
+
+    // next hop ready low
+    sink_run[LANE] <= 1'b0;
+    cut = edge_count + 1;
+    while (edge_count < cut + DOWN - 1) begin
+      edges(1);
+    end
+    sink_run[LANE] <= 1'b1;
+
+    // lane disabled for a moment
+    wait_sent(LANE, 150);
+    cleared = edge_count;
+    reg_write(REG_CTRL, 32'hF & ~(32'h1 << LANE));
+    edges(16);
+    reg_write(REG_CTRL, 32'hF);
+    link_drain(LANE, 2000);
+    dropped = link_account(LANE);
+    fall    = u_watch.first_low(LANE, cleared);
+    $display("link valid: egress link down from cycles %0d and %0d, %0d and %0d flits past DEC, %0d dropped, %0d discarded at ingress",
+             cut + 1, fall, u_watch.in_pipeline(LANE, cut + 1), u_watch.in_pipeline(LANE, fall),
+             dropped, u_watch.discarded_count(LANE));
+    if (u_watch.in_pipeline(LANE, cut + 1) == 0) begin
+      fail($sformatf("no flit of lane %0d was past DEC when its egress link went down in cycle %0d",
+                     LANE, cut + 1));
+    end
+    if (fall < 0) begin
+      fail($sformatf("ring_out%0d_tx_ready never fell after LANE_EN bit %0d was cleared", LANE,
+                     LANE));
+    end else if (u_watch.in_pipeline(LANE, fall) == 0) begin
+      fail($sformatf("no flit of lane %0d was past DEC when ring_out%0d_tx_ready fell in cycle %0d",
+                     LANE, LANE, fall));
+    end
+    run_traffic(4000);
+    check_idle();
+  endtask
+
+  // ---- ring_in_credit with the link down -------------------------
+  // The previous hop of lane 3 drops and raises ring_in3_tx_ready, so
+  // the ingress link comes up in cycle up and the lane grants its 16
+  // owed credits one a cycle from up+9. After 7 of them the previous hop
+  // drives the ready to 0 in cycle cut, and the link is down from cut+1
+  // for 12 cycles. The link watch checks ring_in3_credit against the
+  // ingress link in every cycle. When the link comes up again in cycle
+  // resumed, the lane owes the 16 free places of its empty buffer.
+  task automatic test_link_credit();
+    localparam int LANE  = 3;
+    localparam int DOWN  = 12;
+    localparam int GRANT = 9;
+    longint up;
+    longint cut;
+    longint resumed;
+    longint first;
+    int     granted;
+    int     id;
+
+    link_watch[LANE] = 1'b1;
+    power_up();
+    edges(60);
+
+    // new link session
+    source_run[LANE] <= 1'b0;
+    edges(DOWN);
+    source_run[LANE] <= 1'b1;
+    up      = edge_count + 2;
+    granted = 0;
+    while (granted < 7 && edge_count < up + 40) begin
+      edges(1);
+      granted += int'(seen_in_credit[LANE]);
+    end
+
+    // previous hop ready low in mid-grant
+    source_run[LANE] <= 1'b0;
+    cut = edge_count + 1;
+    edges(DOWN);
+    source_run[LANE] <= 1'b1;
+    resumed = edge_count + 2;
+    edges(64);
+
+    first = u_watch.first_in_credit(LANE, up);
+    $display("link credit: ingress link up in cycle %0d, down from %0d, up again in %0d; credits %0d, %0d and %0d",
+             up, cut + 1, resumed, u_watch.in_credits(LANE, up, cut),
+             u_watch.in_credits(LANE, cut + 1, resumed - 1), u_watch.in_credits(LANE, resumed, resumed + 60));
+    if (first != up + GRANT) begin
+      fail($sformatf("lane %0d granted its first owed credit in cycle %0d, expected %0d",
+                     LANE, first, up + GRANT));
+    end
+    granted = u_watch.in_credits(LANE, up, cut);
+    if (granted != cut - (up + GRANT) + 1) begin
+      fail($sformatf("lane %0d granted %0d credits in cycles %0d to %0d, expected one a cycle from %0d",
+                     LANE, granted, up, cut, up + GRANT));
+    end
+    granted = u_watch.in_credits(LANE, cut + 1, resumed - 1);
+    if (granted != 0) begin
+      fail($sformatf("lane %0d granted %0d credits while its ingress link was down, cycles %0d to %0d",
+                     LANE, granted, cut + 1, resumed - 1));
+    end
+    first = u_watch.first_in_credit(LANE, resumed);
+    if (first != resumed + GRANT) begin
+      fail($sformatf("lane %0d granted its first owed credit in cycle %0d, expected %0d",
+                     LANE, first, resumed + GRANT));
+    end
+    granted = u_watch.in_credits(LANE, resumed, resumed + 60);
+    if (granted != INGRESS_DEPTH) begin
+      fail($sformatf("lane %0d granted %0d credits after its ingress link came up again, expected %0d",
+                     LANE, granted, INGRESS_DEPTH));
+    end
+    if (source_credits(LANE) != INGRESS_DEPTH) begin
+      fail($sformatf("the previous hop of lane %0d holds %0d credits, expected %0d", LANE,
+                     source_credits(LANE), INGRESS_DEPTH));
+    end
+
+    // traffic on the new session
+    id = new_chunk(LANE, 32, FORMAT_BF16, 1'b0, 1'b1, 0);
+    program_chunk(id);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      send(id, i, PHASE_AG);
+    end
+    run_traffic(2000);
+    check_idle();
+  endtask
+
+  // ---- credit beyond 16 ------------------------------------------
+  // Lane 0 holds the 16 credits of its link start, and its next hop
+  // takes no flit, so it returns none. The next hop then drives
+  // ring_out0_credit for one cycle more. The lane must flag one lane
+  // fault and lose the credit, so ERR stays 0 once cleared. Then 20 AG
+  // flits arrive, of which the lane must send 16 and keep four in its
+  // ingress buffer.
+  task automatic test_credit_over();
+    localparam int LANE  = 0;
+    localparam int FLITS = 20;
+    int          id;
+    int          sent;
+    longint      start;
+    logic [31:0] value;
+
+    link_watch[LANE] = 1'b1;
+    power_up();
+    start = edge_count;
+    while (sink_outstanding(LANE) < INGRESS_DEPTH && edge_count < start + 200) begin
+      edges(1);
+    end
+    if (sink_outstanding(LANE) != INGRESS_DEPTH) begin
+      fail($sformatf("the next hop of lane %0d granted %0d credits at link start, expected %0d",
+                     LANE, sink_outstanding(LANE), INGRESS_DEPTH));
+    end
+    edges(8);
+
+    // one credit beyond 16
+    sink_stall(LANE, 100);
+    extra_credit[LANE] <= #(DRIVE_DELAY) 1'b1;
+    edges(1);
+    extra_credit[LANE] <= #(DRIVE_DELAY) 1'b0;
+    edges(8);
+    if (u_watch.over_count(LANE) != 1) begin
+      fail($sformatf("the credit beyond %0d did not reach lane %0d with its egress link up",
+                     INGRESS_DEPTH, LANE));
+    end
+    if (u_watch.error_count(LANE) != 1) begin
+      fail($sformatf("csr_error of lane %0d was 1 in %0d cycles, expected 1 for the credit beyond %0d",
+                     LANE, u_watch.error_count(LANE), INGRESS_DEPTH));
+    end
+    reg_read(REG_ERR, value);
+    if (value != 32'h1 << (4 + LANE)) begin
+      fail($sformatf("ERR reads %h after a credit beyond %0d on lane %0d, expected %h", value,
+                     INGRESS_DEPTH, LANE, 32'h1 << (4 + LANE)));
+    end
+
+    // fault cleared, credits held
+    reg_write(REG_ERR, 32'h1 << (4 + LANE));
+    start = edge_count;
+    while (edge_count < start + 300) begin
+      reg_read(REG_ERR, value);
+      if (value != 0) begin
+        fail($sformatf("ERR reads %h %0d cycles after LANE_FAULT bit %0d was cleared, with lane %0d holding its credits",
+                       value, edge_count - start, 4 + LANE, LANE));
+        break;
+      end
+    end
+
+    // flits on 16 credits
+    id = new_chunk(LANE, FLITS, FORMAT_FP32, 1'b0, 1'b1, 0);
+    program_chunk(id);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < FLITS; i++) begin
+      send(id, i, PHASE_AG);
+    end
+    start = edge_count;
+    while (source_sent(LANE) < FLITS && edge_count < start + 400) begin
+      edges(1);
+    end
+    edges(64);
+    sent = u_watch.shown_count(LANE);
+    $display("credit over: lane %0d sent %0d of %0d flits, csr_error at 1 in %0d cycles",
+             LANE, sent, FLITS, u_watch.error_count(LANE));
+    if (sent != INGRESS_DEPTH) begin
+      fail($sformatf("lane %0d sent %0d flits on %0d egress credits and one beyond, expected %0d",
+                     LANE, sent, INGRESS_DEPTH, INGRESS_DEPTH));
+    end
+    start = edge_count;
+    while (edge_count < start + 200) begin
+      reg_read(REG_ERR, value);
+      if (value != 0) begin
+        fail($sformatf("ERR reads %h with lane %0d holding %0d flits and no credit", value, LANE,
+                       FLITS - INGRESS_DEPTH));
+        break;
+      end
+    end
+    if (u_watch.error_count(LANE) != 1) begin
+      fail($sformatf("csr_error of lane %0d was 1 in %0d cycles by the end, expected 1", LANE,
+                     u_watch.error_count(LANE)));
+    end
+
+    // next hop takes its flits
+    sink_stall(LANE, 0);
+    run_traffic(2000);
+    check_idle();
+  endtask
+
   // ---- main ------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3690,6 +4149,10 @@ module rse_tb
       "reset_axi":  test_reset_axi();
       "bist":       test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
+      "link_drop":   test_link_drop();
+      "link_valid":  test_link_valid();
+      "link_credit": test_link_credit();
+      "credit_over": test_credit_over();
       default: begin
         fail($sformatf("no test named %s", test_name));
       end
