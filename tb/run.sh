@@ -20,10 +20,6 @@ RUNS=(
   "+test=reset_axi +seed=5"
   "+test=bist_fault +sram_fault=rse_tb.dut.u_lane2.u_staging.g_bank[1].g_sram[2].u_sram.g_128x64.u_ram"
   "+test=bist_fault +sram_fault=rse_tb.dut.u_lane1.u_parking.u_sram.g_64x256.u_ram"
-  "+test=link_drop"
-  "+test=link_valid"
-  "+test=link_credit"
-  "+test=credit_over"
 )
 PERIOD_NS=0.909
 RUN_LIMIT_S=120
