@@ -129,10 +129,9 @@ endef
 # The ECO reads the routed database of the base variant with its
 # extracted parasitics and leaves its globally routed 5_1_grt.odb in
 # the eco variant, whose detailed route, fill, final report and GDS
-# follow in the stock steps. The first round keeps the clock wires and
-# routes every signal net again; the later rounds keep every wire and
-# route only the nets they touched. The repair runs on 3 threads and
-# the stock steps on 6, so that its runs repeat exactly.
+# follow in the stock steps. Each round keeps the clock wires and
+# routes every signal net again. The repair runs on 3 threads and the
+# stock steps on 6, so that its runs repeat exactly.
 #
 # A second round (variant eco2) repairs the routed first round on its
 # own extraction, and a third (variant eco3, the signed-off lane) the
