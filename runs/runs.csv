@@ -106,3 +106,7 @@ top_signoff_11,rse_top,"full sign-off recorded of top_eco_17 (-D variant=eco3; 6
 top_eco_18,rse_top,"fourth ECO round on top_eco_17's routed layout and extraction (variant eco4, the layout make top-eco ends on)",-29.9 (ECO estimate; -29.9 extracted before its repairs),-68.9,10.0 (ECO estimate),0 (global route),0 (router),block 391.5 x 313.2,eb4267a,closure.rst
 top_slack_12,rse_top,"signoff --only slack,electrical,clocks on top_eco_18 (electrical and clocks pass; slack fails on 4 of lane 0's scan outputs alone, scan_out[12] -32.7 ps); own checks on the same layout: layout 37/37, clock slew 12/12, scan 3/3, reset netlist 2/2",-32.7 (sign-off),-80.1,1.7,n/a,n/a,block 391.5 x 313.2,eb4267a,closure.rst
 flat_eco4,rse_top,"make check-flat-timing on top_eco_18 with the netlists and parasitics of top_slack_12 and lane_signoff_15 (45 of 46 pass; fails on setup at SS; within 0.2 ps of sign-off through the views)",-32.9 (flat),-81.0,1.7 (FF),n/a,n/a,block 391.5 x 313.2,eb4267a,closure.rst
+lane_route_6,rse_lane,"lane rebuilt from synthesis on the ring link mend (commit 2d1c16d) and the 500 ps scan output budget (f13cb8d); global route repair +0.015 ps, detailed route to 0 markers",0.015 (global route estimate),n/a,9.4 (global route estimate),0 (global route),0,core 332.7 x 67.0,f13cb8d,closure.rst
+lane_eco_10,rse_lane,"first ECO round on lane_route_6; its detailed route stopped with DRT-1231 on u_ingress/g_entry[2].hdr_q[7]/SE (535 cells)",12.6 (ECO estimate; -49.4 before its repairs),n/a,5.7 (ECO estimate),n/a,stopped (DRT-1231),core 332.7 x 67.0,f13cb8d,closure.rst
+lane_eco_11,rse_lane,"the three ECO rounds again with every signal wire removed and all nets routed globally again in each (variants eco, eco2, eco3; 535, 154 and 89 cells); each detailed route ended at 0 markers",21.0 (third round's estimate; -7.8 before its repairs),n/a,5.5 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,9057385,closure.rst
+lane_checks_11,rse_lane,"own checks on lane_eco_11's eco3: scan 3/3 (17 chains of 659 or 660), layout 16/16, reset netlist 2/2, SLVT 2.09% of 56,844 cells; clock slew fails at TT (70.4 ps on 2 sinks against 60 ps); sign-off not run",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,9057385,closure.rst

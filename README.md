@@ -75,11 +75,28 @@ differ, the rows give both.
 | Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_15`, `top_mutants_m20`, `top_signoff_9` |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_15`, `top_signoff_9` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
+| SLVT share | at most 28% of cells | lane 2.09% of 56,844 cells on the rebuilt lane; top not measured on a final layout (16.9% at placement, `top_place_4`) | `make check-vt-lane` on `lane_eco_11`'s eco3 |
 | Power at TT on the workload | none | lane 59.11 mW, block 274.1 mW (four lanes of `lane_eco_5` at 59.26 mW and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_15`, `top_signoff_9` power |
 
 ## Status
 
 The block is not signed off.
+
+- **The lane has been built again on a mended ring link** (commit 2d1c16d):
+  DEC and the egress and credit ports follow the link state of their own
+  cycle, and the egress credit count saturates at 16. Its scan outputs now
+  have a function-mode budget of 500 ps, derived from the top's route to the
+  south-edge ports (C17). The rebuilt lane (`lane_route_6`, ECO rounds
+  `lane_eco_11`, `runs/closure.rst`, section 23) routed to 0 markers. On its
+  final layout the own scan, layout, netlist reset and SLVT checks pass
+  (SLVT 2.09% of 56,844 cells), and the clock slew check fails at TT (70.4 ps
+  on 2 sinks against 60 ps). It has not been judged by sign-off, and the top
+  has not been built on it. The rows below are of the earlier lane and top,
+  built on the RTL before the mend.
+- The ring link mend is checked only by the twelve earlier bench runs, which
+  pass on it. Directed tests of the four link cases are not in the bench,
+  since they read lane ports inside the block and would raise the bench list
+  above sign-off's limit of 12 runs.
 
 - **`rse_lane` is signed off: SIGNOFF PASS in `lane_signoff_15`**, with 28
   checks passed and no pending row (setup +20.2 ps at SS, hold +9.2 ps at
@@ -229,7 +246,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
 | `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
 | `make signoff` | both levels to GDS with their ECOs, a full sign-off run of each (the lane's beside the top's build), then the own checks, the reset simulation of the final netlists and the hand-off with its check; each step's start and end go to `build/signoff/steps.log`; fails where any step fails |
-| `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the layout targets of both levels, clock slew and the static IR drop of both levels added at every lane (results in `build/checks/`) |
+| `make checks` | the project's own checks of the final layouts: scan shift through every chain, reset to known control outputs, flat timing across the lane boundaries, the layout targets of both levels, clock slew, the SLVT share of each level and the static IR drop of both levels added at every lane (results in `build/checks/`) |
 | `make checks-selftest` | feeds each of those checks one bad input, which it must fail |
 | `make record-images` | the pictures in `runs/images` from the flow's final reports |
 
