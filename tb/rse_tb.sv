@@ -103,6 +103,8 @@ module rse_tb
   logic [LANES-1:0]              dma_run  = '0;
   logic [LANES-1:0]              out_take;
 
+  logic [LANES-1:0]              extra_credit = '0;
+
   logic                          link_valid;
   logic [HDR_W-1:0]              link_hdr;
   logic [FLIT_W-1:0]             link_data;
@@ -204,7 +206,7 @@ module rse_tb
       in_hdr[l]       = source_hdr[l];
       in_data[l]      = source_data[l];
       in_tx_ready[l]  = source_tx_ready[l];
-      out_credit[l]   = sink_credit[l];
+      out_credit[l]   = sink_credit[l] || extra_credit[l];
       out_rx_ready[l] = sink_rx_ready[l];
       out_take[l]     = sink_take[l];
     end
@@ -436,6 +438,24 @@ module rse_tb
 
   rse_tb_reference u_reference ();
 
+  rse_tb_link_watch u_watch (
+    .clk          (clk),
+    .edge_count   (edge_count),
+    .judge        (judge),
+    .in_valid     (in_valid),
+    .in_hdr       (in_hdr),
+    .in_data      (in_data),
+    .in_tx_ready  (in_tx_ready),
+    .out_credit   (out_credit),
+    .out_rx_ready (out_rx_ready),
+    .out_take     (out_take),
+    .in_credit    (seen_in_credit),
+    .in_rx_ready  (seen_in_rx_ready),
+    .out_valid    (seen_out_valid),
+    .out_hdr      (seen_out_hdr),
+    .out_tx_ready (seen_out_tx_ready)
+  );
+
   // ---- bench state -----------------------------------------------
   string  test_name;
   int     seed;
@@ -474,7 +494,7 @@ module rse_tb
 
   function automatic int total_errors();
     int sum;
-    sum = failures + u_axi.errors + u_scoreboard.errors + u_pass.errors;
+    sum = failures + u_axi.errors + u_scoreboard.errors + u_pass.errors + u_watch.errors;
     sum += g_lane[0].u_source.errors + g_lane[1].u_source.errors;
     sum += g_lane[2].u_source.errors + g_lane[3].u_source.errors;
     sum += g_lane[0].u_sink.errors + g_lane[1].u_sink.errors;
@@ -582,6 +602,15 @@ module rse_tb
     g_lane[1].u_dma.clear();
     g_lane[2].u_dma.clear();
     g_lane[3].u_dma.clear();
+  endfunction
+
+  function automatic int sink_outstanding(int lane);
+    case (lane)
+      0:       return g_lane[0].u_sink.outstanding;
+      1:       return g_lane[1].u_sink.outstanding;
+      2:       return g_lane[2].u_sink.outstanding;
+      default: return g_lane[3].u_sink.outstanding;
+    endcase
   endfunction
 
   function automatic void sink_stall(int lane, int percent);
@@ -3656,6 +3685,356 @@ module rse_tb
     return 1'b0;
   endfunction
 
+  // ---- ring link -------------------------------------------------
+  // AG chunks at line rate
+  task automatic send_ag(int lane, int count, int length);
+    int ids[$];
+    /*verilator unroll_disable*/
+    for (int c = 0; c < count; c++) begin
+      ids.push_back(new_chunk(lane, length, c[0], 1'b0, 1'b1, 0));
+    end
+    program_all(ids);
+    foreach (ids[c]) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < length; i++) begin
+        send(ids[c], i, PHASE_AG);
+      end
+    end
+  endtask
+
+  task automatic link_drain(int lane);
+    longint start;
+    start = edge_count;
+    while (source_pending(lane) != 0 && edge_count < start + 2000) begin
+      edges(1);
+    end
+    if (source_pending(lane) != 0) begin
+      fail($sformatf("lane %0d still had %0d flits to send after 2000 cycles", lane,
+                     source_pending(lane)));
+    end
+    edges(64);
+  endtask
+
+  // flits that the link rules let go
+  // The scoreboard forgets them. A flit discarded at ingress is sent
+  // again, since its chunk is done only once each of its flits has
+  // reached DEC.
+  function automatic void link_account(int lane);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < u_watch.arrivals(lane); k++) begin
+      logic [HDR_W-1:0]  hdr;
+      logic [FLIT_W-1:0] data;
+      int                number;
+      bit                written;
+      if (!u_watch.lost_of(lane, k)) begin
+        continue;
+      end
+      hdr     = u_watch.hdr_of(lane, k);
+      data    = u_watch.data_of(lane, k);
+      written = u_watch.written_of(lane, k);
+      number  = int'(hdr[HDR_CHUNK_LSB +: CHUNK_W]);
+      u_scoreboard.lose(lane, hdr, !written);
+      if (written) begin
+        continue;
+      end
+      if (hdr[HDR_PHASE_BIT] != PHASE_AG || !done_wanted.exists(number)) begin
+        fail($sformatf("lane %0d discarded flit %h at ingress, which cannot be sent again", lane,
+                       hdr));
+        continue;
+      end
+      u_scoreboard.expect_flit(lane, done_wanted[number], hdr, data, '0, 1'b0, hdr, data);
+      source_push(lane, hdr, data, 0, 0);
+    end
+  endfunction
+
+  // The next hop drives ring_out_rx_ready to 0 from cycle down-1 for
+  // the given number of cycles, so edge down is the first to sample 0.
+  task automatic next_hop_low(int lane, int cycles, output longint down);
+    edges(1);
+    sink_run[lane] <= 1'b0;
+    down = edge_count + 2;
+    while (edge_count < down + cycles - 2) begin
+      edges(1);
+    end
+    sink_run[lane] <= 1'b1;
+  endtask
+
+  // ---- next hop ready low ----------------------------------------
+  // Lane 1 carries AG flits at one per cycle, and its next hop returns
+  // each credit at once and then holds its ready at 0 for 20 cycles.
+  task automatic egress_drop();
+    localparam int LANE = 1;
+    longint planned;
+    longint down;
+    int     base;
+
+    $display("egress drop on lane %0d from edge %0d", LANE, edge_count);
+    source_hold[LANE] <= 1'b0;
+    sink_stall(LANE, 0);
+    u_watch.open(LANE);
+    base = source_sent(LANE);
+    send_ag(LANE, 3, 64);
+    wait_sent(LANE, base + 80);
+    next_hop_low(LANE, 20, planned);
+    link_drain(LANE);
+
+    down = u_watch.egress_turns(LANE, 1'b0, planned - 8);
+    if (down != planned) begin
+      fail($sformatf("egress drop: egress link of lane %0d down from cycle %0d, planned for %0d", LANE,
+                     down, planned));
+    end
+    void'(u_watch.judge_down("egress drop", LANE, planned, planned));
+    link_account(LANE);
+    u_watch.close(LANE);
+    run_traffic(4000);
+    check_idle();
+  endtask
+
+  // ---- ring_out_valid with the egress link down ------------------
+  // Lane 2 carries AG flits at one per cycle. First its next hop holds
+  // ring_out2_rx_ready at 0 for 12 cycles, then a CTRL write clears
+  // LANE_EN bit 2 for a moment. Each time a fresh stream has flits past
+  // DEC, which must not show on ring_out2_valid while the link is down.
+  task automatic egress_valid();
+    localparam int LANE = 2;
+    longint down;
+    longint start;
+    longint up;
+    int     base;
+
+    $display("egress valid on lane %0d from edge %0d", LANE, edge_count);
+    source_hold[LANE] <= 1'b0;
+    sink_stall(LANE, 0);
+
+    // next hop ready low
+    u_watch.open(LANE);
+    base = source_sent(LANE);
+    send_ag(LANE, 2, 64);
+    wait_sent(LANE, base + 40);
+    next_hop_low(LANE, 12, down);
+    link_drain(LANE);
+    up = u_watch.egress_turns(LANE, 1'b1, down);
+    if (u_watch.egress_turns(LANE, 1'b0, down - 8) != down || up != down + 12) begin
+      fail($sformatf("egress valid: egress link of lane %0d down in cycles %0d to %0d, planned %0d to %0d",
+                     LANE, u_watch.egress_turns(LANE, 1'b0, down - 8), up - 1, down, down + 11));
+    end
+    if (u_watch.valid_breaks(LANE, down, up - 1) != 0) begin
+      fail($sformatf("egress valid: ring_out%0d_valid at 1 in %0d of the cycles %0d to %0d, with the next hop's ready sampled at 0",
+                     LANE, u_watch.valid_breaks(LANE, down, up - 1), down, up - 1));
+    end
+    void'(u_watch.judge_down("egress valid", LANE, down, down));
+    link_account(LANE);
+    u_watch.close(LANE);
+    run_traffic(4000);
+
+    // lane disabled for a moment
+    // The lane stops DEC a cycle before its readies fall in cycle down.
+    u_watch.open(LANE);
+    base = source_sent(LANE);
+    send_ag(LANE, 2, 64);
+    wait_sent(LANE, base + 40);
+    start = edge_count;
+    reg_write(REG_CTRL, 32'hF & ~(32'h1 << LANE));
+    edges(16);
+    reg_write(REG_CTRL, 32'hF);
+    link_drain(LANE);
+    down = u_watch.tx_ready_turns(LANE, 1'b0, start);
+    up   = u_watch.egress_turns(LANE, 1'b1, down);
+    if (down < 0 || up < 0) begin
+      fail($sformatf("egress valid: ring_out%0d_tx_ready did not fall and rise after LANE_EN bit %0d was cleared",
+                     LANE, LANE));
+    end else begin
+      if (u_watch.valid_breaks(LANE, down, up - 1) != 0) begin
+        fail($sformatf("egress valid: ring_out%0d_valid at 1 in %0d of the cycles %0d to %0d, with ring_out%0d_tx_ready fallen in cycle %0d",
+                       LANE, u_watch.valid_breaks(LANE, down, up - 1), down, up - 1, LANE, down));
+      end
+      void'(u_watch.judge_down("lane disable", LANE, down, down - 1));
+    end
+    link_account(LANE);
+    u_watch.close(LANE);
+    run_traffic(4000);
+    check_idle();
+  endtask
+
+  // ---- ring_in_credit with the ingress link down -----------------
+  // The previous hop of lane 3 drops its ready and raises it again, so
+  // the ingress link comes up in cycle up and the idle lane grants its
+  // 16 owed credits one per cycle from up+9. After 7 of them the
+  // previous hop drives ring_in3_tx_ready to 0 in cycle cut, and no
+  // credit may follow while the link is down from cut+1. When the link
+  // is up again the lane owes the 16 places of its empty buffer.
+  task automatic ingress_credit();
+    localparam int LANE  = 3;
+    localparam int GRANT = 9;
+    longint planned;
+    longint cut;
+    longint up;
+    longint down;
+    longint again;
+    int     granted;
+    int     id;
+
+    $display("ingress credit on lane %0d from edge %0d", LANE, edge_count);
+    if (source_pending(LANE) != 0) begin
+      fail($sformatf("ingress credit: lane %0d still has %0d flits to take, so its owed credits cannot be judged",
+                     LANE, source_pending(LANE)));
+    end
+    u_watch.open(LANE);
+    edges(4);
+
+    // new link session
+    source_run[LANE] <= 1'b0;
+    edges(12);
+    source_run[LANE] <= 1'b1;
+    planned = edge_count + 2;
+    granted = 0;
+    while (granted < 7 && edge_count < planned + 40) begin
+      edges(1);
+      granted += int'(seen_in_credit[LANE]);
+    end
+
+    // previous hop ready low in mid-grant
+    source_run[LANE] <= 1'b0;
+    cut = edge_count + 1;
+    edges(12);
+    source_run[LANE] <= 1'b1;
+    edges(64);
+
+    up    = u_watch.ingress_turns(LANE, 1'b1, u_watch.ingress_turns(LANE, 1'b0, 0));
+    down  = u_watch.ingress_turns(LANE, 1'b0, up);
+    again = u_watch.ingress_turns(LANE, 1'b1, down);
+    $display("ingress credit: ingress link up in cycle %0d, down in %0d to %0d; credits %0d, %0d and %0d",
+             up, down, again - 1, u_watch.credits(LANE, up, down - 1),
+             u_watch.credits(LANE, down, again - 1), u_watch.credits(LANE, again, again + 40));
+    if (up != planned || down != cut + 1 || again < 0) begin
+      fail($sformatf("ingress credit: ingress link of lane %0d up in cycle %0d and down from %0d, planned %0d and %0d",
+                     LANE, up, down, planned, cut + 1));
+    end
+    if (!u_watch.credits(LANE, cut, cut) || u_watch.credits(LANE, up, cut) >= INGRESS_DEPTH) begin
+      fail($sformatf("ingress credit: lane %0d was not granting owed credits in cycle %0d, when the previous hop's ready fell, so the link down cannot be judged",
+                     LANE, cut));
+    end
+    if (u_watch.first_credit(LANE, up) != up + GRANT
+        || u_watch.credits(LANE, up, cut) != cut - (up + GRANT) + 1) begin
+      fail($sformatf("ingress credit: lane %0d granted %0d credits in cycles %0d to %0d, expected one per cycle from %0d",
+                     LANE, u_watch.credits(LANE, up, cut), up, cut, up + GRANT));
+    end
+    if (u_watch.credits(LANE, cut + 1, again - 1) != 0) begin
+      fail($sformatf("ingress credit: lane %0d granted %0d credits while its ingress link was down, cycles %0d to %0d",
+                     LANE, u_watch.credits(LANE, cut + 1, again - 1), cut + 1, again - 1));
+    end
+    if (u_watch.first_credit(LANE, again) != again + GRANT
+        || u_watch.credits(LANE, again, again + 40) != INGRESS_DEPTH
+        || source_credits(LANE) != INGRESS_DEPTH) begin
+      fail($sformatf("ingress credit: lane %0d granted %0d credits from cycle %0d after its ingress link came up in %0d, expected %0d from %0d; the previous hop holds %0d",
+                     LANE, u_watch.credits(LANE, again, again + 40),
+                     u_watch.first_credit(LANE, again), again, INGRESS_DEPTH, again + GRANT,
+                     source_credits(LANE)));
+    end
+    u_watch.close(LANE);
+
+    // traffic on the new session
+    id = new_chunk(LANE, 32, FORMAT_BF16, 1'b0, 1'b1, 0);
+    program_chunk(id);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      send(id, i, PHASE_AG);
+    end
+    run_traffic(2000);
+    check_idle();
+  endtask
+
+  // ---- credit beyond 16 ------------------------------------------
+  // Lane 0 holds the 16 credits of its next hop, which takes no flit
+  // and so returns none, and then drives ring_out0_credit for one cycle
+  // more. The lane flags a lane fault and loses the credit, so ERR
+  // stays 0 once cleared, and of 20 AG flits it sends 16.
+  task automatic credit_over();
+    localparam int LANE  = 0;
+    localparam int FLITS = 20;
+    logic [31:0] value;
+    longint      start;
+    longint      pulse;
+    int          base;
+    int          left;
+    int          id;
+
+    $display("credit over on lane %0d from edge %0d", LANE, edge_count);
+    source_hold[LANE] <= 1'b0;
+    sink_stall(LANE, 0);
+    u_watch.open(LANE);
+    start = edge_count;
+    while (sink_outstanding(LANE) != INGRESS_DEPTH && edge_count < start + 200) begin
+      edges(1);
+    end
+    edges(8);
+    reg_read(REG_ERR, value);
+    if (sink_outstanding(LANE) != INGRESS_DEPTH || value != 0) begin
+      fail($sformatf("credit over: the next hop of lane %0d holds %0d credits out and ERR reads %h, so a credit beyond %0d cannot be judged",
+                     LANE, sink_outstanding(LANE), value, INGRESS_DEPTH));
+    end
+
+    // one credit beyond 16
+    sink_stall(LANE, 100);
+    edges(1);
+    extra_credit[LANE] <= #(DRIVE_DELAY) 1'b1;
+    pulse = edge_count;
+    edges(1);
+    extra_credit[LANE] <= #(DRIVE_DELAY) 1'b0;
+    edges(8);
+    if (!u_watch.egress_up_in(LANE, pulse)) begin
+      fail($sformatf("credit over: the egress link of lane %0d was down in cycle %0d of the credit beyond %0d",
+                     LANE, pulse, INGRESS_DEPTH));
+    end
+    reg_read(REG_ERR, value);
+    if (value != 32'h1 << (4 + LANE)) begin
+      fail($sformatf("credit over: ERR reads %h after a credit beyond %0d on lane %0d, expected %h",
+                     value, INGRESS_DEPTH, LANE, 32'h1 << (4 + LANE)));
+    end
+
+    // fault cleared, credits held
+    reg_write(REG_ERR, 32'h1 << (4 + LANE));
+    start = edge_count;
+    while (edge_count < start + 200) begin
+      reg_read(REG_ERR, value);
+      if (value != 0) begin
+        fail($sformatf("credit over: ERR reads %h %0d cycles after LANE_FAULT bit %0d was cleared, with lane %0d holding its credits",
+                       value, edge_count - start, 4 + LANE, LANE));
+        break;
+      end
+    end
+
+    // flits on 16 credits
+    id = new_chunk(LANE, FLITS, FORMAT_FP32, 1'b0, 1'b1, 0);
+    program_chunk(id);
+    base  = source_sent(LANE);
+    start = edge_count;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < FLITS; i++) begin
+      send(id, i, PHASE_AG);
+    end
+    while (source_sent(LANE) < base + FLITS && edge_count < start + 400) begin
+      edges(1);
+    end
+    edges(64);
+    left = u_watch.exits(LANE, start);
+    $display("credit over: lane %0d sent %0d of %0d flits", LANE, left, FLITS);
+    if (source_sent(LANE) != base + FLITS || left != INGRESS_DEPTH) begin
+      fail($sformatf("credit over: lane %0d took %0d flits and sent %0d on %0d egress credits and one beyond, expected %0d and %0d",
+                     LANE, source_sent(LANE) - base, left, INGRESS_DEPTH, FLITS, INGRESS_DEPTH));
+    end
+    reg_read(REG_ERR, value);
+    if (value != 0) begin
+      fail($sformatf("credit over: ERR reads %h with lane %0d out of egress credits", value, LANE));
+    end
+    u_watch.close(LANE);
+
+    // next hop takes its flits
+    sink_stall(LANE, 0);
+    run_traffic(2000);
+    check_idle();
+  endtask
+
   // ---- main ------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3680,10 +4059,22 @@ module rse_tb
     case (test_name)
       "workload": test_workload();
       "loop":     test_loop();
-      "park":     test_park();
-      "fillrace": test_fillrace();
-      "fillstop": test_fillstop();
-      "release":  test_release();
+      "park": begin
+        test_park();
+        egress_drop();
+      end
+      "fillrace": begin
+        test_fillrace();
+        credit_over();
+      end
+      "fillstop": begin
+        test_fillstop();
+        ingress_credit();
+      end
+      "release": begin
+        test_release();
+        egress_valid();
+      end
       "tracker":  test_tracker();
       "vectors":  test_vectors();
       "resets":     test_resets();

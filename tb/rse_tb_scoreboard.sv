@@ -204,6 +204,24 @@ module rse_tb_scoreboard
     expected_arrival.delete(id);
   endfunction
 
+  // A flit that the link rules let go. One that the lane discarded at
+  // ingress no longer counts as arrived, so that its chunk is complete
+  // when it is sent again.
+  function automatic void lose(int lane, logic [HDR_W-1:0] hdr_out, bit discarded);
+    longint k;
+    int     id;
+    k = key(lane, hdr_out);
+    if (!by_out.exists(k)) begin
+      fail($sformatf("lane %0d lost flit %h, which the bench did not expect", lane, hdr_out));
+      return;
+    end
+    id = by_out[k][0];
+    if (discarded && expected_arrival[id] >= 0) begin
+      arrived[phase_key(expected_chunk[id], expected_hdr_in[id][HDR_PHASE_BIT])]--;
+    end
+    remove(id);
+  endfunction
+
   function automatic void report_outstanding();
     int shown;
     shown = 0;
