@@ -134,7 +134,7 @@ endef
 # stock steps on 6, so that its runs repeat exactly.
 #
 # A second round (variant eco2) repairs the routed first round on its
-# own extraction, and a third (variant eco3, the signed-off lane) the
+# own extraction, and a third (variant eco3) the
 # routed second round on its own. The first round times the nets it
 # reroutes from their global routes, and on the lane whose register
 # tree stands on its loads' centroids it read +13.3 ps of setup where
@@ -143,8 +143,16 @@ endef
 # The second round times the nets it changes from their placement, and
 # its new 41-load repeater net came out of routing with 0.35 ns of slew
 # at FF against 0.32 (lane_timing_12), which the third round repairs.
+#
+# A fourth round (variant eco4) repairs the routed third round on its
+# own extraction and keeps every wire that it does not touch
+# (eco_round4.tcl); its detailed route answers a pin without an access
+# point by routing again (route_retry.tcl). A fifth round (variant
+# eco5, the signed-off lane) does the same on the fourth, whose
+# extraction still had 13 pins over the slew limit at SS
+# (lane_signoff_18).
 LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
-LANE_FINAL_VARIANT := eco3
+LANE_FINAL_VARIANT := eco5
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
@@ -156,7 +164,6 @@ define lane_eco
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1)
 endef
 
-# $(1) work folder
 # $(1) work folder, $(2) variant read, $(3) variant written
 define lane_eco_round
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1),$(3))
@@ -168,6 +175,19 @@ define lane_eco_round
 	  --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1) \
 	       LANE_ECO_FROM=$(2) LANE_ECO_TO=$(3)
+endef
+
+# $(1) work folder, $(2) variant read, $(3) variant written
+define lane_eco_keep
+	@mkdir -p $(call LANE_ECO_RESULTS,$(1),$(3))
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/$(3).stamp \
+	  $(call LANE_FILES,$(call LANE_ECO_RESULTS,$(1),$(2))/6_final.odb $(call LANE_ECO_RESULTS,$(1),$(2))/6_final.sdc) \
+	  $(call LANE_FILES,flow/common/eco.tcl flow/common/eco_round2.tcl flow/common/eco_round4.tcl) \
+	  $(call LANE_FILES,flow/common/route_retry.tcl flow/common/extract.tcl flow/rse_lane/func.sdc) \
+	  $(call LANE_SETTINGS,design corners routing,finishing) \
+	  --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1) \
+	       LANE_ECO_FROM=$(2) LANE_ECO_TO=$(3) LANE_ECO_KEEP=1
 endef
 
 LANE_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -212,15 +232,19 @@ lane-final: lane-route
 lane-eco: lane-final
 	$(call lane_eco,$(LANE_WORK))
 	$(call lane_eco_round,$(LANE_WORK),eco,eco2)
-	$(call lane_eco_round,$(LANE_WORK),eco2,$(LANE_FINAL_VARIANT))
+	$(call lane_eco_round,$(LANE_WORK),eco2,eco3)
+	$(call lane_eco_keep,$(LANE_WORK),eco3,eco4)
+	$(call lane_eco_keep,$(LANE_WORK),eco4,$(LANE_FINAL_VARIANT))
 
 .PHONY: lane-eco-run
 # LANE_ECO_FROM names the variant read (base unless given) and
 # LANE_ECO_TO the variant written (eco unless given). A round on a
-# routed round runs eco_round2.tcl.
+# routed round runs eco_round2.tcl, and one with LANE_ECO_KEEP=1
+# eco_round4.tcl, whose detailed route runs route_retry.tcl.
 LANE_ECO_FROM ?= base
 LANE_ECO_TO   ?= eco
-LANE_ECO_TCL   = flow/common/$(if $(filter-out base,$(LANE_ECO_FROM)),eco_round2.tcl,eco.tcl)
+LANE_ECO_KEEP ?=
+LANE_ECO_TCL   = flow/common/$(if $(LANE_ECO_KEEP),eco_round4.tcl,$(if $(filter-out base,$(LANE_ECO_FROM)),eco_round2.tcl,eco.tcl))
 LANE_ECO_IN    = $(LANE_BUILD)/$(LANE_ECO_WORK)/results/asap7/rse_lane/$(LANE_ECO_FROM)
 LANE_ECO_OUT   = $(call LANE_ECO_RESULTS,$(LANE_ECO_WORK),$(LANE_ECO_TO))
 lane-eco-run:
@@ -234,8 +258,24 @@ lane-eco-run:
 	  ECO_SPEF=$(LANE_ECO_OUT)/6_eco_base.spef \
 	  ECO_SDC=$(CURDIR)/flow/rse_lane/func.sdc \
 	  ECO_RESULTS=$(LANE_ECO_OUT) RUN_LOG_NAME_STEM=6_eco
+	$(if $(LANE_ECO_KEEP),$(call lane_route_retry))
 	$(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),6) FLOW_VARIANT=$(LANE_ECO_TO) \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	  $(if $(LANE_ECO_KEEP),,do-5_2_route) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# A detailed route that stops on a pin without an access point, with
+# the wires around it removed (FLW-0955), runs again, at most
+# LANE_ROUTE_TRIES times in all.
+LANE_ROUTE_TRIES ?= 6
+LANE_ROUTE_LOG    = $(LANE_BUILD)/$(LANE_ECO_WORK)/logs/asap7/rse_lane/$(LANE_ECO_TO)/5_2_route.log
+define lane_route_retry
+	for try in $$(seq $(LANE_ROUTE_TRIES)); do \
+	  rm -f $(LANE_ROUTE_LOG); \
+	  $(call LANE_ORFS,$(LANE_ECO_WORK),$(LANE_DONT_USE_CTS),6) FLOW_VARIANT=$(LANE_ECO_TO) \
+	    PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_retry.tcl do-5_2_route && break; \
+	  grep -q 'FLW-0955' $(LANE_ROUTE_LOG) || exit 1; \
+	  [ $$try -lt $(LANE_ROUTE_TRIES) ] || exit 1; \
+	done
+endef
 
 lane-check:
 	python3 scripts/check_layout.py --level lane \
