@@ -148,11 +148,11 @@ endef
 # own extraction and keeps every wire that it does not touch
 # (eco_round4.tcl); its detailed route answers a pin without an access
 # point by routing again (route_retry.tcl). A fifth round (variant
-# eco5, the signed-off lane) does the same on the fourth, whose
-# extraction still had 13 pins over the slew limit at SS
-# (lane_signoff_18).
+# eco5) does the same on the fourth, whose extraction still had 13 pins
+# over the slew limit at SS (lane_signoff_18), and a sixth (variant
+# eco6, the signed-off lane) on the fifth, which had 7 (lane_signoff_19).
 LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
-LANE_FINAL_VARIANT := eco5
+LANE_FINAL_VARIANT := eco6
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
@@ -234,7 +234,8 @@ lane-eco: lane-final
 	$(call lane_eco_round,$(LANE_WORK),eco,eco2)
 	$(call lane_eco_round,$(LANE_WORK),eco2,eco3)
 	$(call lane_eco_keep,$(LANE_WORK),eco3,eco4)
-	$(call lane_eco_keep,$(LANE_WORK),eco4,$(LANE_FINAL_VARIANT))
+	$(call lane_eco_keep,$(LANE_WORK),eco4,eco5)
+	$(call lane_eco_keep,$(LANE_WORK),eco5,$(LANE_FINAL_VARIANT))
 
 .PHONY: lane-eco-run
 # LANE_ECO_FROM names the variant read (base unless given) and
