@@ -110,3 +110,15 @@ lane_route_6,rse_lane,"lane rebuilt from synthesis on the ring link mend (commit
 lane_eco_10,rse_lane,"first ECO round on lane_route_6; its detailed route stopped with DRT-1231 on u_ingress/g_entry[2].hdr_q[7]/SE (535 cells)",12.6 (ECO estimate; -49.4 before its repairs),n/a,5.7 (ECO estimate),n/a,stopped (DRT-1231),core 332.7 x 67.0,f13cb8d,closure.rst
 lane_eco_11,rse_lane,"the three ECO rounds again with every signal wire removed and all nets routed globally again in each (variants eco, eco2, eco3; 535, 154 and 89 cells); each detailed route ended at 0 markers",21.0 (third round's estimate; -7.8 before its repairs),n/a,5.5 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,9057385,closure.rst
 lane_checks_11,rse_lane,"own checks on lane_eco_11's eco3: scan 3/3 (17 chains of 659 or 660), layout 16/16, reset netlist 2/2, SLVT 2.09% of 56,844 cells; clock slew fails at TT (70.4 ps on 2 sinks against 60 ps); sign-off not run",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,9057385,closure.rst
+lane_signoff_17,rse_lane,"full sign-off of lane_eco_11's eco3 with --record (43 min on 8 cores): SIGNOFF FAIL, 24 passed; failed electrical (47 pins over 0.32 ns at SS, worst 0.643 ns; one hold buffer at 26.3 fF), slack (scan_out[15] -12.8 ps, setup -10.0 ps), clocks (clock slew 70.4 ps at TT, port skew 48.0 ps at SS), rtl (random comparison, 561 differences, on a loaded machine)",-12.8 (sign-off),n/a,3.4,n/a,0 (router and deck),core 332.7 x 67.0,9057385,closure.rst
+lane_eco_12,rse_lane,"fourth ECO round on eco3 with every untouched wire kept and the detailed route tried again in the same session on DRT-1231 (scripts before commit 2c03501): the third try kept 3240 markers through 64 iterations; superseded",20.1 (ECO estimate),n/a,6.3 (ECO estimate),n/a,3240 (router),core 332.7 x 67.0,ed5d11e,closure.rst
+lane_eco_13,rse_lane,"the fourth round's repairs and register moves with every signal wire removed and all nets routed again (variant eco4f, ECO_KEEP_WIRES=0): detailed route to 0 markers",20.1 (ECO estimate),n/a,6.3 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,2c03501,closure.rst
+lane_slack_13,rse_lane,"signoff --only slack,electrical,clocks on eco4f: clocks pass; slack fails (-3.1 ps setup, 1 endpoint); electrical fails (53 pins over 0.32 ns at SS, worst 0.531 ns)",-3.1 (sign-off),n/a,6.2,n/a,n/a,core 332.7 x 67.0,2c03501,closure.rst
+lane_eco_14,rse_lane,"fourth ECO round (variant eco4, eco_round4.tcl): 16 far registers and 2 port registers moved to other leaves, 55 new or resized cells, 19,017 wires removed and 37,191 kept; detailed route to 0 markers on its third try (DRT-1231 twice, each answered by route_retry.tcl); 74 min",20.1 (ECO estimate; -10.0 before its repairs),n/a,6.3 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,2c03501,closure.rst
+lane_signoff_18,rse_lane,"full sign-off of eco4 with --record (51 min on 8 cores): SIGNOFF FAIL, 27 passed; failed electrical only (13 pins over 0.32 ns at SS, worst 0.445 ns); port skew 40.8/31.3/31.1 ps, clock slew 42.8 ps at TT, IR 0.45% VDD and 0.49% VSS, power 59.15 mW",10.4 (sign-off),0,9.1,n/a,0 (router and deck),core 332.7 x 67.0,2c03501,closure.rst
+lane_eco_15,rse_lane,"fifth ECO round (variant eco5): 1 port register moved, 94 nets changed, 13,656 wires removed and 42,599 kept; detailed route to 0 markers on its second try; 53 min",20.5 (ECO estimate),n/a,6.4 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,2c03501,closure.rst
+lane_signoff_19,rse_lane,"full sign-off of eco5 with --record (59 min on 8 cores, beside the sixth round and a CI run): SIGNOFF FAIL, 27 passed; failed electrical only (7 pins over 0.32 ns at SS, worst 0.361 ns on a repeater input); port skew 40.6/30.9/29.8 ps, clock slew 43.1 ps at TT, IR 0.45% VDD and 0.49% VSS, power 59.15 mW, mutants 29 of 30 and 19 of 20, coverage 100%",9.1 (sign-off),0,8.8,n/a,0 (router and deck),core 332.7 x 67.0,2c03501,closure.rst
+lane_checks_12,rse_lane,"own checks on eco5: SLVT 2.13% of 56,909 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.1 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,2c03501,closure.rst
+lane_eco_16,rse_lane,"sixth ECO round (variant eco6): 1 port register moved, 57 nets changed, 8,831 wires removed and 47,442 kept; detailed route to 0 markers on its second try; 42 min",20.3 (ECO estimate; 9.1 before its repairs),n/a,5.8 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,f29c94c,closure.rst
+lane_signoff_20,rse_lane,"full sign-off of eco6 with --record (45 min on 8 cores, beside a CI run): SIGNOFF FAIL, 26 passed; failed electrical (7 pins over 0.32 ns at SS, worst 0.359 ns on a repeater input) and rtl (random comparison, 561 differences from cycle 0, as in lane_signoff_17); port skew 42.5/32.8/29.3 ps, clock slew 43.7 ps at TT, IR 0.45% VDD and 0.49% VSS, power 59.15 mW",19.6 (sign-off),0,9.4,n/a,0 (router and deck),core 332.7 x 67.0,f29c94c,closure.rst
+lane_checks_13,rse_lane,"own checks on eco6: SLVT 2.13% of 56,918 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.7 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,f29c94c,closure.rst

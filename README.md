@@ -39,11 +39,12 @@ The table gives each target with the figure measured on the latest layouts
 and the run that measured it. Figures that rest on the typical-only SRAM
 views are estimates.
 
-The lane rows are of the lane built with the flow of commit 86faa86: its
-register tree on its loads and its ECO in three rounds (`lane_route_5`, its
-rounds `lane_eco_6`, `lane_eco_8` and `lane_eco_9`; `runs/closure.rst`,
-section 20). It was judged in full in `lane_signoff_15`, which reads SIGNOFF
-PASS.
+The lane rows are of the lane rebuilt on the ring link mend
+(`lane_route_6`) with its ECO in six rounds, the last of them `lane_eco_16`
+(variant `eco6`, flow of commit f29c94c; `runs/closure.rst`, sections 23 and
+24), judged in full in `lane_signoff_20`, which reads SIGNOFF FAIL on 7
+slew pins and the rtl check's random comparison. The lane before the mend (flow of commit 86faa86, `lane_signoff_15`)
+read SIGNOFF PASS.
 
 The top rows are of the top built on the lane before it (`lane_eco_5`): the
 top of `top_route_6` with its ECO in five rounds (`top_eco_6` to
@@ -57,26 +58,26 @@ differ, the rows give both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_15` bench |
-| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_15` bench |
-| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,660, top 25,138 (sign-off's counts) | `lane_signoff_15`, `top_signoff_9` |
-| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_15`, `top_signoff_9` |
-| Routing | no violation | 0 router and deck markers at both levels, also on the signed-off lane | `lane_signoff_15`, `top_signoff_9`, `top_signoff_11` routing and drc |
-| Lane slack at every corner | 0 ps | setup +20.2 ps (SS), hold +9.2 ps (FF) (estimate) | `lane_signoff_15` |
+| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_20` bench |
+| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_20` bench |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,406, top 25,138 (sign-off's counts) | `lane_signoff_20`, `top_signoff_9` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_20`, `top_signoff_9` |
+| Routing | no violation | 0 router and deck markers at both levels, also on the mended lane | `lane_signoff_20`, `top_signoff_9`, `top_signoff_11` routing and drc |
+| Lane slack at every corner | 0 ps | setup +19.6 ps (SS), hold +9.4 ps (FF) (estimate) | `lane_signoff_20` |
 | Top slack at every corner | 0 ps | setup +11.1 ps (SS, output `scan_out[14]`; registers +21.6 ps), hold +1.7 ps at FF (+1.65 ps in shift) (estimate); on the signed-off lane setup -32.7 ps (SS, output `scan_out[12]` from lane 0; registers pass), hold +1.7 ps (estimate) | `top_signoff_9`, `top_slack_12` |
-| Lane slew | 0.32 ns | no pin over | `lane_signoff_15` electrical |
+| Lane slew | 0.32 ns | missed: 7 pins over at SS (worst 0.359 ns), none at TT and FF | `lane_signoff_20` electrical |
 | Top slew | 0.32 ns | no pin over, also on the signed-off lane | `top_signoff_9`, `top_slack_12` electrical |
-| Lane static IR drop | 0.6% (the lane's share) | 0.48% on VDD and on VSS | `lane_signoff_15` ir |
+| Lane static IR drop | 0.6% (the lane's share) | 0.45% on VDD, 0.49% on VSS | `lane_signoff_20` ir |
 | Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 19.5 |
-| Clock slew at TT | 60 ps | lane 46.99 ps (59.3 ps before the tree on its loads, `lane_signoff_8`); top 41.7 ps | `lane_signoff_15`, `top_signoff_9` |
-| Port skew | 45.5 ps | lane 42.5 ps at SS, 42.0 ps at TT, 43.7 ps at FF (43.4, 50.0 and 55.4 ps before the tree on its loads, `lane_signoff_8`); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_signoff_15`, `top_signoff_9` |
-| Mean port-register arrival at SS | budget in specification 5.4 | lane 368.6 ps from its clock pin (420 ps budgeted), top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_15`, `make handoff` on `top_eco_10` |
+| Clock slew at TT | 60 ps | lane 43.7 ps (70.4 ps on the third ECO round, `lane_signoff_17`); top 41.7 ps | `lane_signoff_20`, `top_signoff_9` |
+| Port skew | 45.5 ps | lane 42.5 ps at SS, 32.8 ps at TT, 29.3 ps at FF (48.0 ps at SS on the third ECO round, `lane_signoff_17`); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_signoff_20`, `top_signoff_9` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 368.7 ps from its clock pin (420 ps budgeted), top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_20`, `make handoff` on `top_eco_10` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_15`, `top_mutants_m20`, `top_signoff_9` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_15`, `top_signoff_9` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_20`, `top_mutants_m20`, `top_signoff_9` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_20`, `top_signoff_9` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
-| SLVT share | at most 28% of cells | lane 2.09% of 56,844 cells on the rebuilt lane; top not measured on a final layout (16.9% at placement, `top_place_4`) | `make check-vt-lane` on `lane_eco_11`'s eco3 |
-| Power at TT on the workload | none | lane 59.11 mW, block 274.1 mW (four lanes of `lane_eco_5` at 59.26 mW and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_15`, `top_signoff_9` power |
+| SLVT share | at most 28% of cells | lane 2.13% of 56,918 cells; top not measured on a final layout (16.9% at placement, `top_place_4`) | `make check-vt-lane` on `lane_eco_16`'s eco6 (`lane_checks_13`) |
+| Power at TT on the workload | none | lane 59.15 mW (`lane_signoff_20`), block 274.1 mW (four lanes of `lane_eco_5` at 59.26 mW and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_15`, `top_signoff_9` power |
 
 ## Status
 
@@ -86,20 +87,35 @@ The block is not signed off.
   DEC and the egress and credit ports follow the link state of their own
   cycle, and the egress credit count saturates at 16. Its scan outputs now
   have a function-mode budget of 500 ps, derived from the top's route to the
-  south-edge ports (C17). The rebuilt lane (`lane_route_6`, ECO rounds
-  `lane_eco_11`, `runs/closure.rst`, section 23) routed to 0 markers. On its
-  final layout the own scan, layout, netlist reset and SLVT checks pass
-  (SLVT 2.09% of 56,844 cells), and the clock slew check fails at TT (70.4 ps
-  on 2 sinks against 60 ps). It has not been judged by sign-off, and the top
-  has not been built on it. The rows below are of the earlier lane and top,
-  built on the RTL before the mend.
-- The ring link mend is checked only by the twelve earlier bench runs, which
-  pass on it. Directed tests of the four link cases are not in the bench,
-  since they read lane ports inside the block and would raise the bench list
-  above sign-off's limit of 12 runs.
+  south-edge ports (C17). Sign-off of its third ECO round (`lane_signoff_17`)
+  failed on slew, slack and clocks, since every round routed all signal nets
+  again and each new route brought new misses, and the tree builder had left
+  registers far from their leaf buffers. Since commit 2c03501 the later
+  rounds keep every wire that their repairs do not touch, move such
+  registers and late port registers to other leaves of their tree, and
+  route a pin without an access point again (`runs/closure.rst`, section
+  24). The sixth round (variant `eco6`) reads SIGNOFF FAIL in
+  `lane_signoff_20`, with 26 checks passed: slack, clocks, IR drop, equiv,
+  gate simulation, mutants and coverage pass. The rtl check's random
+  comparison failed there (561 differences from cycle 0, as in
+  `lane_signoff_8` and `lane_signoff_17`, on a loaded machine) and passed on
+  the fourth and fifth rounds, whose netlists it proved alike. 7 pins in the ingress are over the slew
+  limit at SS (worst 0.359 ns against 0.32 ns; 47 on the third round). The
+  worst two are inputs of repeaters that the ECO's own net split placed on
+  two-load nets; the split is to be mended in a further round. The own
+  scan, layout, clock slew (43.7 ps at TT), netlist reset and SLVT (2.13% of
+  56,918 cells) checks pass on the same layout.
+- The ring link mend is checked in the bench at the block's ports alone:
+  four of the twelve runs (`park`, `release`, `fillstop`, `fillrace`) each
+  end with one link case, and every run checks in every cycle that
+  `ring_out_valid` and `ring_in_credit` are 1 only while their link is up.
+  Each case fails on the RTL before the mend and passes on it
+  (`runs/closure.rst`, section 24.6).
+- The top has not been built on the mended lane. The top rows below are of
+  the earlier top, on the lane built before the mend.
 
-- **`rse_lane` is signed off: SIGNOFF PASS in `lane_signoff_15`**, with 28
-  checks passed and no pending row (setup +20.2 ps at SS, hold +9.2 ps at
+- The lane built before the mend read **SIGNOFF PASS in `lane_signoff_15`**,
+  with 28 checks passed and no pending row (setup +20.2 ps at SS, hold +9.2 ps at
   FF, port skew 43.7 ps at FF, clock slew 46.99 ps at TT). The lane's own
   scan, layout, clock slew and netlist reset checks pass on the same layout
   (`runs/closure.rst`, section 20.7).
@@ -206,7 +222,9 @@ built from an empty build folder equals, netlist and DEF, the lane that
 `lane_signoff_15` signed off, and the top's build, both levels' sign-off in
 that run, the own checks and the hand-off had not finished at this commit.
 
-- Signed off: `rse_lane` (SIGNOFF PASS, `lane_signoff_15`).
+- Signed off: neither level. `rse_lane` read SIGNOFF PASS in
+  `lane_signoff_15` before the ring link mend; the mended lane misses on 7
+  slew pins (`lane_signoff_20`).
 - Not signed off: `rse_top`. On the signed-off lane it misses setup on four
   of lane 0's scan outputs (-32.7 ps, `top_slack_12`; `top_signoff_11` reads
   SIGNOFF FAIL), so the release run has not built its top yet.
@@ -241,7 +259,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make formal` | the proofs of the staging fill queue (SymbiYosys) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
 | `make lane-final`, `make top-final` | each level to GDS |
-| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs three rounds, each keeping its routed wires and routing only the touched nets again, the later ones on the routed round before them (the signed-off lane is variant `eco3`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
+| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs six rounds, each on the routed round before it: the first three keep the clock wires and route every signal net again, the last three keep every wire that their repairs do not touch, move far and late registers to other leaves, and route again after a pin without an access point (the final lane is variant `eco6`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
 | `make check-rc LEVEL=lane WORK=...` | the global-route estimate of every net against sign-off's extraction, and the fit of the layer RC (`FIT=1`) |
 | `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
 | `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
