@@ -122,3 +122,4 @@ lane_checks_12,rse_lane,"own checks on eco5: SLVT 2.13% of 56,909 cells, layout 
 lane_eco_16,rse_lane,"sixth ECO round (variant eco6): 1 port register moved, 57 nets changed, 8,831 wires removed and 47,442 kept; detailed route to 0 markers on its second try; 42 min",20.3 (ECO estimate; 9.1 before its repairs),n/a,5.8 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,f29c94c,closure.rst
 lane_signoff_20,rse_lane,"full sign-off of eco6 with --record (45 min on 8 cores, beside a CI run): SIGNOFF FAIL, 26 passed; failed electrical (7 pins over 0.32 ns at SS, worst 0.359 ns on a repeater input) and rtl (random comparison, 561 differences from cycle 0, as in lane_signoff_17); port skew 42.5/32.8/29.3 ps, clock slew 43.7 ps at TT, IR 0.45% VDD and 0.49% VSS, power 59.15 mW",19.6 (sign-off),0,9.4,n/a,0 (router and deck),core 332.7 x 67.0,f29c94c,closure.rst
 lane_checks_13,rse_lane,"own checks on eco6: SLVT 2.13% of 56,918 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.7 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,f29c94c,closure.rst
+lane_rtl_3,rse_lane,"signoff --only rtl on eco6, on an idle machine: rtl passes 7 of 7 in 160 s (34,948 compare points, 6 on random cycles)",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,66872b4,closure.rst

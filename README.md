@@ -99,7 +99,7 @@ The block is not signed off.
   gate simulation, mutants and coverage pass. The rtl check's random
   comparison failed there (561 differences from cycle 0, as in
   `lane_signoff_8` and `lane_signoff_17`, on a loaded machine) and passed on
-  the fourth and fifth rounds, whose netlists it proved alike. 7 pins in the ingress are over the slew
+  the fourth and fifth rounds and alone on the sixth (`lane_rtl_3`). 7 pins in the ingress are over the slew
   limit at SS (worst 0.359 ns against 0.32 ns; 47 on the third round). The
   worst two are inputs of repeaters that the ECO's own net split placed on
   two-load nets; the split is to be mended in a further round. The own
