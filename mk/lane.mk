@@ -150,9 +150,12 @@ endef
 # point by routing again (route_retry.tcl). A fifth round (variant
 # eco5) does the same on the fourth, whose extraction still had 13 pins
 # over the slew limit at SS (lane_signoff_18), and a sixth (variant
-# eco6, the signed-off lane) on the fifth, which had 7 (lane_signoff_19).
+# eco6) on the fifth, which had 7 (lane_signoff_19). A seventh (variant
+# eco7, the signed-off lane) runs eco_round7.tcl on the sixth, whose 7
+# pins over the limit were all on weak registers driving long nets
+# (lane_signoff_20).
 LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
-LANE_FINAL_VARIANT := eco6
+LANE_FINAL_VARIANT := eco7
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
@@ -188,6 +191,20 @@ define lane_eco_keep
 	  --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1) \
 	       LANE_ECO_FROM=$(2) LANE_ECO_TO=$(3) LANE_ECO_KEEP=1
+endef
+
+# As lane_eco_keep, with $(4) the round's own script, which runs
+# eco_round4.tcl
+define lane_eco_script
+	@mkdir -p $(call LANE_ECO_RESULTS,$(1),$(3))
+	$(LANE_STAGE) $(LANE_BUILD)/$(1)/$(3).stamp \
+	  $(call LANE_FILES,$(call LANE_ECO_RESULTS,$(1),$(2))/6_final.odb $(call LANE_ECO_RESULTS,$(1),$(2))/6_final.sdc) \
+	  $(call LANE_FILES,flow/common/eco.tcl flow/common/eco_round2.tcl flow/common/eco_round4.tcl flow/common/$(4)) \
+	  $(call LANE_FILES,flow/common/route_retry.tcl flow/common/extract.tcl flow/rse_lane/func.sdc) \
+	  $(call LANE_SETTINGS,design corners routing,finishing) \
+	  --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.gds \
+	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-eco-run LANE_ECO_WORK=$(1) \
+	       LANE_ECO_FROM=$(2) LANE_ECO_TO=$(3) LANE_ECO_KEEP=1 LANE_ECO_TCL=flow/common/$(4)
 endef
 
 LANE_PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -235,13 +252,15 @@ lane-eco: lane-final
 	$(call lane_eco_round,$(LANE_WORK),eco2,eco3)
 	$(call lane_eco_keep,$(LANE_WORK),eco3,eco4)
 	$(call lane_eco_keep,$(LANE_WORK),eco4,eco5)
-	$(call lane_eco_keep,$(LANE_WORK),eco5,$(LANE_FINAL_VARIANT))
+	$(call lane_eco_keep,$(LANE_WORK),eco5,eco6)
+	$(call lane_eco_script,$(LANE_WORK),eco6,$(LANE_FINAL_VARIANT),eco_round7.tcl)
 
 .PHONY: lane-eco-run
 # LANE_ECO_FROM names the variant read (base unless given) and
 # LANE_ECO_TO the variant written (eco unless given). A round on a
 # routed round runs eco_round2.tcl, and one with LANE_ECO_KEEP=1
-# eco_round4.tcl, whose detailed route runs route_retry.tcl.
+# eco_round4.tcl (or LANE_ECO_TCL), whose detailed route runs
+# route_retry.tcl.
 LANE_ECO_FROM ?= base
 LANE_ECO_TO   ?= eco
 LANE_ECO_KEEP ?=
