@@ -95,9 +95,68 @@ proc eco7_split_near {} {
   utl::info FLW 953 "ECO seventh round: $split weak drivers of long nets buffered"
 }
 
+# ---- wires of large nets beside the repairs ---------------------------
+# The fourth round's script also removes the wires of every net of a cell
+# within 2 um of a changed net's pins. The first run of this round
+# (lane_signoff_21) thereby routed again two ingress mux select nets of
+# 31 and 26 loads that its repairs had not touched; their wires grew
+# from 104 and 82 um to 181 and 153 um, and 46 of their load pins came
+# out at up to 0.586 ns of slew at SS. A net of more than eco7_keep_pins
+# pins keeps its wire here unless its own pins changed or one of its
+# cells is new, resized or moved. A pin left without an access point
+# beside such a wire is answered by route_retry.tcl.
+set eco7_keep_pins 8
+set eco7_big_kept 0
+
+proc eco7_net_changed {net} {
+  set name [$net getName]
+  if {![dict exists $::eco4_pins $name] || [dict get $::eco4_pins $name] ne [eco4_net_pins $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set key [$inst getName]
+    if {![dict exists $::placed $key]} {
+      return 1
+    }
+    lassign [dict get $::placed $key] old_footprint old_orient x y
+    lassign [$inst getLocation] new_x new_y
+    if {$old_footprint ne [footprint [$inst getMaster]] || $old_orient ne [$inst getOrient]
+        || $x != $new_x || $y != $new_y} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco7_keep_large_wires {} {
+  rename odb::dbWire_destroy odb::eco7_dbWire_destroy
+  proc odb::dbWire_destroy {wire} {
+    if {$::eco4_ripping} {
+      set net [$wire getNet]
+      if {[dict exists $::eco4_dirty [$net getName]]
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > $::eco7_keep_pins
+          && ![eco7_net_changed $net]} {
+        incr ::eco7_big_kept
+        incr ::eco4_kept
+        return
+      }
+    }
+    odb::eco7_dbWire_destroy $wire
+  }
+  rename global_route eco7_global_route
+  proc global_route {args} {
+    if {$::eco4_ripping && "-end_incremental" in $args} {
+      utl::info FLW 954 "ECO seventh round: $::eco7_big_kept wires of nets over $::eco7_keep_pins pins kept beside the repairs"
+    }
+    eco7_global_route {*}$args
+  }
+}
+
 # eco_round2.tcl defines its split when it is sourced, after this file
 # wraps repair_design; the first call of this wrapper, which comes
 # before any split, puts the buffer at the driver ahead of that split.
+# The wire removal of the fourth round's script is wrapped then too.
 rename repair_design eco7_repair_design
 proc repair_design {args} {
   if {!$::eco7_wrapped} {
@@ -106,6 +165,9 @@ proc repair_design {args} {
     proc eco_round2_split_slow_nets {} {
       eco7_split_near
       eco7_split_far
+    }
+    if {![info exists ::env(ECO_KEEP_WIRES)] || $::env(ECO_KEEP_WIRES)} {
+      eco7_keep_large_wires
     }
   }
   eco7_repair_design {*}$args
