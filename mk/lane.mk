@@ -151,11 +151,13 @@ endef
 # eco5) does the same on the fourth, whose extraction still had 13 pins
 # over the slew limit at SS (lane_signoff_18), and a sixth (variant
 # eco6) on the fifth, which had 7 (lane_signoff_19). A seventh (variant
-# eco7, the signed-off lane) runs eco_round7.tcl on the sixth, whose 7
-# pins over the limit were all on weak registers driving long nets
-# (lane_signoff_20).
+# eco7) runs eco_round7.tcl on the sixth, whose 7 pins over the limit
+# were all on weak registers driving long nets (lane_signoff_20), and an
+# eighth (variant eco8, the lane's last round) runs it on the seventh,
+# whose route left 46 load pins of two ingress select nets over the
+# limit (lane_signoff_22).
 LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
-LANE_FINAL_VARIANT := eco7
+LANE_FINAL_VARIANT := eco8
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
@@ -253,7 +255,8 @@ lane-eco: lane-final
 	$(call lane_eco_keep,$(LANE_WORK),eco3,eco4)
 	$(call lane_eco_keep,$(LANE_WORK),eco4,eco5)
 	$(call lane_eco_keep,$(LANE_WORK),eco5,eco6)
-	$(call lane_eco_script,$(LANE_WORK),eco6,$(LANE_FINAL_VARIANT),eco_round7.tcl)
+	$(call lane_eco_script,$(LANE_WORK),eco6,eco7,eco_round7.tcl)
+	$(call lane_eco_script,$(LANE_WORK),eco7,$(LANE_FINAL_VARIANT),eco_round7.tcl)
 
 .PHONY: lane-eco-run
 # LANE_ECO_FROM names the variant read (base unless given) and
