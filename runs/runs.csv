@@ -123,3 +123,9 @@ lane_eco_16,rse_lane,"sixth ECO round (variant eco6): 1 port register moved, 57 
 lane_signoff_20,rse_lane,"full sign-off of eco6 with --record (45 min on 8 cores, beside a CI run): SIGNOFF FAIL, 26 passed; failed electrical (7 pins over 0.32 ns at SS, worst 0.359 ns on a repeater input) and rtl (random comparison, 561 differences from cycle 0, as in lane_signoff_17); port skew 42.5/32.8/29.3 ps, clock slew 43.7 ps at TT, IR 0.45% VDD and 0.49% VSS, power 59.15 mW",19.6 (sign-off),0,9.4,n/a,0 (router and deck),core 332.7 x 67.0,f29c94c,closure.rst
 lane_checks_13,rse_lane,"own checks on eco6: SLVT 2.13% of 56,918 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.7 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,f29c94c,closure.rst
 lane_rtl_3,rse_lane,"signoff --only rtl on eco6, on an idle machine: rtl passes 7 of 7 in 160 s (34,948 compare points, 6 on random cycles)",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,66872b4,closure.rst
+lane_eco_17,rse_lane,"seventh ECO round, first run (variant eco7, commit a456e3e): 15 weak registers of long nets buffered at the driver, 131 nets changed, 7,805 wires removed and 48,477 kept; detailed route to 0 markers on its second try; 24 min; superseded by lane_eco_18",20.3 (ECO estimate; 19.6 before its repairs),n/a,5.3 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,a456e3e,closure.rst
+lane_signoff_21,rse_lane,"full sign-off of lane_eco_17 with --record (42 min on 8 cores, beside the top's flow): SIGNOFF FAIL, 27 passed; failed electrical only: the sixth round's 7 pins pass, 46 load pins of two rerouted ingress select nets over 0.32 ns at SS (worst 0.586 ns)",20.3 (sign-off),0,8.25,n/a,0 (router and deck),core 332.7 x 67.0,a456e3e,closure.rst
+lane_eco_18,rse_lane,"seventh ECO round again (variant eco7, commit 8d755ab): nets over 8 pins keep their wires beside the repairs (613 kept), 7,192 wires removed and 49,090 kept; detailed route to 0 markers on its sixth try (5 DRT-1231 answers); 54 min",20.3 (ECO estimate; 19.6 before its repairs),n/a,5.3 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,8d755ab,closure.rst
+lane_signoff_22,rse_lane,"full sign-off of lane_eco_18 with --record (48 min on 8 cores, beside the eighth round and a CI run): SIGNOFF FAIL, 26 passed; failed electrical (46 load pins of two rerouted ingress select nets over 0.32 ns at SS, worst 0.557 ns; the sixth round's 7 pins pass) and rtl (random comparison, 561 differences from cycle 0, as in lane_signoff_20); clocks, IR, power 59.15 mW, mutants, coverage, gatesim, drc, lvs and routing pass",20.2 (sign-off),0,8.2,n/a,0 (router and deck),core 332.7 x 67.0,8d755ab,closure.rst
+lane_eco_19,rse_lane,"eighth ECO round (variant eco8, commit c69962d, the round make lane-eco ends on): on the seventh's extraction (46 slew violations), repair_design inserted 2 buffers and left 22 in its estimate, the split found no violator in its report; 4 weak drivers buffered, 58 nets changed, 633 large-net wires kept beside the repairs, 7,256 wires removed and 49,042 kept; detailed route to 0 markers on its sixth and last try; 55 min",20.2 (ECO estimate; 20.2 before its repairs),n/a,5.8 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,c69962d,closure.rst
+lane_slack_14,rse_lane,"signoff --only electrical,slack -D variant=eco8 (3 min on 6 cores): slack passes; electrical fails on 22 pins over 0.32 ns at SS, all loads of u_ingress/net12200 behind its BUFx24 (worst 0.454 ns); the other select net's 24 pins pass",20.1 (sign-off),0,8.2,n/a,n/a,core 332.7 x 67.0,c69962d,closure.rst

@@ -43,7 +43,11 @@ The lane rows are of the lane rebuilt on the ring link mend
 (`lane_route_6`) with its ECO in six rounds, the last of them `lane_eco_16`
 (variant `eco6`, flow of commit f29c94c; `runs/closure.rst`, sections 23 and
 24), judged in full in `lane_signoff_20`, which reads SIGNOFF FAIL on 7
-slew pins and the rtl check's random comparison. The lane before the mend (flow of commit 86faa86, `lane_signoff_15`)
+slew pins and the rtl check's random comparison. Of the lane's rounds it
+has the fewest misses: the seventh (`lane_signoff_22`, flow of commit
+8d755ab) reads 46 slew pins, and the eighth, on which `make lane-eco` now
+ends, 22 in sign-off's electrical check alone (`lane_slack_14`); it has not
+been judged in full (section 24.8). The lane before the mend (flow of commit 86faa86, `lane_signoff_15`)
 read SIGNOFF PASS.
 
 The top rows are of the top built on the lane before it (`lane_eco_5`): the
@@ -100,11 +104,20 @@ The block is not signed off.
   comparison failed there (561 differences from cycle 0, as in
   `lane_signoff_8` and `lane_signoff_17`, on a loaded machine) and passed on
   the fourth and fifth rounds and alone on the sixth (`lane_rtl_3`). 7 pins in the ingress are over the slew
-  limit at SS (worst 0.359 ns against 0.32 ns; 47 on the third round). The
-  worst two are inputs of repeaters that the ECO's own net split placed on
-  two-load nets; the split is to be mended in a further round. The own
+  limit at SS (worst 0.359 ns against 0.32 ns; 47 on the third round). The own
   scan, layout, clock slew (43.7 ps at TT), netlist reset and SLVT (2.13% of
   56,918 cells) checks pass on the same layout.
+- The seventh round (commits a456e3e and 8d755ab) buffers weak registers
+  of long nets at their driver, and the sixth round's 7 pins pass in
+  `lane_signoff_22`; but the legalizer moved a load cell of two ingress
+  select nets of 31 and 26 loads beside the new buffers, so both were
+  routed again at nearly twice their length, and 46 of their load pins
+  read up to 0.557 ns at SS. Slack (+20.2 ps at SS, +8.2 ps at FF), clocks,
+  IR drop, equiv, gate simulation, mutants and coverage pass there; the rtl
+  check's random comparison failed again beside a CI run. The eighth round (variant `eco8`, on
+  which `make lane-eco` ends) leaves 22 of them, on the 26-load net, at up
+  to 0.454 ns, with slack passing (`lane_slack_14`, electrical and slack
+  only); it was not judged in full (`runs/closure.rst`, section 24.8).
 - The ring link mend is checked in the bench at the block's ports alone:
   four of the twelve runs (`park`, `release`, `fillstop`, `fillrace`) each
   end with one link case, and every run checks in every cycle that
@@ -259,7 +272,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make formal` | the proofs of the staging fill queue (SymbiYosys) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
 | `make lane-final`, `make top-final` | each level to GDS |
-| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs six rounds, each on the routed round before it: the first three keep the clock wires and route every signal net again, the last three keep every wire that their repairs do not touch, move far and late registers to other leaves, and route again after a pin without an access point (the final lane is variant `eco6`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
+| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs eight rounds, each on the routed round before it: the first three keep the clock wires and route every signal net again, the last five keep every wire that their repairs do not touch, move far and late registers to other leaves, and route again after a pin without an access point, and the last two also buffer weak registers of long nets at the driver and keep the wires of large untouched nets (the flow ends on variant `eco8`; the judged layout with the fewest misses is `eco6`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
 | `make check-rc LEVEL=lane WORK=...` | the global-route estimate of every net against sign-off's extraction, and the fit of the layer RC (`FIT=1`) |
 | `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
 | `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
