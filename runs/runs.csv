@@ -129,3 +129,4 @@ lane_eco_18,rse_lane,"seventh ECO round again (variant eco7, commit 8d755ab): ne
 lane_signoff_22,rse_lane,"full sign-off of lane_eco_18 with --record (48 min on 8 cores, beside the eighth round and a CI run): SIGNOFF FAIL, 26 passed; failed electrical (46 load pins of two rerouted ingress select nets over 0.32 ns at SS, worst 0.557 ns; the sixth round's 7 pins pass) and rtl (random comparison, 561 differences from cycle 0, as in lane_signoff_20); clocks, IR, power 59.15 mW, mutants, coverage, gatesim, drc, lvs and routing pass",20.2 (sign-off),0,8.2,n/a,0 (router and deck),core 332.7 x 67.0,8d755ab,closure.rst
 lane_eco_19,rse_lane,"eighth ECO round (variant eco8, commit c69962d, the round make lane-eco ends on): on the seventh's extraction (46 slew violations), repair_design inserted 2 buffers and left 22 in its estimate, the split found no violator in its report; 4 weak drivers buffered, 58 nets changed, 633 large-net wires kept beside the repairs, 7,256 wires removed and 49,042 kept; detailed route to 0 markers on its sixth and last try; 55 min",20.2 (ECO estimate; 20.2 before its repairs),n/a,5.8 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,c69962d,closure.rst
 lane_slack_14,rse_lane,"signoff --only electrical,slack -D variant=eco8 (3 min on 6 cores): slack passes; electrical fails on 22 pins over 0.32 ns at SS, all loads of u_ingress/net12200 behind its BUFx24 (worst 0.454 ns); the other select net's 24 pins pass",20.1 (sign-off),0,8.2,n/a,n/a,core 332.7 x 67.0,c69962d,closure.rst
+lane_checks_14,rse_lane,"own checks on eco8: SLVT 2.13% of 56,941 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.4 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,e1dad67,closure.rst
