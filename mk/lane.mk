@@ -153,11 +153,13 @@ endef
 # eco6) on the fifth, which had 7 (lane_signoff_19). A seventh (variant
 # eco7) runs eco_round7.tcl on the sixth, whose 7 pins over the limit
 # were all on weak registers driving long nets (lane_signoff_20), and an
-# eighth (variant eco8, the lane's last round) runs it on the seventh,
-# whose route left 46 load pins of two ingress select nets over the
-# limit (lane_signoff_22).
+# eighth (variant eco8) runs it on the seventh, whose route left 46 load
+# pins of two ingress select nets over the limit (lane_signoff_22). A
+# ninth (variant eco9, the lane's last round) runs eco_round9.tcl on the
+# eighth, whose 22 pins over the limit were all far loads of one select
+# net (lane_slack_14).
 LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
-LANE_FINAL_VARIANT := eco8
+LANE_FINAL_VARIANT := eco9
 
 define lane_eco
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1))
@@ -196,12 +198,13 @@ define lane_eco_keep
 endef
 
 # As lane_eco_keep, with $(4) the round's own script, which runs
-# eco_round4.tcl
+# eco_round4.tcl, and $(5) the scripts between them, if any
 define lane_eco_script
 	@mkdir -p $(call LANE_ECO_RESULTS,$(1),$(3))
 	$(LANE_STAGE) $(LANE_BUILD)/$(1)/$(3).stamp \
 	  $(call LANE_FILES,$(call LANE_ECO_RESULTS,$(1),$(2))/6_final.odb $(call LANE_ECO_RESULTS,$(1),$(2))/6_final.sdc) \
 	  $(call LANE_FILES,flow/common/eco.tcl flow/common/eco_round2.tcl flow/common/eco_round4.tcl flow/common/$(4)) \
+	  $(if $(5),$(call LANE_FILES,$(addprefix flow/common/,$(5)))) \
 	  $(call LANE_FILES,flow/common/route_retry.tcl flow/common/extract.tcl flow/rse_lane/func.sdc) \
 	  $(call LANE_SETTINGS,design corners routing,finishing) \
 	  --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.odb --out $(call LANE_ECO_RESULTS,$(1),$(3))/6_final.gds \
@@ -256,7 +259,8 @@ lane-eco: lane-final
 	$(call lane_eco_keep,$(LANE_WORK),eco4,eco5)
 	$(call lane_eco_keep,$(LANE_WORK),eco5,eco6)
 	$(call lane_eco_script,$(LANE_WORK),eco6,eco7,eco_round7.tcl)
-	$(call lane_eco_script,$(LANE_WORK),eco7,$(LANE_FINAL_VARIANT),eco_round7.tcl)
+	$(call lane_eco_script,$(LANE_WORK),eco7,eco8,eco_round7.tcl)
+	$(call lane_eco_script,$(LANE_WORK),eco8,$(LANE_FINAL_VARIANT),eco_round9.tcl,eco_round7.tcl)
 
 .PHONY: lane-eco-run
 # LANE_ECO_FROM names the variant read (base unless given) and

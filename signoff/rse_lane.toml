@@ -6,13 +6,13 @@ include = "signoff/rse_lane.limits.toml"
 design  = "designs/rse_lane.json"
 
 # ---- layout ------------------------------------------------------
-# The signed-off layout is the one after the ECO's eighth round (make
-# lane-eco), in the eco8 variant. A trial run in its own folder, or the
+# The signed-off layout is the one after the ECO's ninth round (make
+# lane-eco), in the eco9 variant. A trial run in its own folder, or the
 # layout before its ECO, is judged with -D work=FOLDER or -D
-# variant=base (-D variant=eco to eco7 for the earlier rounds).
+# variant=base (-D variant=eco to eco8 for the earlier rounds).
 [vars]
 work    = "main"
-variant = "eco8"
+variant = "eco9"
 
 [files]
 synth = "build/rse_lane/$work/results/asap7/rse_lane/base/1_2_yosys.v"

@@ -11,7 +11,7 @@ patience = 3
 
 # ---- lane views --------------------------------------------------
 # The signed-off layouts of both levels are those after their ECOs
-# (make lane-eco, make top-eco): the lane's eighth round, eco8, and the
+# (make lane-eco, make top-eco): the lane's ninth round, eco9, and the
 # top's last round, eco4. CI points
 # lane_views at its own views with -D lane_views=..., a trial top in
 # its own folder is judged with -D work=FOLDER, and a top before its
@@ -20,7 +20,7 @@ patience = 3
 work       = "main"
 variant    = "eco4"
 lane_views = "build/rse_top/lane"
-lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/eco8/6_final.gds"
+lane_gds   = "build/rse_lane/main/results/asap7/rse_lane/eco9/6_final.gds"
 
 # ---- test logic --------------------------------------------------
 [[inserted]]
