@@ -54,7 +54,8 @@ TOP_LANE_SDC   := flow/rse_lane/flow.sdc
 TOP_LANE_SPEF  ?= $(if $(TOP_LANE_DB),$(TOP_LANE_DB:.odb=.spef))
 
 # The top's GDS merges the same lane round's layout. The flow reads it
-# from the environment, and each stage that writes a GDS hashes it.
+# from the environment, and the stage that writes a GDS (top_gds)
+# hashes it.
 export LANE_GDS := $(CURDIR)/build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(LANE_FINAL_VARIANT)/6_final.gds
 TOP_PRINT       = $(shell $(call TOP_ORFS,main,$(TOP_LANE_VIEWS)) print-$(1) | sed -n 's/^$(1): //p')
 
@@ -164,10 +165,20 @@ define top_finish
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/finish.stamp \
 	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/5_route.odb $(call TOP_RESULTS,$(1))/5_route.sdc) \
 	  $(call TOP_FILES,$(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib flow/rse_top/final_rc.tcl) \
-	  $(call TOP_FILES,$(LANE_GDS)) \
 	  $(call TOP_SETTINGS,design corners routing,finishing) \
-	  --out $(call TOP_RESULTS,$(1))/6_final.odb --out $(call TOP_RESULTS,$(1))/6_final.gds \
-	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) do-finish do-gds
+	  --out $(call TOP_RESULTS,$(1))/6_final.odb \
+	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) do-finish
+endef
+
+# The GDS of a variant, $(3), which merges the lane's (LANE_GDS). It is
+# a stage of its own, so that a lane round that leaves the lane's views
+# as they were changes the top's GDS alone.
+define top_gds
+	$(TOP_STAGE) $(TOP_BUILD)/$(1)/$(3)_gds.stamp \
+	  $(call TOP_FILES,$(TOP_BUILD)/$(1)/results/asap7/rse_top/$(3)/6_final.odb $(LANE_GDS)) \
+	  $(call TOP_SETTINGS,design,finishing) \
+	  --out $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(3)/6_final.gds \
+	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(3) do-gds
 endef
 
 # $(2) the saved stage; setup and hold at both corners
@@ -217,6 +228,7 @@ top-route: top-grt
 
 top-final: top-route
 	$(call top_finish,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_gds,$(TOP_WORK),$(TOP_LANE_VIEWS),base)
 
 top-timing:
 	$(call top_timing,$(TOP_WORK),$(or $(REPORT_STAGE),3_place))

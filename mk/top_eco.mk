@@ -5,8 +5,9 @@
 .PHONY: top-eco top-eco-run top-eco-round
 
 # The ECO reads a routed top with its extracted parasitics and leaves a
-# globally routed 5_1_grt.odb, whose detailed route, fill, final report
-# and GDS follow in the stock steps. The timer holds one mode at a time,
+# globally routed 5_1_grt.odb, whose detailed route, fill and final
+# report follow in the stock steps; the GDS of the last round merges the
+# lane's in a stage of its own (top_gds). The timer holds one mode at a time,
 # so eco.tcl runs one session a mode, each on the database of the one
 # before. The repair sessions run on 4 threads and the detailed route
 # and the steps after it on 12; each count is fixed, so that the runs
@@ -49,9 +50,9 @@ define top_eco
 	  $(call TOP_FILES,$(2)/rse_lane.lef $(2)/rse_lane_slow.lib $(2)/rse_lane_fast.lib) \
 	  $(call TOP_FILES,flow/rse_top/eco.tcl flow/common/extract.tcl flow/rse_top/func.sdc flow/rse_top/shift.sdc) \
 	  $(call TOP_FILES,flow/rse_top/fastroute.tcl flow/rse_top/detail_route.tcl flow/rse_top/final_rc.tcl) \
-	  $(if $(5),$(call TOP_FILES,flow/rse_top/eco_edits.tcl),$(call TOP_FILES,$(LANE_GDS))) \
+	  $(if $(5),$(call TOP_FILES,flow/rse_top/eco_edits.tcl)) \
 	  $(call TOP_SETTINGS,design corners routing finishing,detailed route) \
-	  --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.odb $(if $(5),,--out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.gds) \
+	  --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.odb \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-round \
 	       TOP_ECO_WORK=$(1) TOP_ECO_FROM=$(3) TOP_ECO_TO=$(4) $(if $(5),TOP_ECO_EDITS=1)
 endef
@@ -71,6 +72,7 @@ top-eco: top-final
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco,eco3e,1)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3e,eco3)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3,$(TOP_FINAL_VARIANT))
+	$(call top_gds,$(TOP_WORK),$(TOP_LANE_VIEWS),$(TOP_FINAL_VARIANT))
 
 TOP_ECO_IN    = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_FROM))
 TOP_ECO_OUT   = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_TO))
@@ -101,5 +103,5 @@ define top_eco_repair_round
 	$(call top_eco_session,func,$(TOP_ECO_IN)/6_final.odb,$(TOP_ECO_OUT)/6_eco_func.odb)
 	$(call top_eco_session,shift,$(TOP_ECO_OUT)/6_eco_func.odb,$(TOP_ECO_OUT)/$(TOP_ECO_SHIFT))
 	$(if $(TOP_ECO_CHECK),$(call top_eco_session,check,$(TOP_ECO_OUT)/6_eco_shift.odb,$(TOP_ECO_OUT)/5_1_grt.odb))
-	$(call TOP_ECO_ROUTE,$(TOP_ECO_TO)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call TOP_ECO_ROUTE,$(TOP_ECO_TO)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 endef
