@@ -130,3 +130,7 @@ lane_signoff_22,rse_lane,"full sign-off of lane_eco_18 with --record (48 min on 
 lane_eco_19,rse_lane,"eighth ECO round (variant eco8, commit c69962d, the round make lane-eco ends on): on the seventh's extraction (46 slew violations), repair_design inserted 2 buffers and left 22 in its estimate, the split found no violator in its report; 4 weak drivers buffered, 58 nets changed, 633 large-net wires kept beside the repairs, 7,256 wires removed and 49,042 kept; detailed route to 0 markers on its sixth and last try; 55 min",20.2 (ECO estimate; 20.2 before its repairs),n/a,5.8 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,c69962d,closure.rst
 lane_slack_14,rse_lane,"signoff --only electrical,slack -D variant=eco8 (3 min on 6 cores): slack passes; electrical fails on 22 pins over 0.32 ns at SS, all loads of u_ingress/net12200 behind its BUFx24 (worst 0.454 ns); the other select net's 24 pins pass",20.1 (sign-off),0,8.2,n/a,n/a,core 332.7 x 67.0,c69962d,closure.rst
 lane_checks_14,rse_lane,"own checks on eco8: SLVT 2.13% of 56,941 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.4 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,e1dad67,closure.rst
+lane_eco_20,rse_lane,"ninth ECO round (variant eco9, commit a733ea3, the round make lane-eco ends on): on the eighth's extraction (22 slew violations, all loads of u_ingress/net12200), the far-load split put its 22 loads over 160 ps behind two BUFx12 at their groups' centroids, both on free sites (0 cells moved by the legalizer); 7 nets changed, 204 large-net wires kept, 1,460 wires removed and 54,845 kept; detailed route to 0 markers; 26 min",20.1 (ECO estimate; 20.1 before its repairs),n/a,5.5 (ECO estimate),n/a,0 (router),core 332.7 x 67.0,a733ea3,closure.rst
+lane_slack_15,rse_lane,"signoff --only electrical,slack on eco9 (4 min on 4 cores): electrical 13/13 and slack 36/36 pass",20.1 (sign-off),0,7.9,n/a,n/a,core 332.7 x 67.0,a733ea3,closure.rst
+lane_signoff_23,rse_lane,"full sign-off of lane_eco_20 with --record (54 min on 6 cores, beside the top's flow): SIGNOFF PASS, 28 passed, no pending row; clock slew 43.5 ps at TT, port skew 42.1 ps at SS, IR 0.49% (VSS), power 59.15 mW, mutants 29/30 and 19/20, coverage 100% and 100%, rtl (random comparison included), drc, lvs and routing pass",20.1 (sign-off),0,7.9,n/a,0 (router and deck),core 332.7 x 67.0,a733ea3,closure.rst
+lane_checks_15,rse_lane,"own checks on eco9: SLVT 2.13% of 56,943 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.5 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,a733ea3,closure.rst

@@ -40,15 +40,9 @@ and the run that measured it. Figures that rest on the typical-only SRAM
 views are estimates.
 
 The lane rows are of the lane rebuilt on the ring link mend
-(`lane_route_6`) with its ECO in six rounds, the last of them `lane_eco_16`
-(variant `eco6`, flow of commit f29c94c; `runs/closure.rst`, sections 23 and
-24), judged in full in `lane_signoff_20`, which reads SIGNOFF FAIL on 7
-slew pins and the rtl check's random comparison. Of the lane's rounds it
-has the fewest misses: the seventh (`lane_signoff_22`, flow of commit
-8d755ab) reads 46 slew pins, and the eighth, on which `make lane-eco` now
-ends, 22 in sign-off's electrical check alone (`lane_slack_14`); it has not
-been judged in full (section 24.8). The lane before the mend (flow of commit 86faa86, `lane_signoff_15`)
-read SIGNOFF PASS.
+(`lane_route_6`) with its ECO in nine rounds, the last of them `lane_eco_20`
+(variant `eco9`, flow of commit a733ea3; `runs/closure.rst`, sections 23 and
+24), judged in full in `lane_signoff_23`, which reads **SIGNOFF PASS**.
 
 The top rows are of the top built on the lane before it (`lane_eco_5`): the
 top of `top_route_6` with its ECO in five rounds (`top_eco_6` to
@@ -62,62 +56,50 @@ differ, the rows give both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_20` bench |
-| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_20` bench |
-| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,406, top 25,138 (sign-off's counts) | `lane_signoff_20`, `top_signoff_9` |
-| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_20`, `top_signoff_9` |
-| Routing | no violation | 0 router and deck markers at both levels, also on the mended lane | `lane_signoff_20`, `top_signoff_9`, `top_signoff_11` routing and drc |
-| Lane slack at every corner | 0 ps | setup +19.6 ps (SS), hold +9.4 ps (FF) (estimate) | `lane_signoff_20` |
+| Lane throughput (`bench_lane_gbps_min`) | at least 281.6 Gb/s | 281.63 Gb/s | `lane_signoff_23` bench |
+| Staged reduce latency (`bench_reduce_latency_cycles`) | at most 11 cycles | 8 cycles | `lane_signoff_23` bench |
+| Synthesized cells | lane at most 50,000, top at most 32,000 | lane 48,406, top 25,138 (sign-off's counts) | `lane_signoff_23`, `top_signoff_9` |
+| Die area | lane at most 23,873 um2, top at most 122,618 um2 | 23,872 um2, 122,618 um2 | `lane_signoff_23`, `top_signoff_9` |
+| Routing | no violation | 0 router and deck markers at both levels, also on the mended lane | `lane_signoff_23`, `top_signoff_9`, `top_signoff_11` routing and drc |
+| Lane slack at every corner | 0 ps | setup +20.1 ps (SS), hold +7.9 ps (FF) (estimate) | `lane_signoff_23` |
 | Top slack at every corner | 0 ps | setup +11.1 ps (SS, output `scan_out[14]`; registers +21.6 ps), hold +1.7 ps at FF (+1.65 ps in shift) (estimate); on the signed-off lane setup -32.7 ps (SS, output `scan_out[12]` from lane 0; registers pass), hold +1.7 ps (estimate) | `top_signoff_9`, `top_slack_12` |
-| Lane slew | 0.32 ns | missed: 7 pins over at SS (worst 0.359 ns), none at TT and FF | `lane_signoff_20` electrical |
+| Lane slew | 0.32 ns | no pin over at any corner | `lane_signoff_23` electrical |
 | Top slew | 0.32 ns | no pin over, also on the signed-off lane | `top_signoff_9`, `top_slack_12` electrical |
-| Lane static IR drop | 0.6% (the lane's share) | 0.45% on VDD, 0.49% on VSS | `lane_signoff_20` ir |
+| Lane static IR drop | 0.6% (the lane's share) | 0.45% on VDD, 0.49% on VSS (estimate) | `lane_signoff_23` ir |
 | Combined IR drop at 1.25 times peak | 3% at every lane | 2.75% (u_lane0, VDD) (estimate) | `make check-ir-map` on the final layouts, `runs/closure.rst` section 19.5 |
-| Clock slew at TT | 60 ps | lane 43.7 ps (70.4 ps on the third ECO round, `lane_signoff_17`); top 41.7 ps | `lane_signoff_20`, `top_signoff_9` |
-| Port skew | 45.5 ps | lane 42.5 ps at SS, 32.8 ps at TT, 29.3 ps at FF (48.0 ps at SS on the third ECO round, `lane_signoff_17`); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_signoff_20`, `top_signoff_9` |
-| Mean port-register arrival at SS | budget in specification 5.4 | lane 368.7 ps from its clock pin (420 ps budgeted), top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_20`, `make handoff` on `top_eco_10` |
+| Clock slew at TT | 60 ps | lane 43.5 ps (70.4 ps on the third ECO round, `lane_signoff_17`); top 41.7 ps | `lane_signoff_23`, `top_signoff_9` |
+| Port skew | 45.5 ps | lane 42.1 ps at SS, 32.3 ps at TT, 29.8 ps at FF (48.0 ps at SS on the third ECO round, `lane_signoff_17`); top 40.5 ps at SS, 29.3 ps at TT, 23.1 ps at FF | `lane_signoff_23`, `top_signoff_9` |
+| Mean port-register arrival at SS | budget in specification 5.4 | lane 368.6 ps from its clock pin (420 ps budgeted), top 418.9 ps on `clk` and 417.5 ps on `clk_axi` from the clock pins | `lane_signoff_23`, `make handoff` on `top_eco_10` |
 | Scan chains | at most 700 flops | lane 17 of 659 to 660, top 10 of 409; 78 chains through the block shift 48,954 flops | `make check-scan-lane`, `make check-scan-top` on the final layouts |
-| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_20`, `top_mutants_m20`, `top_signoff_9` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_20`, `top_signoff_9` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_23`, `top_mutants_m20`, `top_signoff_9` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_23`, `top_signoff_9` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
-| SLVT share | at most 28% of cells | lane 2.13% of 56,918 cells; top not measured on a final layout (16.9% at placement, `top_place_4`) | `make check-vt-lane` on `lane_eco_16`'s eco6 (`lane_checks_13`) |
-| Power at TT on the workload | none | lane 59.15 mW (`lane_signoff_20`), block 274.1 mW (four lanes of `lane_eco_5` at 59.26 mW and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_15`, `top_signoff_9` power |
+| SLVT share | at most 28% of cells | lane 2.13% of 56,943 cells; top not measured on a final layout (16.9% at placement, `top_place_4`) | `make check-vt-lane` on `lane_eco_20`'s eco9 (`lane_checks_15`) |
+| Power at TT on the workload | none | lane 59.15 mW (`lane_signoff_23`), block 274.1 mW (four lanes of `lane_eco_5` at 59.26 mW and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_15`, `top_signoff_9` power |
 
 ## Status
 
 The block is not signed off.
 
-- **The lane has been built again on a mended ring link** (commit 2d1c16d):
-  DEC and the egress and credit ports follow the link state of their own
-  cycle, and the egress credit count saturates at 16. Its scan outputs now
-  have a function-mode budget of 500 ps, derived from the top's route to the
-  south-edge ports (C17). Sign-off of its third ECO round (`lane_signoff_17`)
-  failed on slew, slack and clocks, since every round routed all signal nets
-  again and each new route brought new misses, and the tree builder had left
-  registers far from their leaf buffers. Since commit 2c03501 the later
-  rounds keep every wire that their repairs do not touch, move such
-  registers and late port registers to other leaves of their tree, and
-  route a pin without an access point again (`runs/closure.rst`, section
-  24). The sixth round (variant `eco6`) reads SIGNOFF FAIL in
-  `lane_signoff_20`, with 26 checks passed: slack, clocks, IR drop, equiv,
-  gate simulation, mutants and coverage pass. The rtl check's random
-  comparison failed there (561 differences from cycle 0, as in
-  `lane_signoff_8` and `lane_signoff_17`, on a loaded machine) and passed on
-  the fourth and fifth rounds and alone on the sixth (`lane_rtl_3`). 7 pins in the ingress are over the slew
-  limit at SS (worst 0.359 ns against 0.32 ns; 47 on the third round). The own
-  scan, layout, clock slew (43.7 ps at TT), netlist reset and SLVT (2.13% of
-  56,918 cells) checks pass on the same layout.
-- The seventh round (commits a456e3e and 8d755ab) buffers weak registers
-  of long nets at their driver, and the sixth round's 7 pins pass in
-  `lane_signoff_22`; but the legalizer moved a load cell of two ingress
-  select nets of 31 and 26 loads beside the new buffers, so both were
-  routed again at nearly twice their length, and 46 of their load pins
-  read up to 0.557 ns at SS. Slack (+20.2 ps at SS, +8.2 ps at FF), clocks,
-  IR drop, equiv, gate simulation, mutants and coverage pass there; the rtl
-  check's random comparison failed again beside a CI run. The eighth round (variant `eco8`, on
-  which `make lane-eco` ends) leaves 22 of them, on the 26-load net, at up
-  to 0.454 ns, with slack passing (`lane_slack_14`, electrical and slack
-  only); it was not judged in full (`runs/closure.rst`, section 24.8).
+- **The lane, rebuilt on a mended ring link (commit 2d1c16d), reads
+  SIGNOFF PASS in `lane_signoff_23`**, with 28 checks passed and no pending
+  row: setup +20.1 ps at SS, hold +7.9 ps at FF, no pin over the slew limit,
+  clock slew 43.5 ps at TT, port skew 42.1 ps at SS. DEC and the egress and
+  credit ports follow the link state of their own cycle, and the egress
+  credit count saturates at 16. Its scan outputs have a function-mode
+  budget of 500 ps, derived from the top's route to the south-edge ports
+  (C17). The signed-off layout is the ninth ECO round (variant `eco9`):
+  the later rounds keep every wire that their repairs do not touch, move
+  far and late registers to other leaves of their tree, route a pin
+  without an access point again, buffer weak registers of long nets at the
+  driver, and put the far loads of a resistive net behind repeaters of
+  their own on free sites (`runs/closure.rst`, section 24). The own scan,
+  layout, clock slew (43.5 ps at TT), netlist reset and SLVT (2.13% of
+  56,943 cells) checks pass on the same layout (`lane_checks_15`). The rtl
+  check's random comparison passed there; it had failed in
+  `lane_signoff_8`, `lane_signoff_17`, `lane_signoff_20` and
+  `lane_signoff_22` (561 differences from cycle 0, each on a loaded
+  machine), so a failure under load stays a listed weakness.
 - The ring link mend is checked in the bench at the block's ports alone:
   four of the twelve runs (`park`, `release`, `fillstop`, `fillrace`) each
   end with one link case, and every run checks in every cycle that
@@ -235,9 +217,8 @@ built from an empty build folder equals, netlist and DEF, the lane that
 `lane_signoff_15` signed off, and the top's build, both levels' sign-off in
 that run, the own checks and the hand-off had not finished at this commit.
 
-- Signed off: neither level. `rse_lane` read SIGNOFF PASS in
-  `lane_signoff_15` before the ring link mend; the mended lane misses on 7
-  slew pins (`lane_signoff_20`).
+- Signed off: `rse_lane`, SIGNOFF PASS in `lane_signoff_23` on the
+  mended lane (and in `lane_signoff_15` before the mend).
 - Not signed off: `rse_top`. On the signed-off lane it misses setup on four
   of lane 0's scan outputs (-32.7 ps, `top_slack_12`; `top_signoff_11` reads
   SIGNOFF FAIL), so the release run has not built its top yet.
@@ -272,7 +253,7 @@ Verilog, SymbiYosys and Python 3. `make model` also needs the Debian package
 | `make formal` | the proofs of the staging fill queue (SymbiYosys) |
 | `make lane-place`, `make top-place` | each level through detailed placement, restarting from the last stage whose inputs changed |
 | `make lane-final`, `make top-final` | each level to GDS |
-| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs eight rounds, each on the routed round before it: the first three keep the clock wires and route every signal net again, the last five keep every wire that their repairs do not touch, move far and late registers to other leaves, and route again after a pin without an access point, and the last two also buffer weak registers of long nets at the driver and keep the wires of large untouched nets (the flow ends on variant `eco8`; the judged layout with the fewest misses is `eco6`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
+| `make lane-eco`, `make top-eco` | the ECO of each routed level: repair of slew, setup and hold on the extracted parasitics (the top's in both modes); the lane runs nine rounds, each on the routed round before it: the first three keep the clock wires and route every signal net again, the last six keep every wire that their repairs do not touch, move far and late registers to other leaves, and route again after a pin without an access point, the last three also buffer weak registers of long nets at the driver and keep the wires of large untouched nets, and the last one puts the far loads of a resistive net behind repeaters on free sites (the signed-off layout is variant `eco9`); the top runs two rounds, each keeping its clock wires, the first routing every signal net again and the second only the nets it changed, with repeaters on long output port nets, then an edit round (clock region stages and far clock sinks on the extracted clock wires, critical loads moved ahead of wide buffers) and two more repair rounds; the signed-off layout is variant `eco4` |
 | `make check-rc LEVEL=lane WORK=...` | the global-route estimate of every net against sign-off's extraction, and the fit of the layer RC (`FIT=1`) |
 | `make handoff` | the block's hand-off views in `build/handoff`: GDS, abstract LEF, one Liberty view a corner (each written in a session of its own), netlists, SPEF and stand-alone SDCs of both modes for each corner |
 | `make handoff-check` | reads each hand-off SDC in a plain timing session and compares its port-path slack with sign-off's |
