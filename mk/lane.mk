@@ -129,35 +129,22 @@ endef
 # The ECO reads the routed database of the base variant with its
 # extracted parasitics and leaves its globally routed 5_1_grt.odb in
 # the eco variant, whose detailed route, fill, final report and GDS
-# follow in the stock steps. Each round keeps the clock wires and
-# routes every signal net again. The repair runs on 3 threads and the
-# stock steps on 6, so that its runs repeat exactly.
-#
-# A second round (variant eco2) repairs the routed first round on its
-# own extraction, and a third (variant eco3) the
-# routed second round on its own. The first round times the nets it
-# reroutes from their global routes, and on the lane whose register
-# tree stands on its loads' centroids it read +13.3 ps of setup where
-# sign-off then read -7.6 ps on two input paths through its own new
-# hold buffers (lane_signoff_10).
-# The second round times the nets it changes from their placement, and
-# its new 41-load repeater net came out of routing with 0.35 ns of slew
-# at FF against 0.32 (lane_timing_12), which the third round repairs.
-#
-# A fourth round (variant eco4) repairs the routed third round on its
-# own extraction and keeps every wire that it does not touch
-# (eco_round4.tcl); its detailed route answers a pin without an access
-# point by routing again (route_retry.tcl). A fifth round (variant
-# eco5) does the same on the fourth, whose extraction still had 13 pins
-# over the slew limit at SS (lane_signoff_18), and a sixth (variant
-# eco6) on the fifth, which had 7 (lane_signoff_19). A seventh (variant
-# eco7) runs eco_round7.tcl on the sixth, whose 7 pins over the limit
-# were all on weak registers driving long nets (lane_signoff_20), and an
-# eighth (variant eco8) runs it on the seventh, whose route left 46 load
-# pins of two ingress select nets over the limit (lane_signoff_22). A
-# ninth (variant eco9, the lane's last round) runs eco_round9.tcl on the
-# eighth, whose 22 pins over the limit were all far loads of one select
-# net (lane_slack_14).
+# follow in the stock steps. The repair runs on 3 threads and the stock
+# steps on 6, so that its runs repeat exactly. Each later round repairs
+# the routed round before it on its own extraction:
+#   eco, eco2, eco3  keep the clock wires and route every signal net
+#                    again (eco.tcl, then eco_round2.tcl);
+#   eco4 to eco6     keep every wire that the repairs do not touch and
+#                    move far and late registers to other leaves
+#                    (eco_round4.tcl); a detailed route that stops on a
+#                    pin without an access point runs again
+#                    (route_retry.tcl);
+#   eco7, eco8       also buffer weak registers of long nets at the
+#                    driver and keep the wires of large untouched nets
+#                    (eco_round7.tcl);
+#   eco9             also puts the far loads of a resistive net behind
+#                    repeaters on free sites (eco_round9.tcl). It is the
+#                    lane's final layout.
 LANE_ECO_RESULTS   = $(LANE_BUILD)/$(1)/results/asap7/rse_lane/$(or $(2),eco)
 LANE_FINAL_VARIANT := eco9
 

@@ -7,14 +7,15 @@
 # A full run writes to the sign-off tool's own folder of each level,
 # where the top's check of its hardened lanes looks for the lane's
 # verdict. Each level is signed off after its ECO, which repairs the
-# routed database (the eco variant, which both configurations judge),
-# and the top is built on the lane's views after the lane's ECO. The
-# lane's sign-off runs beside the top's build, which needs only the
-# lane's layout, and the top's sign-off starts once both are done.
-# After the own checks come the reset simulation of the final
-# netlists and the hand-off with its check. Every step runs, each
-# step's start and end go to build/signoff/steps.log, and the target
-# fails if any step failed.
+# routed database (the last ECO variant, which both configurations
+# judge). Once the lane is routed, its ECO rounds run beside the top's
+# build to its routed base layout, which reads the views of the lane's
+# base layout; the top's ECO rounds then read the views of the lane's
+# last round, and the lane's sign-off runs beside them. The top's
+# sign-off starts once both are done. After the own checks come the
+# reset simulation of the final netlists and the hand-off with its
+# check. Every step runs, each step's start and end go to
+# build/signoff/steps.log, and the target fails if any step failed.
 SIGNOFF_STEPS := build/signoff/steps.log
 
 # The lane's sign-off shares the machine with the top's 4-thread
@@ -29,7 +30,11 @@ endef
 
 signoff:
 	@mkdir -p build/signoff; rm -f $(SIGNOFF_STEPS); status=0; \
-	$(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco); \
+	$(call signoff_step,lane-final,$(MAKE) --no-print-directory lane-final); \
+	( $(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco); exit $$status ) & \
+	lane_eco=$$!; \
+	$(call signoff_step,top-final,$(MAKE) --no-print-directory top-final); \
+	wait $$lane_eco || status=1; \
 	( $(call signoff_step,signoff-lane,$(MAKE) --no-print-directory signoff-lane >/dev/null); exit $$status ) & \
 	lane_signoff=$$!; \
 	$(call signoff_step,top-eco,$(MAKE) --no-print-directory top-eco); \

@@ -2,7 +2,7 @@
 # top.mk    block top flow targets
 # ------------------------------------------------------------------
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-lane-views top-impl-views top-synth top-floorplan top-place top-cts top-grt top-route top-final \
         top-ci top-bumps top-report top-timing
 
 FLOW_HOME      ?= /opt/orfs/flow
@@ -47,11 +47,24 @@ TOP_SDC        := flow/rse_top/flow.sdc flow/rse_top/func.sdc
 # the flow slow and fast. They come from the routed lane with its
 # extracted parasitics. With TOP_LANE_DB empty, the views already in
 # TOP_LANE_VIEWS are used as they are. The top holds the lane after its
-# ECO (make lane-eco), whose results lie in its last round's variant.
+# ECO (make lane-eco), whose results lie in its last round's variant:
+# the top's ECO rounds, its final GDS, sign-off and the own checks read
+# those views.
+#
+# The top's stages from synthesis to its routed base layout read views
+# of the lane's routed base layout (make lane-final) instead, in
+# TOP_IMPL_VIEWS, so that they run beside the lane's ECO rounds. The
+# lane's ECO keeps its pins, its clock tree and its clock wires, so the
+# abstract stays the same; its repairs move the port timing by a few ps,
+# which the top's ECO repairs on the final views.
 TOP_LANE_DB    ?= build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/$(LANE_FINAL_VARIANT)/6_final.odb
 TOP_LANE_VIEWS ?= $(TOP_BUILD)/lane
 TOP_LANE_SDC   := flow/rse_lane/flow.sdc
 TOP_LANE_SPEF  ?= $(if $(TOP_LANE_DB),$(TOP_LANE_DB:.odb=.spef))
+TOP_IMPL_DB    ?= build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/base/6_final.odb
+TOP_IMPL_VIEWS ?= $(TOP_BUILD)/lane_base
+TOP_IMPL_SPEF  ?= $(if $(TOP_IMPL_DB),$(TOP_IMPL_DB:.odb=.spef))
+TOP_IMPL_GDS   := $(CURDIR)/build/rse_lane/$(LANE_WORK)/results/asap7/rse_lane/base/6_final.gds
 
 # The top's GDS merges the same lane round's layout. The flow reads it
 # from the environment, and the stage that writes a GDS (top_gds)
@@ -83,6 +96,9 @@ endef
 
 top-lane-views:
 	$(if $(TOP_LANE_DB),$(call top_lane_views,$(TOP_LANE_VIEWS),$(TOP_LANE_DB),$(TOP_LANE_SPEF)),@echo "lane views: $(TOP_LANE_VIEWS) as it is")
+
+top-impl-views:
+	$(if $(TOP_IMPL_DB),$(call top_lane_views,$(TOP_IMPL_VIEWS),$(TOP_IMPL_DB),$(TOP_IMPL_SPEF)),@echo "lane views: $(TOP_IMPL_VIEWS) as it is")
 
 .PHONY: top-lane-views-run
 top-lane-views-run:
@@ -170,15 +186,17 @@ define top_finish
 	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) do-finish
 endef
 
-# The GDS of a variant, $(3), which merges the lane's (LANE_GDS). It is
-# a stage of its own, so that a lane round that leaves the lane's views
-# as they were changes the top's GDS alone.
+# The GDS of a variant, $(3), which merges the lane's GDS $(4): the
+# base variant the lane's base layout, on whose views it was built, and
+# the final variant the lane's last round. It is a stage of its own, so
+# that a lane round that leaves the lane's views as they were changes
+# the top's GDS alone.
 define top_gds
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/$(3)_gds.stamp \
-	  $(call TOP_FILES,$(TOP_BUILD)/$(1)/results/asap7/rse_top/$(3)/6_final.odb $(LANE_GDS)) \
+	  $(call TOP_FILES,$(TOP_BUILD)/$(1)/results/asap7/rse_top/$(3)/6_final.odb $(4)) \
 	  $(call TOP_SETTINGS,design,finishing) \
 	  --out $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(3)/6_final.gds \
-	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(3) do-gds
+	  -- $(call TOP_ORFS,$(1),$(2),,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(3) LANE_GDS=$(4) do-gds
 endef
 
 # $(2) the saved stage; setup and hold at both corners
@@ -186,7 +204,7 @@ define top_timing
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/$(2)_timing.stamp \
 	  $(call TOP_FILES,$(call TOP_RESULTS,$(1))/$(2).odb flow/rse_top/report_stage.tcl) \
 	  --out $(call TOP_REPORTS,$(1))/$(2)_timing.rpt \
-	  -- $(call TOP_ORFS,$(1),$(TOP_LANE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/report_stage.tcl \
+	  -- $(call TOP_ORFS,$(1),$(TOP_IMPL_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/report_stage.tcl \
 	     REPORT_STAGE=$(2) RUN_LOG_NAME_STEM=$(2)_timing
 
 endef
@@ -203,32 +221,32 @@ TOP_GP_STEPS    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 # beside it with TOP_WORK on make's command line.
 TOP_WORK ?= main
 
-top-synth: top-lane-views
-	$(call top_synth,$(TOP_WORK),$(TOP_LANE_VIEWS))
+top-synth: top-impl-views
+	$(call top_synth,$(TOP_WORK),$(TOP_IMPL_VIEWS))
 
 top-floorplan: top-synth
-	$(call top_floorplan,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_floorplan,$(TOP_WORK),$(TOP_IMPL_VIEWS))
 
 top-place: top-floorplan
-	$(call top_place,$(TOP_WORK),$(TOP_LANE_VIEWS),$(TOP_PLACE_STEPS),3_place.odb)
+	$(call top_place,$(TOP_WORK),$(TOP_IMPL_VIEWS),$(TOP_PLACE_STEPS),3_place.odb)
 	VT_DB=$(call TOP_RESULTS,$(TOP_WORK))/3_place.odb VT_SLVT_MAX=$(TOP_SLVT_MAX) \
 	  VT_REPORT=$(call TOP_REPORTS,$(TOP_WORK))/place_vt.rpt \
 	  openroad -exit -no_init -no_splash -threads 4 flow/common/vt_count.tcl
 
 top-cts: top-place
-	$(call top_cts,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_cts,$(TOP_WORK),$(TOP_IMPL_VIEWS))
 	$(call top_timing,$(TOP_WORK),4_cts)
 
 top-grt: top-cts
-	$(call top_grt,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_grt,$(TOP_WORK),$(TOP_IMPL_VIEWS))
 	$(call top_timing,$(TOP_WORK),5_1_grt)
 
 top-route: top-grt
-	$(call top_route,$(TOP_WORK),$(TOP_LANE_VIEWS))
+	$(call top_route,$(TOP_WORK),$(TOP_IMPL_VIEWS))
 
 top-final: top-route
-	$(call top_finish,$(TOP_WORK),$(TOP_LANE_VIEWS))
-	$(call top_gds,$(TOP_WORK),$(TOP_LANE_VIEWS),base)
+	$(call top_finish,$(TOP_WORK),$(TOP_IMPL_VIEWS))
+	$(call top_gds,$(TOP_WORK),$(TOP_IMPL_VIEWS),base,$(TOP_IMPL_GDS))
 
 top-timing:
 	$(call top_timing,$(TOP_WORK),$(or $(REPORT_STAGE),3_place))
@@ -261,4 +279,4 @@ top-bumps: top-floorplan
 
 top-report: top-place
 	TOP_REPORT=$(call TOP_REPORTS,main)/place_timing.rpt \
-	  $(call TOP_ORFS,main,$(TOP_LANE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/report_place.tcl
+	  $(call TOP_ORFS,main,$(TOP_IMPL_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/rse_top/report_place.tcl

@@ -14,26 +14,18 @@
 # repeat exactly.
 #
 # The first round (variant eco1) reads the base variant and routes every
-# signal net again after its check session. That reroute moves slew and
-# hold at sign-off (top_signoff_5: 27 slew misses and hold -13.1 ps at
-# FF, against 13 and +0.7 ps in the round's estimate), so a second round
-# (variant eco) repairs the routed first round in its function and
-# shift sessions and routes only the nets it touched.
-#
-# An edit round (variant eco3e, TOP_ECO_EDITS) then runs one session,
-# eco_edits.tcl, which balances the clock regions on the second round's
-# extracted clock wires, moves clock sinks far from their leaf to a
-# nearer one, takes critical loads out from behind wide buffers, moves
-# delay cells beside the lane inputs they drive and lays the lanes'
-# scan outputs to the south ports along the margins, and then routes
-# every signal net again. Repair needs those clock nets routed and
-# extracted: in one session with the edits, their old SPEF entries no
-# longer fitted their pins, and setup read -40.8 ps where it had read
-# -19.4 ps before them. The third round (variant eco3) repairs the edit
-# round's routed layout as the second round does. Its estimate read
-# +18.3 ps of setup at SS and sign-off -12.1 ps (top_signoff_8), on
-# nets that the edits had loaded, so a fourth round (variant eco4, the
-# signed-off layout) repairs the routed third round once more.
+# signal net again after its check session; a second round (variant eco)
+# repairs the routed first round in its function and shift sessions and
+# routes only the nets it touched. An edit round (variant eco3e,
+# TOP_ECO_EDITS) then runs one session, eco_edits.tcl, which balances the
+# clock regions on the second round's extracted clock wires, moves clock
+# sinks far from their leaf to a nearer one, takes critical loads out from
+# behind wide buffers, moves delay cells beside the lane inputs they drive
+# and lays the lanes' scan outputs to the south ports along the margins,
+# and then routes every signal net again. Repair needs those clock nets
+# routed and extracted, so it runs in the rounds after the edits: the
+# third (variant eco3) and the fourth (variant eco4, the final layout),
+# each on the routed round before it.
 TOP_FINAL_VARIANT := eco4
 TOP_ECO_WORK    ?= $(TOP_WORK)
 TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(2)
@@ -66,13 +58,17 @@ define top_eco_session
 
 endef
 
-top-eco: top-final
+# The base layout holds the abstract of the lane's base layout, on whose
+# views it was built, so the final views must bring the same abstract.
+top-eco: top-final top-lane-views
+	cmp $(TOP_IMPL_VIEWS)/rse_lane.lef $(TOP_LANE_VIEWS)/rse_lane.lef || \
+	  { echo "top-eco: the lane's final abstract differs from its base layout's" >&2; exit 1; }
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),base,eco1)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco1,eco)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco,eco3e,1)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3e,eco3)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3,$(TOP_FINAL_VARIANT))
-	$(call top_gds,$(TOP_WORK),$(TOP_LANE_VIEWS),$(TOP_FINAL_VARIANT))
+	$(call top_gds,$(TOP_WORK),$(TOP_LANE_VIEWS),$(TOP_FINAL_VARIANT),$(LANE_GDS))
 
 TOP_ECO_IN    = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_FROM))
 TOP_ECO_OUT   = $(call TOP_ECO_RESULTS,$(TOP_ECO_WORK),$(TOP_ECO_TO))
