@@ -9,9 +9,9 @@
 # verdict. Each level is signed off after its ECO, which repairs the
 # routed database (the last ECO variant, which both configurations
 # judge). Once the lane is routed, its ECO rounds run beside the top's
-# build to its routed base layout, which reads the views of the lane's
-# base layout; the top's ECO rounds then read the views of the lane's
-# last round, and the lane's sign-off runs beside them. The top's
+# build and its first three ECO rounds, which read the views of the
+# lane's base layout; the top's last two ECO rounds then read the views
+# of the lane's last round, and the lane's sign-off runs beside them. The top's
 # sign-off starts once both are done. After the own checks come the
 # reset simulation of the final netlists and the hand-off with its
 # check. Every step runs, each step's start and end go to
@@ -33,7 +33,7 @@ signoff:
 	$(call signoff_step,lane-final,$(MAKE) --no-print-directory lane-final); \
 	( $(call signoff_step,lane-eco,$(MAKE) --no-print-directory lane-eco); exit $$status ) & \
 	lane_eco=$$!; \
-	$(call signoff_step,top-final,$(MAKE) --no-print-directory top-final); \
+	$(call signoff_step,top-eco-first,$(MAKE) --no-print-directory top-eco-first); \
 	wait $$lane_eco || status=1; \
 	( $(call signoff_step,signoff-lane,$(MAKE) --no-print-directory signoff-lane >/dev/null); exit $$status ) & \
 	lane_signoff=$$!; \

@@ -2,7 +2,7 @@
 # top_eco.mk    top ECO on the routed database
 # ------------------------------------------------------------------
 
-.PHONY: top-eco top-eco-run top-eco-round
+.PHONY: top-eco top-eco-first top-eco-run top-eco-round
 
 # The ECO reads a routed top with its extracted parasitics and leaves a
 # globally routed 5_1_grt.odb, whose detailed route, fill and final
@@ -26,12 +26,18 @@
 # routed and extracted, so it runs in the rounds after the edits: the
 # third (variant eco3) and the fourth (variant eco4, the final layout),
 # each on the routed round before it.
+#
+# The first three rounds (make top-eco-first) read the views of the
+# lane's base layout, as the top's base build does, so that they too run
+# beside the lane's ECO rounds; the last two repair the top on the views
+# of the lane's last round, which sign-off reads.
 TOP_FINAL_VARIANT := eco4
 TOP_ECO_WORK    ?= $(TOP_WORK)
 TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(2)
 TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/$(2)
-TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
-TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_LANE_VIEWS),12,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
+TOP_ECO_VIEWS   ?= $(TOP_LANE_VIEWS)
+TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_ECO_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
+TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_ECO_VIEWS),12,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
 
 # $(1) work folder, $(2) lane views, $(3) variant read, $(4) variant
 # written, $(5) 1 for an edit round
@@ -46,7 +52,7 @@ define top_eco
 	  $(call TOP_SETTINGS,design corners routing finishing,detailed route) \
 	  --out $(call TOP_ECO_RESULTS,$(1),$(4))/6_final.odb \
 	  -- $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-round \
-	       TOP_ECO_WORK=$(1) TOP_ECO_FROM=$(3) TOP_ECO_TO=$(4) $(if $(5),TOP_ECO_EDITS=1)
+	       TOP_ECO_WORK=$(1) TOP_ECO_VIEWS=$(2) TOP_ECO_FROM=$(3) TOP_ECO_TO=$(4) $(if $(5),TOP_ECO_EDITS=1)
 endef
 
 # $(1) mode step, $(2) database read, $(3) database written
@@ -58,14 +64,17 @@ define top_eco_session
 
 endef
 
-# The base layout holds the abstract of the lane's base layout, on whose
-# views it was built, so the final views must bring the same abstract.
-top-eco: top-final top-lane-views
+top-eco-first: top-final
+	$(call top_eco,$(TOP_WORK),$(TOP_IMPL_VIEWS),base,eco1)
+	$(call top_eco,$(TOP_WORK),$(TOP_IMPL_VIEWS),eco1,eco)
+	$(call top_eco,$(TOP_WORK),$(TOP_IMPL_VIEWS),eco,eco3e,1)
+
+# The layout so far holds the abstract of the lane's base layout, on
+# whose views it was built, so the final views must bring the same
+# abstract.
+top-eco: top-eco-first top-lane-views
 	cmp $(TOP_IMPL_VIEWS)/rse_lane.lef $(TOP_LANE_VIEWS)/rse_lane.lef || \
 	  { echo "top-eco: the lane's final abstract differs from its base layout's" >&2; exit 1; }
-	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),base,eco1)
-	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco1,eco)
-	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco,eco3e,1)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3e,eco3)
 	$(call top_eco,$(TOP_WORK),$(TOP_LANE_VIEWS),eco3,$(TOP_FINAL_VARIANT))
 	$(call top_gds,$(TOP_WORK),$(TOP_LANE_VIEWS),$(TOP_FINAL_VARIANT),$(LANE_GDS))
