@@ -10,7 +10,8 @@
 # lane's in a stage of its own (top_gds). The timer holds one mode at a time,
 # so eco.tcl runs one session a mode, each on the database of the one
 # before. The repair sessions run on 4 threads and the detailed route
-# and the steps after it on 12; each count is fixed, so that the runs
+# and the steps after it on 8, so that a round and a lane round (6
+# threads) share the 15 cores; each count is fixed, so that the runs
 # repeat exactly.
 #
 # The first round (variant eco1) reads the base variant and routes every
@@ -37,7 +38,7 @@ TOP_ECO_RESULTS  = $(TOP_BUILD)/$(1)/results/asap7/rse_top/$(2)
 TOP_ECO_LOGS     = $(TOP_BUILD)/$(1)/logs/asap7/rse_top/$(2)
 TOP_ECO_VIEWS   ?= $(TOP_LANE_VIEWS)
 TOP_ECO_ORFS     = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_ECO_VIEWS),4,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
-TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_ECO_VIEWS),12,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
+TOP_ECO_ROUTE    = $(call TOP_ORFS,$(TOP_ECO_WORK),$(TOP_ECO_VIEWS),8,$(TOP_DONT_USE_CTS)) FLOW_VARIANT=$(1)
 
 # $(1) work folder, $(2) lane views, $(3) variant read, $(4) variant
 # written, $(5) 1 for an edit round
