@@ -134,3 +134,7 @@ lane_eco_20,rse_lane,"ninth ECO round (variant eco9, commit a733ea3, the round m
 lane_slack_15,rse_lane,"signoff --only electrical,slack on eco9 (4 min on 4 cores): electrical 13/13 and slack 36/36 pass",20.1 (sign-off),0,7.9,n/a,n/a,core 332.7 x 67.0,a733ea3,closure.rst
 lane_signoff_23,rse_lane,"full sign-off of lane_eco_20 with --record (54 min on 6 cores, beside the top's flow): SIGNOFF PASS, 28 passed, no pending row; clock slew 43.5 ps at TT, port skew 42.1 ps at SS, IR 0.49% (VSS), power 59.15 mW, mutants 29/30 and 19/20, coverage 100% and 100%, rtl (random comparison included), drc, lvs and routing pass",20.1 (sign-off),0,7.9,n/a,0 (router and deck),core 332.7 x 67.0,a733ea3,closure.rst
 lane_checks_15,rse_lane,"own checks on eco9: SLVT 2.13% of 56,943 cells, layout 16/16, scan 3/3, clock slew 12/12 (43.5 ps at TT), reset netlist 2/2",n/a,n/a,n/a,n/a,n/a,core 332.7 x 67.0,a733ea3,closure.rst
+lane_rebuild_1,rse_lane,"make lane-eco from an empty build folder on a new machine (flow of commit 71aecb9): synthesis 48,397 cells, placement 51,558 (SLVT 1.24%), global route +0.015 ps, detailed route 0 markers, ECO rounds 1 to 4 with the earlier build's figures (fourth: before -10.0 ps, after +20.1 ps, 0 markers on its third try); base 55 min, rounds 38 to 70 min beside the top; fifth round running at the commit that records it",20.1 (fourth round's ECO estimate),n/a,6.3 (ECO estimate),0 (global route),0 (router),core 332.7 x 67.0,71aecb9,closure.rst
+top_route_8,rse_top,"make top-final on views of lane_rebuild_1's base layout (commit 9b60cce), beside the lane's ECO: tree SS setup -48.7 ps, global route SS setup -3.7 ps (8 endpoints) and FF hold -2.6 ps (5), detailed route 0 markers in 46 min; placement 28,766 cells, SLVT 18.22%; 78 min from the lane's base layout",-123.6 (first ECO round's extraction),-67666.1,-26.4 (FF),0 (global route),0 (router),block 391.5 x 313.2,9b60cce,closure.rst
+top_eco_19,rse_top,"first ECO round on top_route_8 (variant eco1, make top-eco-first, lane base views; every signal net routed again), 79 min",-53.7 (ECO estimate; -123.6 extracted before its repairs),-977.7,7.7 (ECO estimate),0 (global route),0 (router),block 391.5 x 313.2,a3d103b,closure.rst
+top_eco_20,rse_top,"second ECO round on top_eco_19's routed layout and extraction (variant eco, lane base views; 143 delay cells by hand), 53 min",-37.6 (ECO estimate; -100.7 extracted before its repairs),-211.9,10.0 (ECO estimate),0 (global route),0 (router),block 391.5 x 313.2,a3d103b,closure.rst

@@ -73,7 +73,7 @@ judged in full in `top_signoff_9`, SIGNOFF OPEN), and name it.
 | Mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 29 and 17 (a further top mutant proven equivalent by the tool): the memory-test mutant is caught, and top mutant 20, lost while the BF16 cases stood among the others, is caught again with them in a pass of their own (`runs/bench.rst`, section 6) | `lane_signoff_23`, `top_mutants_m20`, `top_signoff_9` |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.7% and 99.8% | `lane_signoff_23`, `top_signoff_9` |
 | Memory test on the final netlist | passes | passes at both levels; the fault runs that show the test can fail are in the record | sign-off `gatesim`, `runs/memory_test.rst` |
-| SLVT share | at most 28% of cells | lane 2.13% of 56,943 cells; top **not measured on a final layout: a miss** (16.9% at placement) | `make check-vt-lane` on `lane_eco_20`'s eco9 (`lane_checks_15`); `top_place_4` |
+| SLVT share | at most 28% of cells | lane 2.13% of 56,943 cells; top **not measured on a final layout: a miss** (18.22% of 28,766 cells at placement) | `make check-vt-lane` on `lane_eco_20`'s eco9 (`lane_checks_15`); `top_route_8` placement |
 | Power at TT on the workload | none | lane 59.15 mW (`lane_signoff_23`), block 274.1 mW (four lanes of `lane_eco_5` at 59.26 mW and the top's own cells and SRAMs) (estimates: SRAMs from their stated figures) | `lane_signoff_23`, `top_signoff_9` power |
 
 ## Status
@@ -103,13 +103,20 @@ the ring link mend: its top has not been built on the mended lane.
   (`top_signoff_11`: slack and electrical fail; drc, lvs and `levels`
   pass). The lane now signs off with a 500 ps budget on its scan outputs,
   which the top has not yet been judged on.
-- The top's SLVT share on a final layout is not measured (16.9% at
-  placement, `top_place_4`), a miss until the top is built on the mended
-  lane; `make check-vt-top` judges it there.
-- A build from an empty build folder: `make lane-eco` takes about
-  LANE_HOURS hours (`lane_rebuild_1`, below), and `make top-eco` on its views
-  about 7 hours more (the runs of `runs/closure.rst`, sections 16 to 22), so
-  the lane's ECO and the top's do not both finish within eight hours.
+- The top's SLVT share on a final layout is not measured (18.22% of
+  28,766 cells at placement, `top_route_8`), a listed miss until the top
+  on the mended lane is finished; `make check-vt-top` judges it there.
+- A build of the top on the mended lane from an empty build folder was
+  started and is unfinished at this commit (`runs/closure.rst`, section
+  25): the lane's rebuild repeats the
+  earlier build's figures through its fourth ECO round (`lane_rebuild_1`),
+  and the top's base layout and first two ECO rounds, on views of the
+  lane's base layout, route to 0 markers (`top_route_8`, `top_eco_19`,
+  `top_eco_20`; setup -37.6 ps at SS in the second round's estimate). The
+  lane's last five rounds, the top's last two, and the sign-off and own
+  checks of the result had not run at this commit. On this flow the whole
+  build, `make signoff`, takes longer than eight hours: the lane's nine
+  ECO rounds alone take some six.
 - Pending row `rse_top:ir` (a `tool:` row): sign-off's IR analysis of the
   top gives each lane one supply terminal at its middle and reads 4.48% on
   VDD and 6.28% on VSS (`top_signoff_9`), which is not the block's drop. The
@@ -124,7 +131,10 @@ the ring link mend: its top has not been built on the mended lane.
 - Listed weaknesses: the rtl check's random comparison has failed on the
   same RTL on a loaded machine (`lane_signoff_17`, `lane_signoff_20`,
   `lane_signoff_22`) and passed on it; the lane's ninth round judges the
-  far-load split on slews at the round's start only.
+  far-load split on slews at the round's start only; the top's base layout
+  and first three ECO rounds are timed on views of the lane's base layout,
+  and only its last two rounds and sign-off on those of the lane's last
+  round.
 - Estimates: every figure on a path through an SRAM (both levels' slack),
   and power and IR drop, rest on the SRAMs' typical-only views and stated
   figures.
